@@ -85,17 +85,29 @@ module irt_alert_queue (
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int index = 0; index < Depth - 1; index++) begin
-      if (write_here[index]) begin
-        data[index] <= entry_data;
-      end else if (pop) begin
-        data[index] <= data[index + 1];
+  // One register per entry in its own generate scope, because synthesis
+  // folds a register array into two 256-bit words whose flop names no
+  // longer match the RTL.
+  for (genvar index = 0; index < Depth; index++) begin : g_entry
+    logic [63:0] word;
+
+    if (index < Depth - 1) begin : g_shift
+      always_ff @(posedge clk) begin
+        if (write_here[index]) begin
+          word <= entry_data;
+        end else if (pop) begin
+          word <= data[index + 1];
+        end
+      end
+    end else begin : g_tail
+      always_ff @(posedge clk) begin
+        if (write_here[index]) begin
+          word <= entry_data;
+        end
       end
     end
-    if (write_here[Depth - 1]) begin
-      data[Depth - 1] <= entry_data;
-    end
+
+    assign data[index] = word;
   end
 
   assign alert_valid = valid[0];
