@@ -40,12 +40,13 @@ SETUP       := $(ROOT)/flow/setup.tcl
 # ----------------------------------------------------------------------
 
 # A stage's hash file is rewritten only when the hash of its inputs'
-# content changes, so make reruns a stage on content, never on dates.
+# content changes, so make reruns a stage on content, never on dates or
+# on the build folder's path.
 # Outputs depend on their own hash only, never on an upstream file.
 define stage_hash
 $(BUILD)/$(1).hash: FORCE $(2)
 	@mkdir -p $(LOGS)
-	@{ echo "$(3)"; sha256sum $(2); } | sha256sum | cut -d' ' -f1 > $$@.new
+	@{ echo "$(3)"; sha256sum $(2) | cut -d' ' -f1; } | sha256sum | cut -d' ' -f1 > $$@.new
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "stage $(1): inputs changed"; fi
 endef
 
@@ -143,3 +144,5 @@ FORCE:
 include ci.mk
 
 include flow/backend.mk
+
+include signoff.mk

@@ -34,16 +34,18 @@ endef
 
 $(eval $(call stage_hash,7_cts,$(BUILD)/6_place.odb $(ROOT)/flow/cts.tcl $(ROOT)/flow/repair.tcl $(BACKEND) $(ROOT)/flow/timing.tcl $(SETUP) $(CONSTRAINTS)))
 $(eval $(call stage_hash,9_route,$(BUILD)/7_cts.odb $(ROOT)/flow/route.tcl $(BACKEND) $(ROOT)/flow/timing.tcl $(SETUP) $(CONSTRAINTS)))
-$(eval $(call stage_hash,final,$(BUILD)/9_route.odb $(ROOT)/flow/finish.tcl $(BACKEND) $(ROOT)/flow/timing.tcl $(SETUP) $(CONSTRAINTS)))
+$(eval $(call stage_hash,10_eco,$(BUILD)/9_route.odb $(ROOT)/flow/eco.tcl $(BACKEND) $(SETUP) $(CONSTRAINTS)))
+$(eval $(call stage_hash,final,$(BUILD)/10_eco.odb $(ROOT)/flow/finish.tcl $(BACKEND) $(ROOT)/flow/timing.tcl $(SETUP) $(CONSTRAINTS)))
 
 # ----------------------------------------------------------------------
 # Stages
 # ----------------------------------------------------------------------
 
-.PHONY: cts route finish gds backend
+.PHONY: cts route eco finish gds backend
 
 cts:     $(BUILD)/7_cts.odb
 route:   $(BUILD)/9_route.odb
+eco:     $(BUILD)/10_eco.odb
 finish:  $(BUILD)/final.odb
 gds:     $(BUILD)/final.gds
 backend: $(BUILD)/final.gds
@@ -62,6 +64,11 @@ $(BUILD)/9_route.odb: $(BUILD)/9_route.hash
 	$(call run_backend,8_grt,route.tcl,IRT_ROUTE_STEP=global)
 	$(call report_timing,8_grt)
 	$(call run_backend,9_route,route.tcl,IRT_ROUTE_STEP=detail)
+
+# Hold left after routing is repaired on the routed database
+$(BUILD)/10_eco.odb: $(BUILD)/10_eco.hash
+	$(call run_backend,10_eco_extract,eco.tcl,IRT_ECO_STEP=extract)
+	$(call run_backend,10_eco,eco.tcl,IRT_ECO_STEP=hold)
 
 $(BUILD)/final.odb: $(BUILD)/final.hash
 	$(call run_backend,final,finish.tcl,)

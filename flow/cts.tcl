@@ -28,10 +28,15 @@ foreach iterm $memory_pins {
 
 # Dummy loads are off because the kit's CKINVDC cells have no layout
 set tree_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL}
+# Leaf clusters of the default size spanned 30 um behind the rank's
+# clock gates, which gave 100 ps of clock slew at the typical corner
+# against its 60 ps limit
 clock_tree_synthesis \
     -root_buf BUFx12_ASAP7_75t_SL \
     -buf_list $tree_buffers \
     -sink_clustering_enable \
+    -sink_clustering_size 12 \
+    -sink_clustering_max_diameter 20 \
     -apply_ndr none \
     -dont_use_dummy_load \
     -repair_clock_nets
@@ -58,7 +63,7 @@ detailed_placement
 check_placement -verbose
 
 estimate_parasitics -placement
-repair_clock_nets
+repair_clock_nets -max_wire_length 40
 repair_design
 pad_cells
 detailed_placement

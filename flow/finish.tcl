@@ -5,14 +5,14 @@
 source $::env(IRT_ROOT)/flow/setup.tcl
 source $::env(IRT_ROOT)/flow/backend.tcl
 
-load_stage 9_route
+load_stage 10_eco
 set block [ord::get_db_block]
 set tech  [ord::get_db_tech]
 
 set log [open $backend_reports/final.txt w]
 
-# Router markers left after the last iteration
-set drc_report $backend_reports/9_route_drc.rpt
+# Router markers left after the change order's detailed route
+set drc_report $backend_reports/10_eco_drc.rpt
 if {![file exists $drc_report]} {
     error "finish: no router report $drc_report"
 }

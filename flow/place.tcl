@@ -11,6 +11,15 @@ set_flow_dont_use
 pad_instances
 
 # ----------------------------------------------------------------------
+# Port buffers
+# ----------------------------------------------------------------------
+
+# Every signal port gets a buffer of its own next to its pin, so the
+# chip sees one small load or driver there. Synthesis buffered only the
+# ports of large fanout, and 61 ports met logic directly at sign-off.
+buffer_ports -inputs -outputs
+
+# ----------------------------------------------------------------------
 # Electrical repair
 # ----------------------------------------------------------------------
 

@@ -44,7 +44,9 @@ slack_figures 8_grt $log
 
 # Hold is left to the single-corner passes after the tree, because in
 # this two-corner session clk_ctrl shows false misses at the fast corner.
-repair_design
+# The margins cover the longer wires of detailed routing, after which
+# one pin stood 1.4% over its slew limit at the slow corner
+repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin 5 -repair_tns 100
 
 global_route -start_incremental

@@ -1,0 +1,89 @@
+# ----------------------------------------------------------------------
+# eco.tcl : hold change order on the routed database
+# ----------------------------------------------------------------------
+
+source $::env(IRT_ROOT)/flow/setup.tcl
+source $::env(IRT_ROOT)/flow/backend.tcl
+
+# Extraction drops the router's patches from the database, so it runs in
+# a session of its own that saves nothing.
+set step $::env(IRT_ECO_STEP)
+
+if {$step eq "extract"} {
+
+read_db $build/9_route.odb
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $build/9_route.spef.tmp
+file rename -force $build/9_route.spef.tmp $build/9_route.spef
+
+} else {
+
+# ----------------------------------------------------------------------
+# Hold repair at the fast corner
+# ----------------------------------------------------------------------
+
+# One corner only, because with both loaded the divided clock takes the
+# slow latency up to its gate and shows hold misses that do not exist.
+# The flow constraints leave the test pins free, so shift paths are
+# repaired along with the functional ones.
+load_corner_stage 9_route fast
+read_mode_constraints flow
+read_spef $build/9_route.spef
+set_flow_dont_use
+pad_cells
+
+set log [open $backend_reports/10_eco.txt w]
+puts $log "before"
+corner_figures 10_eco fast $log
+
+set block [ord::get_db_block]
+set before {}
+foreach inst [$block getInsts] {
+    dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+
+global_route -start_incremental
+repair_timing -hold -hold_margin 8 -max_buffer_percent 5
+pad_cells
+detailed_placement
+check_placement -verbose
+
+# Every net on a new, resized or moved cell is routed again
+set touched {}
+set changed_cells 0
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set state [list [[$inst getMaster] getName] [$inst getLocation]]
+    if {[dict exists $before $name] && [dict get $before $name] eq $state} continue
+    incr changed_cells
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+            dict set touched [$net getName] $net
+        }
+    }
+}
+foreach net [dict values $touched] {
+    if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+    }
+}
+puts $log "cells added, resized or moved $changed_cells, nets rerouted [dict size $touched]"
+global_route -end_incremental -congestion_report_file $backend_reports/10_eco_congestion.rpt
+
+set_routing_layers -signal M2-M7 -clock M5-M7
+detailed_route \
+    -output_drc $backend_reports/10_eco_drc.rpt \
+    -drc_report_iter_step 5 \
+    -verbose 1
+global_connect
+
+estimate_parasitics -global_routing
+puts $log "after, with the new nets estimated"
+corner_figures 10_eco fast $log
+lassign [cell_figures] cells area utilization
+puts $log [format "cells %d, area %.1f um2, utilization %.1f %%" $cells $area $utilization]
+close $log
+
+save_stage 10_eco
+}
