@@ -27,9 +27,10 @@ set core_x0  [microns [$core xMin]]
 set core_y0  [microns [$core yMin]]
 
 # One M7 track in four, counted from the west die edge, is reserved for
-# the chip's routes over the block. pdngen puts the single column of a
-# rail stack at the middle of its M9 strap, so that middle sits on the
-# middle free track between two reserved ones.
+# the chip's routes over the block. The straps are laid out from the
+# middle free track between two reserved ones, so that the stacks' M7
+# pads fall on free tracks. Any stack that still meets a reserved track
+# is removed after the grid is drawn.
 set m7        [$tech findLayer M7]
 set m7_tracks [[$block findTrackGrid $m7] getGridX]
 set m7_pitch  [microns [expr {[lindex $m7_tracks 1] - [lindex $m7_tracks 0]}]]
@@ -37,10 +38,13 @@ set m7_first  [microns [lindex $m7_tracks 0]]
 set free_step [expr {4 * $m7_pitch}]
 set free_x0   [expr {$m7_first + 2 * $m7_pitch}]
 
-# A pitch under the level files' width gives every memory both nets
-set m9_width   1.600
-set m9_pitch   [expr {30 * $free_step}]
-set m9_spacing [expr {15 * $free_step - $m9_width}]
+# A pitch under the level files' width gives every memory both nets.
+# Straps stay under the 1.805 um at which M9 asks for two cuts a via,
+# which a single-column stack cannot give, and keep the 1.0 um spacing
+# of wide M9.
+set m9_width   1.800
+set m9_pitch   [expr {22 * $free_step}]
+set m9_spacing [expr {11 * $free_step - $m9_width}]
 set m9_center  [expr {$free_x0 + ceil(($core_x0 + 1.0 - $free_x0) / $free_step) * $free_step}]
 set m9_offset  [expr {$m9_center - $core_x0}]
 
@@ -93,6 +97,37 @@ proc m9_straps {net} {
     return $straps
 }
 
+# A tie cut beside the V8 cut of a stack on the same row breaks the V8
+# spacing, so the stacks' cuts are collected by row first
+set stack_cuts [dict create]
+foreach net {VDD VSS} {
+    foreach swire [[$block findNet $net] getSWires] {
+        foreach shape [$swire getWires] {
+            if {![$shape isVia]} continue
+            set via [$shape getBlockVia]
+            if {$via eq "NULL"} {
+                set via [$shape getTechVia]
+            }
+            if {![string match -nocase "via8_9*" [$via getName]] && [$via getName] ne "VIA89"} continue
+            lassign [$shape getViaXY] x y
+            dict lappend stack_cuts $y $x
+        }
+    }
+}
+
+proc clear_of_stacks {x y} {
+    global stack_cuts
+    if {![dict exists $stack_cuts $y]} {
+        return 1
+    }
+    foreach stack_x [dict get $stack_cuts $y] {
+        if {abs($x - $stack_x) < [dbu 0.120]} {
+            return 0
+        }
+    }
+    return 1
+}
+
 set memory_spans {}
 foreach inst [block_instances] {
     set box [$inst getBBox]
@@ -141,8 +176,56 @@ foreach net {VSS VDD} first_rail {4 1} {
             foreach strap $tied {
                 lassign $strap x0 x1
                 for {set x [expr {$x0 + [dbu [expr {$m8_cut / 2.0}]]}]} {$x + [dbu 0.02] <= $x1} {incr x [dbu $m8_cut]} {
+                    if {![clear_of_stacks $x $y]} continue
                     odb::dbSBox_create $swire $via89 $x $y STRIPE
                     incr tie_vias
+                }
+            }
+        }
+    }
+}
+
+# ----------------------------------------------------------------------
+# M8 ties over the memories
+# ----------------------------------------------------------------------
+
+# Without ties over them, the straps above a memory are joined to the
+# rest of the grid only beyond its ends, and a bank's current ran 80 um
+# along one strap (189 mV at sign-off). Over a memory each tie follows
+# one of its M4 supply stripes, one tie on every stripe of either net, so
+# the stripe's own stacks land on a tie of their net. Stripes of the two
+# nets alternate 0.384 um apart. The cuts from each tie to the straps
+# above also tie the memory's stacks, which pdngen centres on the strap,
+# to the rails' stacks beside them. The drop analysis joins the two
+# columns of one strap only at their ends otherwise, and the memory's
+# current then ran to the strap's far end and back.
+set macro_tie_width 0.300
+set macro_ties 0
+set macro_straps [dict create VDD [m9_straps VDD] VSS [m9_straps VSS]]
+foreach inst [block_instances] {
+    if {[$inst getOrient] ni {R0 MY}} {
+        error "pdn: memory [$inst getName] is placed [$inst getOrient], which moves its stripes"
+    }
+    set box [$inst getBBox]
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] ni {POWER GROUND}} continue
+        set swire [odb::dbSWire_create $net ROUTED]
+        foreach mpin [[$iterm getMTerm] getMPins] {
+            foreach geometry [$mpin getGeometry] {
+                if {[[$geometry getTechLayer] getName] ne "M4"} continue
+                set y [expr {[$box yMin] + ([$geometry yMin] + [$geometry yMax]) / 2}]
+                set half [expr {[dbu $macro_tie_width] / 2}]
+                odb::dbSBox_create $swire $m8 [$box xMin] [expr {$y - $half}] [$box xMax] [expr {$y + $half}] STRIPE
+                incr macro_ties
+                foreach strap [dict get $macro_straps [$net getName]] {
+                    lassign $strap x0 x1
+                    for {set x [expr {$x0 + [dbu [expr {$m8_cut / 2.0}]]}]} {$x + [dbu 0.02] <= $x1} {incr x [dbu $m8_cut]} {
+                        if {![clear_of_stacks $x $y]} continue
+                        if {$x - [dbu 0.02] < [$box xMin] || $x + [dbu 0.02] > [$box xMax]} continue
+                        odb::dbSBox_create $swire $via89 $x $y STRIPE
+                        incr tie_vias
+                    }
                 }
             }
         }
@@ -248,6 +331,7 @@ set report [open $reports/pdn.txt w]
 puts $report [format "%-28s %10.3f um at %.3f um pitch" "M9 straps" $m9_width $m9_pitch]
 puts $report [format "%-28s %10.3f um, %d segments" "M8 ties" $m8_width $ties]
 puts $report [format "%-28s %10d" "M8 to M9 cuts" $tie_vias]
+puts $report [format "%-28s %10.3f um, %d segments" "M8 ties over memories" $macro_tie_width $macro_ties]
 puts $report [format "%-28s %10d" "reserved M7 tracks" [llength $reserved_boxes]]
 puts $report [format "%-28s %10d" "stacks removed at rail ends" $removed_stacks]
 close $report
@@ -264,6 +348,11 @@ save_stage 3_pdn
 # 16 um pad.
 read_flow_constraints
 global_placement -density 0.6 -skip_io
+
+# Unbuffered synthesis nets put a tenth of a milliwatt on single cells,
+# which the placed design never has
+estimate_parasitics -placement
+repair_design
 detailed_placement
 
 set_power_activity -input -activity 0.1
