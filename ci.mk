@@ -47,3 +47,6 @@ ci-faults: $(BUILD)/6_place.odb
 	bash tests/cases/vt_mix_slvt.sh
 	bash tests/cases/scan_insert_dffhqx4.sh
 	bash tests/cases/scan_flush_cut_si.sh $(BUILD)/6_place.odb $(BUILD)/scan_chains.txt
+	bash tests/cases/utilization_unplaced.sh $(BUILD)/6_place.odb
+	bash tests/cases/port_skew_no_tree.sh $(BUILD)/6_place.odb
+	bash tests/cases/ir_map_unparsed.sh

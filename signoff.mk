@@ -1,0 +1,33 @@
+# ----------------------------------------------------------------------
+# signoff.mk : sign-off run and own checks of the finished block
+# ----------------------------------------------------------------------
+
+SIGNOFF_OUT := build/signoff/huanuco_irt
+OWN_REPORTS := $(BUILD)/reports/own
+
+.PHONY: signoff signoff-run signoff-own
+
+# Both parts run even when the first finds misses, and the target fails
+# if either did
+signoff: $(BUILD)/final.gds
+	@status=0; \
+	$(MAKE) --no-print-directory signoff-run || status=1; \
+	$(MAKE) --no-print-directory signoff-own || status=1; \
+	exit $$status
+
+# The feed points must be those of the grid that was routed
+signoff-run: $(BUILD)/final.gds
+	scripts/bump_sources --check $(BUILD)/3_pdn.odb signoff/bumps.toml
+	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT)
+
+# The drop map reads the voltages of the sign-off run, at the typical
+# corner's 0.7 V
+signoff-own: $(BUILD)/final.gds
+	@mkdir -p $(OWN_REPORTS)
+	python3 tests/scan/scan_flush.py $(BUILD)/final.odb $(BUILD)/scan_chains.txt --work build/scan/final
+	bash tests/reset_xcheck/run.sh
+	scripts/rule_report $(BUILD)/final.odb $(OWN_REPORTS)/rule_report.txt
+	scripts/vt_mix $(BUILD)/final.odb
+	scripts/utilization $(BUILD)/final.odb
+	scripts/port_skew --spef $(BUILD)/final.spef --report $(OWN_REPORTS)/port_skew.txt $(BUILD)/final.odb
+	scripts/ir_map $(SIGNOFF_OUT)/ir --supply 0.7 --report $(OWN_REPORTS)/ir_map.txt --png $(OWN_REPORTS)/ir_map.png
