@@ -197,10 +197,17 @@ module irt_rank #(
     end
   end
 
+  // Each copy is a register of its own scope, because synthesis folds a
+  // register array into wide words whose flop names no longer match the
+  // RTL.
   for (genvar i = 0; i < RANK_DEPTH; i++) begin : g_snapshot
+    rank_entry_t entry;
+
     always_ff @(posedge snapshot_clk) begin
-      snapshot_entry[i] <= rank_entry[i];
+      entry <= rank_entry[i];
     end
+
+    assign snapshot_entry[i] = entry;
   end
 
   // Readout by entry index
