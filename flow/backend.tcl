@@ -128,7 +128,7 @@ proc hang_memory_clocks {pins} {
     if {![llength $leaves]} {
         error "backend: the tree has no ungated leaf net"
     }
-    set reach [dbu 20.0]
+    set reach [dbu 10.0]
     set hung {}
     foreach iterm $pins {
         lassign [iterm_center $iterm] x y

@@ -30,7 +30,11 @@ foreach iterm $memory_pins {
 set tree_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL}
 # Leaf clusters of the default size spanned 30 um behind the rank's
 # clock gates, which gave 100 ps of clock slew at the typical corner
-# against its 60 ps limit
+# against its 60 ps limit. Smaller clusters left 72 ps on leaves that
+# also carried a memory's clock pin, so memories more than 10 um from a
+# leaf buffer get a buffer of their own. Clock wires are held to 40 um,
+# because a 20 um limit put seven small buffers on the trunk and 130 ps
+# on the insertion delay.
 clock_tree_synthesis \
     -root_buf BUFx12_ASAP7_75t_SL \
     -buf_list $tree_buffers \

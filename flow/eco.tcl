@@ -43,6 +43,39 @@ foreach inst [$block getInsts] {
 }
 
 global_route -start_incremental
+
+# A leaf buffer whose sinks spread over 37 um gave 62 ps of clock slew at
+# the typical corner, against 60 ps, and upsizing only leaves over 30 um
+# left 61.6 ps. Every BUFx4 or BUFx8 leaf whose sinks span more than
+# 20 um (half perimeter) takes the next larger buffer.
+set upsized 0
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} continue
+    set inst [$driver getInst]
+    if {![regexp {^BUFx(4|8)_ASAP7_75t_(\w+)$} [[$inst getMaster] getName] -> size vt]} continue
+    set xs {}
+    set ys {}
+    foreach iterm [$net getITerms] {
+        lassign [[$iterm getInst] getLocation] x y
+        lappend xs $x
+        lappend ys $y
+    }
+    set span [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] +
+                    [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    set larger [[ord::get_db] findMaster BUFx[dict get {4 8 8 12} $size]_ASAP7_75t_$vt]
+    if {$span > [dbu 20.0] && $larger ne "NULL"} {
+        $inst swapMaster $larger
+        incr upsized
+    }
+}
+puts $log "clock leaf buffers upsized $upsized"
+
+# Setup repair after global route left weak rebuffers on the scan enable
+# of the rank's clock gates, 0.39 ns of slew against 0.32 ns at every
+# corner, and the limit is the same at the fast corner
+repair_design -slew_margin 10 -cap_margin 10
 repair_timing -hold -hold_margin 8 -max_buffer_percent 5
 pad_cells
 detailed_placement
