@@ -33,6 +33,7 @@ ci-flow: $(BUILD)/6_place.odb
 	[ "$$cells" -le $(CELL_CEILING) ]
 	scripts/check_floorplan --stage floorplan $(BUILD)/2_floorplan.odb
 	scripts/check_floorplan --stage pdn $(BUILD)/3_pdn.odb
+	scripts/bump_sources --check $(BUILD)/3_pdn.odb signoff/bumps.toml
 	scripts/check_floorplan --chains $(BUILD)/scan_chains.txt $(BUILD)/6_place.odb
 	scripts/vt_mix $(BUILD)/6_place.odb
 	python3 tests/scan/scan_flush.py $(BUILD)/6_place.odb $(BUILD)/scan_chains.txt

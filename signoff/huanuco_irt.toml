@@ -2,14 +2,18 @@
 # huanuco_irt.toml : sign-off configuration of the block
 # ----------------------------------------------------------------------
 
-include  = "signoff/huanuco_irt.limits.toml"
+include  = ["signoff/huanuco_irt.limits.toml", "signoff/bumps.toml"]
 design   = "design.json"
 patience = 4
 
+# The build folder can be named on the command line (-D build=NAME)
+[vars]
+build = "flow"
+
 [files]
-synth = "build/flow/1_synth.v"
-odb   = "build/flow/final.odb"
-gds   = "build/flow/final.gds"
+synth = "build/$build/1_synth.v"
+odb   = "build/$build/final.odb"
+gds   = "build/$build/final.gds"
 
 # ----------------------------------------------------------------------
 # Modes
@@ -52,6 +56,34 @@ hold   = { scan_en = 0, test_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops and chains are inserted after synthesis"
+
+# ----------------------------------------------------------------------
+# Unused and constant pins
+# ----------------------------------------------------------------------
+
+[[allow]]
+what   = "unread_input"
+names  = [
+    "event_data[79]", "event_data[80]", "event_data[81]", "event_data[82]", "event_data[83]", "event_data[84]",
+    "event_data[86]", "event_data[87]", "event_data[88]", "event_data[89]", "event_data[90]", "event_data[91]",
+    "event_data[92]", "event_data[93]", "event_data[94]", "event_data[95]", "event_data[96]", "event_data[97]",
+    "event_data[98]", "event_data[99]", "event_data[100]", "event_data[101]", "event_data[102]", "event_data[103]",
+    "event_data[104]", "event_data[105]", "event_data[106]", "event_data[107]", "event_data[108]", "event_data[109]",
+    "event_data[110]", "event_data[111]", "event_data[112]", "event_data[113]", "event_data[114]", "event_data[115]",
+    "event_data[116]", "event_data[117]", "event_data[118]", "event_data[119]", "event_data[120]", "event_data[121]",
+    "event_data[122]", "event_data[123]", "event_data[124]", "event_data[125]", "event_data[126]", "event_data[127]",
+]
+reason = "event bits 127 to 86 are reserved, and bits 84 to 79 are timestamp bits above time[25], which no unit uses"
+
+[[allow]]
+what   = "unread_input"
+names  = ["s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_araddr[0]", "s_axi_araddr[1]"]
+reason = "the control registers are 32-bit words on word addresses, so the byte offset is ignored"
+
+[[allow]]
+what   = "constant_output"
+names  = ["s_axi_bresp", "s_axi_rresp"]
+reason = "every access, mapped or not, completes with an OKAY response (00)"
 
 # ----------------------------------------------------------------------
 # Ports the locked limits leave out
