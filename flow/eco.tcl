@@ -77,8 +77,22 @@ puts $log "clock leaf buffers upsized $upsized"
 # corner, and the limit is the same at the fast corner
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -hold -hold_margin 8 -max_buffer_percent 5
+
+# Unchanged cells are locked while the new and resized ones are legalized,
+# so that their pins keep the access that their wires were routed to
+set locked {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $before $name]} continue
+    if {[lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} continue
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+}
 pad_cells
 detailed_placement
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
 check_placement -verbose
 
 # Every net on a new, resized or moved cell is routed again
@@ -104,6 +118,15 @@ foreach net [dict values $touched] {
 puts $log "cells added, resized or moved $changed_cells, nets rerouted [dict size $touched]"
 global_route -end_incremental -congestion_report_file $backend_reports/10_eco_congestion.rpt
 
+# An incremental route of the touched nets stopped twice on run 08 on a
+# pin left without an access point (DRT-1231), each time on an unchanged
+# flop among the new cells. Every signal wire is therefore
+# destroyed, and the whole block is routed again from its guides, which
+# the incremental global route has brought up to date.
+foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} continue
+    odb::dbWire_destroy [$net getWire]
+}
 set_routing_layers -signal M2-M7 -clock M5-M7
 detailed_route \
     -output_drc $backend_reports/10_eco_drc.rpt \
