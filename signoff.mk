@@ -2,7 +2,8 @@
 # signoff.mk : sign-off run and own checks of the finished block
 # ----------------------------------------------------------------------
 
-SIGNOFF_OUT := build/signoff/huanuco_irt
+SIGNOFF_OUT   := build/signoff/$(notdir $(BUILD))
+SIGNOFF_FLAGS ?=
 OWN_REPORTS := $(BUILD)/reports/own
 
 .PHONY: signoff signoff-run signoff-own
@@ -15,10 +16,12 @@ signoff: $(BUILD)/final.gds
 	$(MAKE) --no-print-directory signoff-own || status=1; \
 	exit $$status
 
-# The feed points must be those of the grid that was routed
+# The feed points must be those of the grid that was routed. The run
+# reads the build folder that make was given, and SIGNOFF_FLAGS=--record
+# renews runs/signoff.csv.
 signoff-run: $(BUILD)/final.gds
 	scripts/bump_sources --check $(BUILD)/3_pdn.odb signoff/bumps.toml
-	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT)
+	signoff run $(SIGNOFF_CONFIG) -D build=$(notdir $(BUILD)) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS)
 
 # The drop map reads the voltages of the sign-off run, at the typical
 # corner's 0.7 V
@@ -31,3 +34,5 @@ signoff-own: $(BUILD)/final.gds
 	scripts/utilization $(BUILD)/final.odb
 	scripts/port_skew --spef $(BUILD)/final.spef --report $(OWN_REPORTS)/port_skew.txt $(BUILD)/final.odb
 	scripts/ir_map $(SIGNOFF_OUT)/ir --supply 0.7 --report $(OWN_REPORTS)/ir_map.txt --png $(OWN_REPORTS)/ir_map.png
+	PICTURE_DB=$(BUILD)/final.odb PICTURE_PNG=$(OWN_REPORTS)/layout.png QT_QPA_PLATFORM=offscreen \
+	    openroad -no_init -no_splash -exit scripts/layout_picture.tcl
