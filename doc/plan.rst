@@ -128,7 +128,7 @@ include the eight macros and exclude tap and filler cells.
 RANK_DEPTH   Cells        Standard-cell area   Run
 ============ ============ ==================== =====================
 32           30,570       3,980 um2            first synthesis
-48           43,231       5,360 um2            synthesis of the design
+48           43,371       5,383 um2            synthesis of the frozen RTL
 ============ ============ ==================== =====================
 
 Each ranking entry costs about 740 cells (a 32-bit compare, the 51-bit
@@ -144,17 +144,21 @@ the value of the design, and the ranking holds 48 entries.
 
 The outline is a 2:1 rectangle sized for 52% starting utilization,
 counting the synthesized standard cells and the macros over the core. The
-derivation is given below. The core sits 2.16 um inside the die on
-every side.
+core sits 2.16 um inside the die on every side, and its height is rounded
+up to whole rows. The derivation from the netlist of the frozen RTL
+(section 11) is given below.
 
 ===================================== ==================
 Quantity                              Value
 ===================================== ==================
-Standard cells at synthesis           5,360 um2
+Standard cells at synthesis           5,382.7 um2
 Macros (4 x 1,404.5 + 4 x 280.9)      6,741.5 um2
-Core area at 52%                      23,272 um2
-Core                                  218.16 x 106.92 um
+Core area at 52%                      23,316 um2
+Core (396 rows)                       218.16 x 106.92 um
+Core area                             23,325.7 um2
+Starting utilization                  52.0%
 Die (2:1)                             222.48 x 111.24 um
+Die area                              24,748.7 um2
 ===================================== ==================
 
 The order banks stand flush with the north edge of the core in two
@@ -189,6 +193,26 @@ reserved M7 tracks. For IR analysis the block is fed from a bump array at
 a 50 um pitch for each rail, modelled as source points on the M9 straps
 under each bump, with 3 mW in each order bank and 2 mW in each level file.
 The limit is 2.5% of the supply on each rail.
+
+The grid is sized as listed below. M9 straps stay under the 1.805 um width
+at which M9 asks for two cuts in each via, because the stacks have a
+single column. Over each memory an M8 tie runs along every M4 supply
+stripe, so that the straps above a memory are joined across it. The
+VDD bumps stand at (25 + 50i, 25 + 50j) um and the VSS bumps at
+(50 + 50i, 50 + 50j) um from the die's origin, and each bump feeds the
+straps of its net under its 16 um pad at 2 um steps. The feed points in
+``signoff/bumps.toml`` are written from the grid by
+``scripts/bump_sources``, and CI checks them against it.
+
+============================ ========================================
+Layer                        Shapes
+============================ ========================================
+M1, M2                       Rails, 18 nm, every row
+M2 to M9                     One single-cut stack at each rail crossing
+M8                           0.32 um ties on every sixth rail of a net
+M8 over memories             0.30 um ties on every M4 supply stripe
+M9                           1.8 um straps, 5.632 um pitch for each net
+============================ ========================================
 
 8 Timing budget
 ===============
@@ -234,3 +258,13 @@ and every clock gate gets one site of padding on each side. One M7 track
 in four, over the whole block, is blocked by routing obstructions, so it
 carries no block wire, via or pin and stays free for the chip's routing.
 An own rule report checks all three on the routed database.
+
+11 RTL freeze
+=============
+
+The RTL is frozen at commit ``47a561e``. The outline of section 6 comes
+from its synthesized netlist (43,371 cells) and is fixed at a die of
+222.48 x 111.24 um (24,748.7 um2) around a core of 218.16 x 106.92 um
+(23,325.7 um2). From here on an RTL change needs a reason from a report,
+a review or a failing test, and the change and its reason are recorded in
+the commit that makes it.
