@@ -23,16 +23,25 @@ signoff-run: $(BUILD)/final.gds
 	scripts/bump_sources --check $(BUILD)/3_pdn.odb signoff/bumps.toml
 	signoff run $(SIGNOFF_CONFIG) -D build=$(notdir $(BUILD)) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS)
 
-# The drop map reads the voltages of the sign-off run, at the typical
-# corner's 0.7 V
+# Every own check runs even when an earlier one fails, and the target
+# fails if any did. The drop map reads the voltages of the sign-off run,
+# at the typical corner's 0.7 V.
+OWN_CHECKS := \
+    "python3 tests/scan/scan_flush.py $(BUILD)/final.odb $(BUILD)/scan_chains.txt --work build/scan/final" \
+    "bash tests/reset_xcheck/run.sh" \
+    "scripts/rule_report $(BUILD)/final.odb $(OWN_REPORTS)/rule_report.txt" \
+    "scripts/vt_mix $(BUILD)/final.odb" \
+    "scripts/utilization $(BUILD)/final.odb" \
+    "scripts/port_skew --spef $(BUILD)/final.spef --report $(OWN_REPORTS)/port_skew.txt $(BUILD)/final.odb" \
+    "scripts/ir_map $(SIGNOFF_OUT)/ir --supply 0.7 --report $(OWN_REPORTS)/ir_map.txt --png $(OWN_REPORTS)/ir_map.png" \
+    "env PICTURE_DB=$(BUILD)/final.odb PICTURE_PNG=$(OWN_REPORTS)/layout.png QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit scripts/layout_picture.tcl"
+
 signoff-own: $(BUILD)/final.gds
 	@mkdir -p $(OWN_REPORTS)
-	python3 tests/scan/scan_flush.py $(BUILD)/final.odb $(BUILD)/scan_chains.txt --work build/scan/final
-	bash tests/reset_xcheck/run.sh
-	scripts/rule_report $(BUILD)/final.odb $(OWN_REPORTS)/rule_report.txt
-	scripts/vt_mix $(BUILD)/final.odb
-	scripts/utilization $(BUILD)/final.odb
-	scripts/port_skew --spef $(BUILD)/final.spef --report $(OWN_REPORTS)/port_skew.txt $(BUILD)/final.odb
-	scripts/ir_map $(SIGNOFF_OUT)/ir --supply 0.7 --report $(OWN_REPORTS)/ir_map.txt --png $(OWN_REPORTS)/ir_map.png
-	PICTURE_DB=$(BUILD)/final.odb PICTURE_PNG=$(OWN_REPORTS)/layout.png QT_QPA_PLATFORM=offscreen \
-	    openroad -no_init -no_splash -exit scripts/layout_picture.tcl
+	@failed=""; \
+	for check in $(OWN_CHECKS); do \
+	    echo "own check: $$check"; \
+	    eval "$$check" || failed="$$failed\n  $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo -e "own checks failed:$$failed"; exit 1; fi; \
+	echo "own checks: all passed"
