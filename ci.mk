@@ -51,3 +51,4 @@ ci-faults: $(BUILD)/6_place.odb
 	bash tests/cases/utilization_unplaced.sh $(BUILD)/6_place.odb
 	bash tests/cases/port_skew_no_tree.sh $(BUILD)/6_place.odb
 	bash tests/cases/ir_map_unparsed.sh
+	bash tests/cases/regfile_wclk_inverted.sh

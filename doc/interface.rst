@@ -311,6 +311,12 @@ wraps, whether or not events keep arriving. A bench that moves the
 timestamp past half the field's range waits 256 cycles before relying on
 the saturation.
 
+The scrub starts at row 0 when the initialization sweep ends, and a core
+reset returns it there. Row r holds levels 2r and 2r + 1 of both sides,
+and the scrub reads it at edge S + 2r + 256k, where S is the first edge
+after the sweep at which an event can be accepted and k counts the
+passes. The age test uses the local time as it stands after that edge.
+
 7 Control port
 ==============
 

@@ -276,11 +276,17 @@ package irt_model_pkg;
 
     // Ageing scrub after a full pass at local coarse time now
     function void scrub(logic [15:0] now);
+      for (int row = 0; row < 128; row++) scrub_row(row, now);
+    endfunction
+
+    // Scrub of one row, levels 2 row and 2 row + 1 of both sides
+    function void scrub_row(int row, logic [15:0] now);
       logic [15:0] age;
-      foreach (levels[s, l]) begin
-        age = now - levels[s][l].stamp;
-        if (age >= 16'd32768) levels[s][l].slice = 16'hFFFF;
-      end
+      for (int s = 0; s < 2; s++)
+        for (int l = 2 * row; l < 2 * row + 2; l++) begin
+          age = now - levels[s][l].stamp;
+          if (age >= 16'd32768) levels[s][l].slice = 16'hFFFF;
+        end
     endfunction
 
     function int live_count();

@@ -181,6 +181,7 @@ module irt_tb;
   longint      ctrl_rise;
   bit          sweep_wait;
   bit          sweep_flagged;
+  longint      sweep_end;
   int          parity;
   bit          cr_active;
   int          cr_after_fall;
@@ -361,6 +362,7 @@ module irt_tb;
     ctrl_rise     = -1;
     sweep_wait    = 0;
     sweep_flagged = 0;
+    sweep_end     = -1;
     parity        = -1;
     cr_active     = 1;
     cr_after_fall = 0;
@@ -534,6 +536,7 @@ module irt_tb;
         if (seen_event_ready) fail($sformatf("event_ready high %0d cycles after the core reset ended, inside the sweep", cycle - core_rise - 3));
       end else if (seen_event_ready) begin
         sweep_wait = 0;
+        sweep_end  = cycle;
         parity     = int'(cycle % 2);
       end else if (cycle > core_rise + 3 + 256 + 12 && !sweep_flagged) begin
         sweep_flagged = 1;
@@ -1774,6 +1777,81 @@ module irt_tb;
     scrub_races(64);
     settle();
     snapshot_readout();
+
+    // scrub restarts at row 0 after a core reset
+    scrub_restart(64);
+    scrub_restart(32);
+  endtask
+
+  // Exhaustions aged by one jump of the timestamp, then same-size adds gap
+  // cycles later. Restarted at row 0, the scrub reads rows 33 to 100 in
+  // between, so only the middle four of the rows below lose their slice. The
+  // two calls reset the scrub 32 rows apart, so a scrub that resumed at its
+  // old row would be at least 16 rows off in one of them.
+  task automatic scrub_restart(int reset_row);
+    int          rows [8] = '{20, 26, 40, 46, 88, 94, 106, 112};
+    bit          aged [8] = '{0, 0, 1, 1, 1, 1, 0, 0};
+    int          gap = 134;
+    logic [31:0] base;
+    longint      jump;
+    longint      check;
+    longint      read;
+    logic        side;
+    int          level;
+
+    // reset after the pass has read rows 0 to reset_row - 1
+    settle();
+    step(int'((sweep_end + 2 * reset_row - 3 - cycle) % 256 + 256) % 256);
+    core_pulse(16);
+    wait_sweep();
+    plan_sync();
+
+    // two exhausted records on each row, then the jump
+    base = 32'h0100_0000;
+    feed_time = base;
+    for (int i = 0; i < 16; i++) begin
+      side  = 1'(i);
+      level = 2 * rows[i / 2] + (i / 2) % 2;
+      issue(ADD, side, 100 + i, level, 300 + i);
+      issue(EXECUTE, side, 100 + i, level, 300 + i);
+    end
+    feed_time = base + 40000 * 1024;
+    issue(ADD, 1'b1, 200, 3, 7);
+    wait_sent();
+    jump = last_accept;
+    for (int r = 0; r < 128; r++) begin
+      read = sweep_end + 2 * r;
+      if (read > jump && read < jump + gap) begin
+        model.scrub_row(r, coarse(base) + 16'd40000);
+        plan.scrub_row(r, coarse(base) + 16'd40000);
+      end
+    end
+
+    // same-size adds, two coarse units after the exhaustions once wrapped
+    feed_time = base + (65536 + 2) * 1024;
+    pause(gap - 2);
+    issue(ADD, 1'b0, 120, 2 * rows[0], 300);
+    wait_sent();
+    check = last_accept;
+    for (int i = 1; i < 16; i++) begin
+      side  = 1'(i);
+      level = 2 * rows[i / 2] + (i / 2) % 2;
+      issue(ADD, side, 120 + i, level, 300 + i);
+    end
+    for (int i = 0; i < 16; i++)
+      issue(CANCEL, 1'(i), 120 + i, 2 * rows[i / 2] + (i / 2) % 2, 0);
+    issue(CANCEL, 1'b1, 200, 3, 0);
+    settle();
+
+    // rows checked clear of both ends of the scrub's reach
+    if (check != jump + gap) fail($sformatf("scrub restart: adds from edge %0d, expected %0d", check, jump + gap));
+    foreach (rows[k]) begin
+      read = sweep_end + 2 * rows[k];
+      if (aged[k] != (read > jump && read < check) || (read > jump - 8 && read < jump + 8)
+          || (read > check - 8 && read < check + 8))
+        fail($sformatf("scrub restart: row %0d read at edge %0d, jump at %0d, adds from %0d",
+                       rows[k], read, jump, check));
+    end
   endtask
 
   // Far-ahead timestamps on an idle port, with idle stretches of both
