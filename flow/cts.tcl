@@ -2,8 +2,13 @@
 # cts.tcl : clock tree, memory clocks and trunk rule
 # ----------------------------------------------------------------------
 
+# setup.tcl asks for eight threads, and the count on the command line
+# is kept instead
+set threads [ord::thread_count]
 source $::env(IRT_ROOT)/flow/setup.tcl
 source $::env(IRT_ROOT)/flow/backend.tcl
+source $::env(IRT_ROOT)/flow/clock_tree.tcl
+set_thread_count $threads
 
 load_stage 6_place
 read_flow_constraints
@@ -45,6 +50,12 @@ clock_tree_synthesis \
     -dont_use_dummy_load \
     -repair_clock_nets
 
+# Sinks behind a gate within 16 um (half perimeter) of their leaf, to
+# hold the routed clock slew at TT under 60 ps
+set gated_leaf_span 16.0
+lassign [split_gated_leaves $gated_leaf_span] split_nets split_buffers
+puts $log [format "gated leaves split %d, buffers added %d, span %.0f um" $split_nets $split_buffers $gated_leaf_span]
+
 foreach hung [hang_memory_clocks $memory_pins] {
     puts $log [format "memory clock %-44s on %-40s %6.1f um" {*}$hung]
 }
@@ -60,6 +71,15 @@ set ::clock_tree_built 1
 set_propagated_clock [all_clocks]
 lassign [trim_divider_delay] removed offset
 puts $log [format "divider delay buffers removed %d, clk_ctrl %.1f ps after clk_core" $removed $offset]
+
+# Port registers more than half the 50 ps limit behind their mean get
+# their own gate, with room for the later arrival of routed branches
+set port_register_limit 25.0
+estimate_parasitics -placement
+foreach copied [copy_gates_for_port_registers slow $port_register_limit] {
+    puts $log [format "port register %-44s %-8s %5.1f ps late, %s" {*}$copied]
+}
+
 puts $log "trunk nets [apply_trunk_rule]"
 
 pad_cells

@@ -4,17 +4,43 @@
 
 source $::env(IRT_ROOT)/flow/setup.tcl
 source $::env(IRT_ROOT)/flow/backend.tcl
+source $::env(IRT_ROOT)/flow/scan_enable.tcl
 
 # Extraction drops the router's patches from the database, so it runs in
 # a session of its own that saves nothing.
 set step $::env(IRT_ECO_STEP)
 
+set upsized_list $build/10_eco_slow_drivers.txt
+
 if {$step eq "extract"} {
 
-read_db $build/9_route.odb
+load_corner_stage 9_route slow
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $build/9_route.spef.tmp
 file rename -force $build/9_route.spef.tmp $build/9_route.spef
+
+# ----------------------------------------------------------------------
+# Scan enable drivers at the slow corner
+# ----------------------------------------------------------------------
+
+# The hold session below loads the fast corner only, so the slow corner's
+# scan enable drivers are sized here on the fresh extraction and the hold
+# session applies the list. Two corners in one session read 96 SE pins
+# over the limit at FF where the fast corner alone reads 150.
+read_mode_constraints flow
+read_spef $build/9_route.spef
+set log [open $backend_reports/10_eco_scan_enable.txt w]
+scan_enable_figures before slow $log
+set slow_upsized [upsize_scan_enable_drivers $scan_enable_target]
+scan_enable_figures after slow $log
+puts $log "slow drivers upsized [llength $slow_upsized]"
+close $log
+set handle [open $upsized_list.tmp w]
+foreach entry $slow_upsized {
+    puts $handle $entry
+}
+close $handle
+file rename -force $upsized_list.tmp $upsized_list
 
 } else {
 
@@ -44,6 +70,24 @@ foreach inst [$block getInsts] {
 
 global_route -start_incremental
 
+# ----------------------------------------------------------------------
+# Scan enable drivers at both corners
+# ----------------------------------------------------------------------
+
+# The slow list comes from the extraction session. Both corners are sized
+# on the extraction before repair_design, which sees estimated wires only.
+set handle [open $upsized_list]
+set slow_upsized [split [string trim [read $handle]] \n]
+close $handle
+apply_upsized_drivers $slow_upsized
+set scan_enable_log [open $backend_reports/10_eco_scan_enable.txt a]
+scan_enable_figures before fast $scan_enable_log
+set fast_upsized [upsize_scan_enable_drivers $scan_enable_target]
+scan_enable_figures after fast $scan_enable_log
+puts $scan_enable_log "fast drivers upsized [llength $fast_upsized]"
+close $scan_enable_log
+puts $log "scan enable drivers upsized [llength $slow_upsized] slow, [llength $fast_upsized] fast"
+
 # A leaf buffer whose sinks spread over 37 um gave 62 ps of clock slew at
 # the typical corner, against 60 ps, and upsizing only leaves over 30 um
 # left 61.6 ps. Every BUFx4 or BUFx8 leaf whose sinks span more than
@@ -72,9 +116,8 @@ foreach net [$block getNets] {
 }
 puts $log "clock leaf buffers upsized $upsized"
 
-# Setup repair after global route left weak rebuffers on the scan enable
-# of the rank's clock gates, 0.39 ns of slew against 0.32 ns at every
-# corner, and the limit is the same at the fast corner
+# Other nets at the fast corner. Without estimated parasitics the repair
+# falls back to wire load models (EST-0027) and sees pin loads only.
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -hold -hold_margin 8 -max_buffer_percent 5
 

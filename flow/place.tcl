@@ -4,6 +4,7 @@
 
 source $::env(IRT_ROOT)/flow/setup.tcl
 source $::env(IRT_ROOT)/flow/padding.tcl
+source $::env(IRT_ROOT)/flow/scan_enable.tcl
 
 load_stage 5_gplace
 read_flow_constraints
@@ -18,6 +19,19 @@ pad_instances
 # chip sees one small load or driver there. Synthesis buffered only the
 # ports of large fanout, and 61 ports met logic directly at sign-off.
 buffer_ports -inputs -outputs
+
+# ----------------------------------------------------------------------
+# Scan enable tree
+# ----------------------------------------------------------------------
+
+# The scan enable is built as a shallow tree before any repair. Left to
+# repair_design it became 14 levels of buffers, whose 550 ps of setup miss
+# at the freed SE pins drew setup repair into unbuffering and cloning on
+# the tree, and that left 86 SE pins over the slew limit.
+foreach entry [build_scan_enable_tree] {
+    lassign $entry level buffers
+    puts [format "scan_enable: level %d, %d buffers" $level $buffers]
+}
 
 # ----------------------------------------------------------------------
 # Electrical repair
@@ -55,5 +69,20 @@ estimate_parasitics -placement
 report_worst_slack -max
 report_worst_slack -min
 report_tns
+
+# Scan enable slew against Liberty's 320 ps at both corners
+set log [open $reports/scan_enable.txt w]
+set over 0
+foreach corner {slow fast} {
+    set violators [scan_enable_violators $corner $reports/scan_enable_$corner.txt]
+    puts $log [format "%-6s SE pins over the limit %6d" $corner $violators]
+    incr over $violators
+}
+lassign [scan_enable_worst_slew] slew pin
+puts $log [format "worst SE slew, both corners %8.1f ps at %s" $slew $pin]
+close $log
+if {$over} {
+    error "place: $over scan enable pins over the slew limit, worst $slew ps"
+}
 
 save_stage 6_place

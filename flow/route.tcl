@@ -2,8 +2,12 @@
 # route.tcl : global route, repair and detailed route
 # ----------------------------------------------------------------------
 
+# setup.tcl asks for eight threads, and the count on the command line
+# is kept instead
+set threads [ord::thread_count]
 source $::env(IRT_ROOT)/flow/setup.tcl
 source $::env(IRT_ROOT)/flow/backend.tcl
+set_thread_count $threads
 
 # The global step ends in single-corner timing sessions, which the
 # detailed step reads before it starts.

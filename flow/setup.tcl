@@ -98,12 +98,15 @@ proc read_flow_constraints {} {
 }
 
 # Freed, the test pins need an input delay, or every scan enable and
-# gate test enable would be an unconstrained endpoint
+# gate test enable would be an unconstrained endpoint. They switch at mid
+# cycle, as from a tester that changes them on the falling edge, because
+# at zero the planned scan enable tree arrives ahead of the clock tree
+# and hold repair would pad every scan enable pin.
 proc free_test_pins {clock} {
     set pins [get_ports {scan_en test_mode}]
     unset_case_analysis [get_ports scan_en]
     unset_case_analysis [get_ports test_mode]
-    set_input_delay -clock $clock 0 $pins
+    set_input_delay -clock $clock 500 $pins
 }
 
 # Same cells barred from repair as from synthesis

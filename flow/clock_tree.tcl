@@ -1,0 +1,217 @@
+# ----------------------------------------------------------------------
+# clock_tree.tcl : gated leaf split and late port registers
+# ----------------------------------------------------------------------
+
+# ----------------------------------------------------------------------
+# Gated leaves
+# ----------------------------------------------------------------------
+
+proc sink_box {sinks} {
+    set xs [lmap sink $sinks {lindex $sink 1}]
+    set ys [lmap sink $sinks {lindex $sink 2}]
+    list [tcl::mathfunc::min {*}$xs] [tcl::mathfunc::min {*}$ys] \
+         [tcl::mathfunc::max {*}$xs] [tcl::mathfunc::max {*}$ys]
+}
+
+# Sinks as {iterm x y}, halved across their longer side until each group
+# spans no more than reach (half perimeter, database units)
+proc sink_groups {sinks reach} {
+    lassign [sink_box $sinks] x0 y0 x1 y1
+    if {[llength $sinks] < 2 || ($x1 - $x0) + ($y1 - $y0) <= $reach} {
+        return [list $sinks]
+    }
+    set axis [expr {$x1 - $x0 >= $y1 - $y0 ? 1 : 2}]
+    set sorted [lsort -integer -index $axis $sinks]
+    set half [expr {[llength $sorted] / 2}]
+    concat [sink_groups [lrange $sorted 0 [expr {$half - 1}]] $reach] \
+           [sink_groups [lrange $sorted $half end] $reach]
+}
+
+proc place_at_centre {inst sinks} {
+    set xs [lmap sink $sinks {lindex $sink 1}]
+    set ys [lmap sink $sinks {lindex $sink 2}]
+    set x [expr {round(([tcl::mathop::+ {*}$xs]) / double([llength $xs]))}]
+    set y [expr {round(([tcl::mathop::+ {*}$ys]) / double([llength $ys]))}]
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+}
+
+# The builder gives each gate a small tree of its own, whose leaves took
+# 13 registers spread over 40 um. The estimate gave them 31 ps of slew at
+# SS, because it prices every clock wire at M5, but leaf wires route on
+# M2 to M4 and read 72 ps at TT once routed. Each gated leaf whose sinks
+# span more than max_span um is therefore split into groups within that
+# span, each on a copy of the leaf buffer fed from the same input net, so
+# that every register keeps the number of stages of its branch.
+proc split_gated_leaves {max_span} {
+    set block [ord::get_db_block]
+    set reach [dbu $max_span]
+    set nets 0
+    set added 0
+    foreach entry [clock_tree_nets [clock_root_net]] {
+        lassign $entry net leaf gated
+        if {!$leaf || !$gated} continue
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} continue
+        set buffer [$driver getInst]
+        if {![regexp {^BUF} [[$buffer getMaster] getName]]} continue
+        set parent [[$buffer findITerm A] getNet]
+
+        set sinks {}
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal]} {
+                lappend sinks [list $iterm {*}[iterm_center $iterm]]
+            }
+        }
+        set groups [sink_groups $sinks $reach]
+        if {[llength $groups] < 2} continue
+        incr nets
+
+        place_at_centre $buffer [lindex $groups 0]
+        foreach group [lrange $groups 1 end] {
+            set name "clkbuf_gated_$added"
+            set copy [odb::dbInst_create $block [$buffer getMaster] $name]
+            set leaf_net [odb::dbNet_create $block "clknet_gated_$added"]
+            $leaf_net setSigType CLOCK
+            [$copy findITerm A] connect $parent
+            [$copy findITerm Y] connect $leaf_net
+            foreach sink $group {
+                set iterm [lindex $sink 0]
+                $iterm disconnect
+                $iterm connect $leaf_net
+            }
+            place_at_centre $copy $group
+            incr added
+        }
+    }
+    list $nets $added
+}
+
+# ----------------------------------------------------------------------
+# Port registers
+# ----------------------------------------------------------------------
+
+# Registers on paths from the inputs (clock and test pins aside) or to
+# the outputs, as instance names, scan chain ends included
+proc port_registers {} {
+    set inputs {}
+    foreach port [all_inputs] {
+        if {[get_full_name $port] ni {clk scan_en test_mode}} {
+            lappend inputs $port
+        }
+    }
+    set found {}
+    foreach pin [concat [get_fanout -from $inputs -endpoints_only -flat] \
+                        [get_fanin -to [all_outputs] -startpoints_only -flat]] {
+        if {[get_property $pin is_port]} continue
+        set inst [$pin instance]
+        if {[regexp {^(DFF|SDF)} [get_property $inst ref_name]]} {
+            dict set found [get_full_name $inst] 1
+        }
+    }
+    dict keys $found
+}
+
+# The gate that clocks an iterm, through buffers, or an empty string
+proc clock_gate_of {iterm} {
+    set net [$iterm getNet]
+    while {$net ne "NULL" && [$net getFirstOutput] ne "NULL"} {
+        set inst [[$net getFirstOutput] getInst]
+        set master [[$inst getMaster] getName]
+        if {[regexp {^ICG} $master]} {
+            return $inst
+        }
+        if {![regexp {^BUF} $master]} break
+        set net [[$inst findITerm A] getNet]
+    }
+    return ""
+}
+
+# Ungated leaf nets as {net x y}, by their driver's pin
+proc ungated_leaves {} {
+    set leaves {}
+    foreach entry [clock_tree_nets [clock_root_net]] {
+        lassign $entry net leaf gated
+        if {!$leaf || $gated || [$net getFirstOutput] eq "NULL"} continue
+        lappend leaves [list $net {*}[iterm_center [$net getFirstOutput]]]
+    }
+    return $leaves
+}
+
+proc nearest_leaf {leaves x y} {
+    set best ""
+    set best_distance 0
+    foreach leaf $leaves {
+        lassign $leaf net leaf_x leaf_y
+        set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+        if {$best eq "" || $distance < $best_distance} {
+            set best $net
+            set best_distance $distance
+        }
+    }
+    return $best
+}
+
+# A port register behind a gate that arrives more than limit ps after
+# the mean of its clock at the given corner gets an SLVT copy of its gate
+# beside it, clocked from the nearest ungated leaf and with the gate's
+# enables. Scan chain heads in the rank stand 40 um west of their gate,
+# at the end of its small tree, and an RVT copy still took 30 ps at SS.
+# The mean and the arrivals are those of the port budgets (common.sdc).
+# A late register that no gate clocks is only listed.
+proc copy_gates_for_port_registers {corner limit} {
+    set block [ord::get_db_block]
+    set ports {}
+    foreach name [port_registers] {
+        dict set ports $name 1
+    }
+    set leaves [ungated_leaves]
+    set late_registers {}
+    foreach clock [all_clocks] {
+        lassign [::clock_arrival::measure $clock] name pins means
+        if {![dict exists $means $corner]} continue
+        set mean [dict get $means $corner]
+        dict for {pin corners} $pins {
+            if {![dict exists $ports [get_full_name [$pin instance]]]} continue
+            set late [sta::time_sta_ui [expr {[dict get $corners $corner] - $mean}]]
+            if {$late > $limit} {
+                lappend late_registers [list $pin $name $late]
+            }
+        }
+    }
+
+    set result {}
+    foreach entry $late_registers {
+        lassign $entry pin clock late
+        set iterm [sta::sta_to_db_pin $pin]
+        set gate [clock_gate_of $iterm]
+        if {$gate eq ""} {
+            lappend result [list [get_full_name [$pin instance]] $clock $late "no gate, left"]
+            continue
+        }
+        set index 0
+        while {[$block findInst "clkgate_port_$index"] ne "NULL"} {
+            incr index
+        }
+        set master [[ord::get_db] findMaster [regsub {_[A-Z]+$} [[$gate getMaster] getName] _SL]]
+        set copy [odb::dbInst_create $block $master "clkgate_port_$index"]
+        lassign [iterm_center $iterm] x y
+        foreach gate_pin [$gate getITerms] {
+            if {![$gate_pin isInputSignal] || [$gate_pin getNet] eq "NULL"} continue
+            set name [[$gate_pin getMTerm] getName]
+            if {$name eq "CLK"} {
+                [$copy findITerm CLK] connect [nearest_leaf $leaves $x $y]
+            } else {
+                [$copy findITerm $name] connect [$gate_pin getNet]
+            }
+        }
+        set net [odb::dbNet_create $block "clknet_port_$index"]
+        $net setSigType CLOCK
+        [$copy findITerm GCLK] connect $net
+        $iterm disconnect
+        $iterm connect $net
+        place_at_centre $copy [list [list $iterm $x $y]]
+        lappend result [list [get_full_name [$pin instance]] $clock $late "copy of [$gate getName]"]
+    }
+    return $result
+}
