@@ -8,10 +8,12 @@ OWN_REPORTS := $(BUILD)/reports/own
 
 .PHONY: signoff signoff-run signoff-own
 
-# Both parts run even when the first finds misses, and the target fails
-# if either did
+# Every part runs even when an earlier one finds misses, and the target
+# fails if any did. The views come first, because sign-off compares the
+# committed ones with them.
 signoff: $(BUILD)/final.gds
 	@status=0; \
+	$(MAKE) --no-print-directory views || status=1; \
 	$(MAKE) --no-print-directory signoff-run || status=1; \
 	$(MAKE) --no-print-directory signoff-own || status=1; \
 	exit $$status
@@ -34,6 +36,8 @@ OWN_CHECKS := \
     "scripts/utilization $(BUILD)/final.odb" \
     "scripts/port_skew --spef $(BUILD)/final.spef --report $(OWN_REPORTS)/port_skew.txt $(BUILD)/final.odb" \
     "scripts/ir_map $(SIGNOFF_OUT)/ir --supply 0.7 --report $(OWN_REPORTS)/ir_map.txt --png $(OWN_REPORTS)/ir_map.png" \
+    "bash tests/cases/check_abstract_blocked_track.sh $(BUILD)/final.odb $(BUILD)/views/huanuco_irt.lef" \
+    "bash tests/cases/check_abstract_pin_removed.sh $(BUILD)/final.odb $(BUILD)/views/huanuco_irt.lef" \
     "env PICTURE_DB=$(BUILD)/final.odb PICTURE_PNG=$(OWN_REPORTS)/layout.png QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit scripts/layout_picture.tcl"
 
 signoff-own: $(BUILD)/final.gds

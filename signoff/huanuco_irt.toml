@@ -132,3 +132,15 @@ input_ns  = [0.0, 2.0]
 output_ns = [0.0, 2.0]
 driver    = "BUFx4_ASAP7_75t_R"
 load_ff   = 10
+
+# ----------------------------------------------------------------------
+# Hand-off views
+# ----------------------------------------------------------------------
+
+[[rebuilt]]
+committed = "views/huanuco_irt.lef"
+built     = "build/$build/views/huanuco_irt.lef"
+
+[[rebuilt]]
+committed = "views/huanuco_irt_*.lib"
+built     = "build/$build/views/huanuco_irt_*.lib"
