@@ -184,35 +184,133 @@ reserved M7 track.
 7 Power grid
 ============
 
-The cell rails run on M1 and M2, and the straps on M8 (horizontal) and M9
-(vertical) only. The rails are horizontal like M8, so each rail is fed by
-a via stack at every crossing with a vertical M9 strap of its own net, and
-the M8 straps tie the M9 straps together only where they block no rail
-stack. The stacks also reach the macros' M4 supply pins and keep off the
-reserved M7 tracks. For IR analysis the block is fed from a bump array at
-a 50 um pitch for each rail, modelled as source points on the M9 straps
-under each bump, with 3 mW in each order bank and 2 mW in each level file.
-The limit is 2.5% of the supply on each rail.
+7.1 Structure
+-------------
 
-The grid is sized as listed below. M9 straps stay under the 1.805 um width
-at which M9 asks for two cuts in each via, because the stacks have a
-single column. Over each memory an M8 tie runs along every M4 supply
-stripe, so that the straps above a memory are joined across it. The
-VDD bumps stand at (25 + 50i, 25 + 50j) um and the VSS bumps at
-(50 + 50i, 50 + 50j) um from the die's origin, and each bump feeds the
-straps of its net under its 16 um pad at 2 um steps. The feed points in
-``signoff/bumps.toml`` are written from the grid by
-``scripts/bump_sources``, and CI checks them against it.
+The cell rails run on M1 and M2, and the supply metal above them on M8
+(horizontal) and M9 (vertical) only. Each rail is fed by a single-cut via
+stack at every crossing with an M9 strap of its own net, and the stacks
+keep off the reserved M7 tracks. An M8 tie lies on every rail, so that
+the ties of the two nets alternate 0.27 um apart, each rail's stacks land
+on the tie of their own net and the other net's stacks pass beside it.
+Over each memory an M8 tie follows every M4 supply stripe and is joined to
+the stripe by short stacks every 0.512 um. These ties run on across the
+halo to the nearest strap of their own net on each side, wherever the
+path is clear of the other net's stacks, so that a memory's current
+reaches three or four straps of each net at once. Where a rail ends inside
+a strap beside a memory halo, pdngen leaves out that crossing's stack, and
+the flow adds a copy of a regular rail stack there. The shapes are listed
+below.
 
-============================ ========================================
+============================ ==============================================
 Layer                        Shapes
-============================ ========================================
+============================ ==============================================
 M1, M2                       Rails, 18 nm, every row
 M2 to M9                     One single-cut stack at each rail crossing
-M8                           0.32 um ties on every sixth rail of a net
-M8 over memories             0.30 um ties on every M4 supply stripe
+M8                           0.224 um ties on every rail
+M4 to M8 over memories       Single-cut stacks every 0.512 um on each stripe
+M8 over memories             0.34 um ties on every M4 supply stripe, to the
+                             nearest own strap beyond the halo
 M9                           1.8 um straps, 5.632 um pitch for each net
-============================ ========================================
+============================ ==============================================
+
+M9 straps of 1.0 um and wider need 1.0 um to a long neighbour, so 1.8 um
+straps at 5.632 um for each net are the densest that keep that spacing.
+Below 0.5 um, M8 needs only 0.04 um to its neighbours. The VDD bumps stand
+at (25 + 50i, 25 + 50j) um and the VSS bumps at (50 + 50i, 50 + 50j) um
+from the die's origin, and each bump feeds the straps of its net under its
+16 um pad at 2 um steps. The feed points in ``signoff/bumps.toml`` are
+written from the grid by ``scripts/bump_sources``, and CI checks them
+against it.
+
+7.2 Currents
+------------
+
+The drop is judged at the typical corner (0.70 V) on the workload's
+power. The memories draw their views' workload power plus the
+specification's allowance of 3 mW for each order bank and 2 mW for each
+level file. The figures of run 09 are given below, and the memory figures
+are estimates, because they rest on the memories' abstract views.
+
+=================== ========== ================== ============ ============
+Load                Count      Power each (mW)    Total (mW)   Current (mA)
+=================== ========== ================== ============ ============
+Standard cells      54,000                        9.5          13.6 in all
+Order bank          4          2.85 + 3.0         23.4         8.4 each
+Level file          4          5.55 + 2.0         30.2         10.8 each
+Block                                             63.0         90.0
+=================== ========== ================== ============ ============
+
+Each net has eight bumps, so a bump carries 11 mA on average. A level
+file's 10.8 mA comes out of an 8.36 x 33.6 um outline at the north edge,
+between 20 and 35 um from the nearest bump of each net, and it sets the
+grid. The limit of 2.5% is 17.5 mV on each rail.
+
+7.3 Resistances
+---------------
+
+The kit's sheet and cut resistances used by the drop analysis are listed
+below, with the resistance of the shapes that they give.
+
+============ ============== ==============================================
+Layer        Kit value      Shape
+============ ============== ==============================================
+M1, M2       1.268, 0.832   18 nm rail, 28 ohm/um with both in parallel
+V1 to V3     17.2 a cut     Rail stack M2 to M9, 80 ohms
+V4, V5       11.8 a cut     Memory stack M4 to M8, 40 ohms
+V6, V7       8.2 a cut
+V8           6.3 a cut
+M8           0.401          0.224 um tie 1.79 ohm/um, 0.34 um tie 1.18 ohm/um
+M9           0.401          1.8 um strap 0.223 ohm/um
+============ ============== ==============================================
+
+7.4 Drop budget
+---------------
+
+The budget below shares the 17.5 mV between the segments of the path from
+a bump to the worst pin. A segment's share is measured by scaling that
+layer's resistance by 10%, because the drop is a homogeneous function of
+the resistances of degree one, so that the products of each layer's
+resistance and the drop's sensitivity to it add up to the drop itself.
+Both grids were analysed on the placement, power and feed points of run
+09, with the same solver and resistances as sign-off. On run 09's grid
+this analysis read 6.29% and 6.37%, where sign-off read 6.30% and 6.38%.
+
+====================== ======= =================== =================== ===================
+Segment                Budget  Run 09 grid, VDD    New grid, VDD       New grid, VSS
+                       (mV)    level file 3        worst pin           worst pin
+====================== ======= =================== =================== ===================
+M9 straps              6.0     20.9                3.1                 0.3
+M8 ties                3.0     7.2                 1.9                 0.9
+V8 cuts                1.0     2.1                 0.3                 0.1
+Stacks, V2 to V7       3.0     11.8                2.9                 4.1
+Rails, M1, M2 and V1   3.0     0.5                 1.5                 5.0
+Stack metal, M3 to M7  1.5     0.6                 (with the rest)     (with the rest)
+Sum of shares          17.5    43.2                9.7                 10.3
+Drop at the pin        17.5    44.0                10.0                10.4
+====================== ======= =================== =================== ===================
+
+On run 09's grid each level file lay under one strap of each net, whose
+stacks stood single at each of the file's 44 stripes (46 ohms each, about
+1 ohm together), and its current ran 20 to 35 um along that one strap
+(0.223 ohm/um) before the M8 ties could spread it. The new grid carries
+the current over the halo into the neighbouring straps, gives each stripe
+about 16 stacks to its tie, and doubles the M8 across the logic. The worst
+pins are then clock leaf buffers at the north edge beside level files 3
+(VDD) and 2 (VSS), where rails end at a halo, and the drop reads 1.43% on
+VDD and 1.49% on VSS.
+
+7.5 Floorplan estimate
+----------------------
+
+The pdn stage estimates the drop before placement, with the same solver,
+resistances and feed points. The standard cells' 9.5 mW is spread evenly
+over the tap and end cells, and the memories draw their power of section
+7.2. On run 09's grid the estimate read 6.18% on VDD and 8.92% on VSS,
+against sign-off's 6.30% and 6.38%, so it is taken as good to 0.2 points
+on VDD and conservative on VSS. A grid goes into a full run only when the
+estimate passes 2.5%. On the new grid it reads 1.43% on VDD and 1.28% on
+VSS.
 
 8 Timing budget
 ===============
