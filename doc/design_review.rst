@@ -72,3 +72,132 @@ R2-5  serious  With a quiet feed the scrub's age stops, so  A local time, loaded
                an exhaustion matches again after the        timestamp and advanced every cycle, drives   half the range
                timestamp wraps                              the scrub's age test
 ===== ======== ============================================ ============================================ ==================================
+
+3 Findings on the power grid
+============================
+
+The power grid of section 7 of the plan was read against the
+requirements, the grid script of the pdn stage, the M8, M9 and V8 rules of
+the kit and the memory views. The cases below were worked by hand on the
+memory placement of run 09 and the new strap grid, with VDD straps centred
+at x = 3.216 + 5.632k um, VSS straps 2.816 um east of them, VSS rails at
+y = 2.16 + 0.54m um and VDD rails between them. Coordinates are in um from
+the die origin. The table gives each case, its verdict, the change it calls
+for and the run that covers it.
+
+===== ======== ============================================================ ============================================ ==================================
+Item  Verdict  Case                                                         Change                                       Covered by
+===== ======== ============================================================ ============================================ ==================================
+PG-1  fault    A memory tie that reaches a strap outside its halo touches a Extend each reach keepout in x by 0.08 um,   Sign-off DRC and LVS of the next
+               logic tie of the other net. The first VDD tie of level file  as in y, for the logic ties of the other     full run
+               3 (y 75.718 to 76.058) reaches the VDD strap at 155.28 and   net, so that they stop short of the memory
+               ends at x = 154.38, 0.87 um outside the halo. The keepout    tie
+               that splits the logic ties ends at exactly that x, so the
+               VSS tie on the rail at y = 76.14 (76.028 to 76.252) stops at
+               x = 154.38 and overlaps the VDD tie by 0.03 um in y, which
+               is a short. The VSS tie at y = 75.60 stops 0.006 um from it,
+               under the M8 spacing of 0.04 um. Rails of the other net are
+               0.54 um apart and a touch needs less than 0.282 um in y, so
+               nearly every reach that ends outside a halo does the same
+               (level file 2 at x = 133.652 is another).
+PG-2  fault    Section 7.4 gives each memory stripe about 16 stacks to its  Skip columns only near straps of the net of  Floorplan run: stack count per
+               tie. The script skips every column within 0.3 um of a strap  the tie, where the stack of the strap        stripe and IR estimate
+               of either net, and the straps cover 1.8 um of every 2.816    stands. Level file 3 then keeps 10 VDD and 8
+               um, so level file 3 keeps 3 of its 15 columns (x = 156.816,  VSS columns and the VDD stacks drop 0.9 mV.
+               159.376 and 162.448) and order banks 0 and 1 keep 5 of 32. A Otherwise correct the count in section 7.4
+               VDD stripe of the file then has its 46 ohm stack under the
+               strap in parallel with three 40 ohm stacks (10.3 ohms), and
+               the 44 stripes together 0.235 ohm. The 10.8 mA of the file
+               drops 2.5 mV in them (VSS 2.1 mV), against 0.6 mV with 16
+               stacks and a stack share of 3.0 mV.
+PG-3  weakness The 10.8 mA of level file 3 does not reach three or four     State the reach per net as drawn, and give   Floorplan run: IR map at the level
+               straps of each net as section 7.1 says. All 44 VDD ties      the drop at the pins of the level files      files
+               reach the VDD straps at 155.28 and 166.544, because no VSS   beside the worst pin in section 7.4
+               strap lies between. The VSS ties must pass those two straps,
+               where the rail stacks at the halo stand on every VDD rail,
+               and only 7 of 44 (y = 79.344, 83.184, 88.56, 93.936, 97.776,
+               103.152 and 108.528) find no pad within 0.04 um. The other
+               37 feed only the VSS straps at 158.096 and 163.728, which no
+               bump feeds. East of the file the gap from 165.77 to 174.69
+               holds one strap of each net, so no logic tie is drawn there
+               between y = 74.4 and 110.1, and the strap at 166.544 meets
+               the fed strap at 172.176 of the bump at (175, 75) only south
+               of the file. The budget of section 7.4 shows only the worst
+               pin, so the drop at the pins of the file is not stated.
+PG-4  fault    A rail that ends at a halo without a strap of its own net    Add an M2 to M8 stack on a free track at     IR map at the rail ends beside the
+               over its end gets no copied stack. West of level file 1 the  each rail end beside a halo, onto the M8 tie memories on the next full run
+               VSS rails end at x = 89.532 and the last VSS stack stands at of the rail (74 ohms and 1.79 ohm/um of tie
+               84.88, 4.65 um away. A cluster of clock buffers drawing 50   in place of 28 ohm/um of rail). Rebalance
+               uA at the rail end sees 130 ohms of rail at 28 ohm/um (6.5   the budget to the measured shares, since the
+               mV) and 60 ohms at the stack node, where the 80 ohm stack is M9 share of 6.0 mV is used only to 3.1 mV on
+               in parallel with the rail and stack beyond (3.0 mV). That is VDD and 0.3 mV on VSS
+               9.5 mV before V8 and the straps, against shares of 3.0 mV
+               each for rails and stacks. By the strap positions, 12 of the
+               24 rail ends at the open sides of the memories are longer
+               than the 2.1 um that keeps 50 uA within the rail share, and
+               the VSS figures of section 7.4 (rails 5.0 mV, stacks 4.1 mV)
+               already exceed their shares. The total of 17.5 mV still
+               holds.
+PG-5  weakness The floorplan estimate spreads the 13.6 mA of the standard   Load each rail end beside a halo with a      Floorplan run: IR estimate,
+               cells over the 3,886 tap and end cells of run 09, about 3.5  leaf-buffer cluster of 50 uA in the          compared with the placed analysis
+               uA each, so a rail end beside a halo carries 3.5 uA where a  estimate, or take the gate from the placed   of the next full run
+               cluster of leaf buffers draws 50 uA or more. At the rail end analysis, and drop the claim that the
+               of PG-4 this gives 0.7 mV in place of 9.5 mV. Section 7.5    estimate is conservative on VSS
+               shows the effect: on the new grid the estimate reads 1.28%
+               on VSS and the placed analysis 1.49%, so the estimate is no
+               longer conservative on VSS, and a grid can pass the 2.5%
+               gate before placement and fail after it.
+PG-6  holds    M8 ties of 0.224 um on rails 0.27 um apart leave 0.046 um,   None                                         Sign-off DRC
+               and memory ties of 0.34 um on stripes 0.384 um apart leave
+               0.044 um. The M8 spacing table asks 0.04 um for widths up to
+               0.49975 um at any parallel run, so both hold. V8 cuts of
+               0.04 um at 0.114 um steps leave 0.074 um, and the cut map
+               keeps centres 0.100 um apart in x or y, against the 0.097 um
+               that the cut spacing of 0.057 um needs. The M9 statement is
+               the rule of the table, 1.0 um beside wires wider than
+               0.99975 um over a parallel run above 1.79975 um. The 1.8 um
+               straps stand 1.016 um apart and stay under the 1.805 um
+               width of the two-cut rule.
+PG-7  holds    Each net has eight bumps for 90 mA, 11.25 mA on average. The None                                         Sign-off IR drop
+               VDD bump at (175, 75) feeds two straps (172.176 and 177.808,
+               16 points) and carries about 15 mA, from half of level file
+               3 and of order banks 2 and 3 and the east logic, 1.35 times
+               the average. The feed model holds the whole pad at the
+               voltage of the bump, so no drop is modelled under the 16 um
+               pad, and straps only partly under a pad (166.544 and 183.44
+               here) are not fed, which errs on the safe side. This is the
+               bump model of the specification.
+PG-8  holds    The specification sets 3 mW for each 256x128 macro and 2 mW  None                                         Sign-off IR drop
+               for each 128x64 macro for IR analysis, and the sign-off
+               limits carry the same figures. Section 7.2 adds them to the
+               workload power of the views (5.85 mW and 7.55 mW), so a
+               level file draws 10.8 mA in place of 2.9 mA. With these
+               loads the analysis of section 7.4 read within 0.01 points of
+               sign-off on run 09, so sign-off applies the same loads, and
+               the larger load errs on the safe side.
+PG-9  weakness Section 7.1 and DR-9 feed each rail at every crossing with a Run the copy step after the removal, moving  Floorplan run: grid check
+               strap of its own net. The script removes whole any stack     the stack along the strap by whole free
+               whose M7 pad comes within spacing of a reserved track, which steps as the other copies do, and report
+               the stacks that pdngen puts at rail ends can do, and copies  crossings left without a stack
+               missing stacks only before that removal. Such a crossing is
+               left without a stack, and its rail end is fed from the next
+               strap of its net, 5.632 um away.
+PG-10 holds    Supply metal above the rails lies on M8 and M9 only, and M3  None                                         Rule report and sign-off IR drop
+               to M7 carry only the pads of the stacks. Rail stacks stand
+               on the middle free M7 track between reserved ones, and
+               memory columns at most 0.024 um off it, which leaves at
+               least 0.072 um to a reserved track against an M7 spacing of
+               0.032 um. The bumps form two arrays of 50 um pitch offset by
+               25 um in x and y, with 16 um pads. At 0.63 V the same power
+               gives 11.6 mV (1.83%) on VSS, so the verdict does not depend
+               on judging at 0.70 V.
+===== ======== ============================================================ ============================================ ==================================
+
+PG-1 and PG-2 were changed in the grid script before run 10. Each reach
+keepout now extends 0.08 um beyond the memory tie in x. A sweep of the
+pdn stage's M5 to M8 shapes for pairs of the two nets closer than the
+layer's spacing found 1,001 such pairs on M8 in the grid before the
+change and none after it. Stack columns are now skipped only near straps
+of their own net, which raised the memory stacks from 5,874 to 19,638.
+PG-3, PG-4, PG-5 and PG-9 were not changed before run 10 and stand as
+weaknesses, judged by sign-off's drop analysis of that run.

@@ -197,7 +197,10 @@ Over each memory an M8 tie follows every M4 supply stripe and is joined to
 the stripe by short stacks every 0.512 um. These ties run on across the
 halo to the nearest strap of their own net on each side, wherever the
 path is clear of the other net's stacks, so that a memory's current
-reaches three or four straps of each net at once. Where a rail ends inside
+reaches more straps than those above it. Level file 3, for example,
+reaches two more VDD straps with all 44 of its VDD ties, and two more VSS
+straps with 7 of its 44 VSS ties, because the VDD rail stacks beside it
+block the rest. Where a rail ends inside
 a strap beside a memory halo, pdngen leaves out that crossing's stack, and
 the flow adds a copy of a regular rail stack there. The shapes are listed
 below.
@@ -280,25 +283,29 @@ this analysis read 6.29% and 6.37%, where sign-off read 6.30% and 6.38%.
 Segment                Budget  Run 09 grid, VDD    New grid, VDD       New grid, VSS
                        (mV)    level file 3        worst pin           worst pin
 ====================== ======= =================== =================== ===================
-M9 straps              6.0     20.9                3.1                 0.3
-M8 ties                3.0     7.2                 1.9                 0.9
-V8 cuts                1.0     2.1                 0.3                 0.1
-Stacks, V2 to V7       3.0     11.8                2.9                 4.1
-Rails, M1, M2 and V1   3.0     0.5                 1.5                 5.0
+M9 straps              6.0     20.9                3.8                 0.3
+M8 ties                3.0     7.2                 1.7                 0.9
+V8 cuts                1.0     2.1                 0.5                 0.1
+Stacks, V2 to V7       3.0     11.8                2.6                 4.1
+Rails, M1, M2 and V1   3.0     0.5                 2.3                 5.0
 Stack metal, M3 to M7  1.5     0.6                 (with the rest)     (with the rest)
-Sum of shares          17.5    43.2                9.7                 10.3
-Drop at the pin        17.5    44.0                10.0                10.4
+Sum of shares          17.5    43.2                10.8                10.3
+Drop at the pin        17.5    44.0                11.5                10.5
 ====================== ======= =================== =================== ===================
 
 On run 09's grid each level file lay under one strap of each net, whose
 stacks stood single at each of the file's 44 stripes (46 ohms each, about
 1 ohm together), and its current ran 20 to 35 um along that one strap
 (0.223 ohm/um) before the M8 ties could spread it. The new grid carries
-the current over the halo into the neighbouring straps, gives each stripe
-about 16 stacks to its tie, and doubles the M8 across the logic. The worst
+the current over the halo into the neighbouring straps, joins each stripe
+to its tie by a stack every 0.512 um away from the straps of its own net
+(19,638 stacks over the eight memories), and doubles the M8 across the
+logic. The worst
 pins are then clock leaf buffers at the north edge beside level files 3
-(VDD) and 2 (VSS), where rails end at a halo, and the drop reads 1.43% on
-VDD and 1.49% on VSS.
+(VDD) and 2 (VSS), where rails end at a halo, and the drop reads 1.65% on
+VDD and 1.50% on VSS. The rails' share on VSS (5.0 mV) is over its
+budget, because those rails end 4.65 um past their last stack (design
+review, PG-4), and the total stays within the limit.
 
 7.5 Floorplan estimate
 ----------------------
@@ -307,10 +314,11 @@ The pdn stage estimates the drop before placement, with the same solver,
 resistances and feed points. The standard cells' 9.5 mW is spread evenly
 over the tap and end cells, and the memories draw their power of section
 7.2. On run 09's grid the estimate read 6.18% on VDD and 8.92% on VSS,
-against sign-off's 6.30% and 6.38%, so it is taken as good to 0.2 points
-on VDD and conservative on VSS. A grid goes into a full run only when the
-estimate passes 2.5%. On the new grid it reads 1.43% on VDD and 1.28% on
-VSS.
+against sign-off's 6.30% and 6.38%. On the new grid it reads 1.46% and
+1.06%, against 1.65% and 1.50% from the placed analysis of section 7.4.
+Because an even spread misses the clusters of clock buffers at rail ends
+(design review, PG-5), the estimate is taken as good to half a point, and
+a grid goes into a full run only when the estimate passes 2.0%.
 
 8 Timing budget
 ===============

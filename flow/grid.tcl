@@ -397,7 +397,8 @@ foreach inst [block_instances] {
                 set half [expr {[dbu $macro_tie_width] / 2}]
                 lappend tie_bands [list [$net getName] $reach_x0 [expr {$y - $half}] $reach_x1 [expr {$y + $half}]]
                 set half [expr {[dbu $macro_tie_width] / 2 + [dbu 0.08]}]
-                lappend keepouts [list $reach_x0 [expr {$y - $half}] $reach_x1 [expr {$y + $half}]]
+                lappend keepouts [list [expr {$reach_x0 - [dbu 0.08]}] [expr {$y - $half}] \
+                                       [expr {$reach_x1 + [dbu 0.08]}] [expr {$y + $half}]]
             }
         }
     }
@@ -469,14 +470,22 @@ foreach net {VSS VDD} first_rail {2 1} {
 set macro_ties 0
 set macro_stacks 0
 set stack_vias [lmap name {VIA45 VIA56 VIA67 VIA78} { $tech findVia $name }]
+
+# The tech vias leave pads on M5 to M7 below those layers' minimum area
+# (0.002 and 0.0022 um2), so each pad is drawn out along its layer's
+# direction
+set stack_patches [list \
+    [list [$tech findLayer M5] [dbu 0.012] [dbu 0.046]] \
+    [list [$tech findLayer M6] [dbu 0.038] [dbu 0.016]] \
+    [list [$tech findLayer M7] [dbu 0.016] [dbu 0.038]]]
 set m5_tracks [[$block findTrackGrid [$tech findLayer M5]] getGridX]
 set m5_origin [lindex $m5_tracks 0]
 set m5_pitch  [expr {[lindex $m5_tracks 1] - $m5_origin}]
 set stack_step [dbu 0.512]
 
-proc near_strap {x margin} {
-    global all_straps
-    foreach strap $all_straps {
+proc near_strap {x margin net} {
+    global straps
+    foreach strap [dict get $straps $net] {
         lassign $strap x0 x1
         if {$x > $x0 - $margin && $x < $x1 + $margin} {
             return 1
@@ -485,7 +494,8 @@ proc near_strap {x margin} {
     return 0
 }
 
-# Stack columns on M5 tracks beside the middle free M7 tracks
+# Stack columns on M5 tracks beside the middle free M7 tracks, clear of
+# the straps of their own net, whose stacks pdngen draws
 set columns [dict create]
 foreach inst [block_instances] {
     if {[$inst getOrient] ni {R0 MY}} {
@@ -493,11 +503,13 @@ foreach inst [block_instances] {
     }
     set box [$inst getBBox]
     set first [dbu [expr {$free_x0 + ceil(([microns [$box xMin]] + 0.3 - $free_x0) / $free_step) * $free_step}]]
-    dict set columns $inst {}
-    for {set x $first} {$x < [$box xMax] - [dbu 0.3]} {incr x $stack_step} {
-        set column [expr {$m5_origin + round(double($x - $m5_origin) / $m5_pitch) * $m5_pitch}]
-        if {[near_strap $column [dbu 0.3]]} continue
-        dict lappend columns $inst $column
+    foreach net {VDD VSS} {
+        dict set columns [list $inst $net] {}
+        for {set x $first} {$x < [$box xMax] - [dbu 0.3]} {incr x $stack_step} {
+            set column [expr {$m5_origin + round(double($x - $m5_origin) / $m5_pitch) * $m5_pitch}]
+            if {[near_strap $column [dbu 0.3] $net]} continue
+            dict lappend columns [list $inst $net] $column
+        }
     }
 }
 
@@ -508,9 +520,14 @@ foreach tie $memory_ties {
     odb::dbSBox_create $swire $m8 $reach_x0 [expr {$y - $half}] $reach_x1 [expr {$y + $half}] STRIPE
     incr macro_ties
     incr tie_vias [tie_cuts $swire [dict get $straps [$net getName]] $y $reach_x0 $reach_x1]
-    foreach x [dict get $columns $inst] {
+    foreach x [dict get $columns [list $inst [$net getName]]] {
         foreach via $stack_vias {
             odb::dbSBox_create $swire $via $x $y STRIPE
+        }
+        foreach patch $stack_patches {
+            lassign $patch layer half_x half_y
+            odb::dbSBox_create $swire $layer [expr {$x - $half_x}] [expr {$y - $half_y}] \
+                [expr {$x + $half_x}] [expr {$y + $half_y}] STRIPE
         }
         incr macro_stacks
     }
