@@ -14,8 +14,10 @@ ci: ci-function ci-xcheck check ci-flow ci-faults
 # Function on the RTL
 # ----------------------------------------------------------------------
 
+# The goals include the outline, which only a whole run measures, so they
+# are judged by make signoff
 ci-function:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants,goals --out $(CI_OUT)/function
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(CI_OUT)/function
 
 ci-xcheck:
 	bash tests/reset_xcheck/run.sh
