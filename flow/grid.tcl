@@ -527,7 +527,7 @@ foreach tie $memory_ties {
         foreach patch $stack_patches {
             lassign $patch layer half_x half_y
             odb::dbSBox_create $swire $layer [expr {$x - $half_x}] [expr {$y - $half_y}] \
-                [expr {$x + $half_x}] [expr {$y + $half_y}] STRIPE
+                [expr {$x + $half_x}] [expr {$y + $half_y}] DRCFILL
         }
         incr macro_stacks
     }
