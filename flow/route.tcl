@@ -7,6 +7,7 @@
 set threads [ord::thread_count]
 source $::env(IRT_ROOT)/flow/setup.tcl
 source $::env(IRT_ROOT)/flow/backend.tcl
+source $::env(IRT_ROOT)/flow/markers.tcl
 set_thread_count $threads
 
 # The global step ends in single-corner timing sessions, which the
@@ -107,7 +108,9 @@ foreach mode {func shift} {
 detailed_route \
     -output_drc $backend_reports/9_route_drc.rpt \
     -drc_report_iter_step 5 \
+    -droute_end_iter $route_iterations \
     -verbose 1
+clear_memory_stack_markers $backend_reports/9_route_drc.rpt $log
 
 set antenna_nets [check_antennas -report_file $backend_reports/9_antenna.txt]
 puts $log "antenna violations $antenna_nets"
