@@ -13,6 +13,92 @@ set step $::env(IRT_ECO_STEP)
 
 set upsized_list $build/10_eco_slow_drivers.txt
 
+# Run 11's route left its markers on M6 against the stacks that pdngen
+# draws from a memory's stripes to the straps above it, which the memory
+# stacks' rounds do not remove. Those stacks, over a memory and within
+# 0.2 um of a marker on a supply net, are removed whole in the same way.
+proc remove_strap_stacks_at {markers margin} {
+    set block [ord::get_db_block]
+    set memories {}
+    foreach inst [block_instances] {
+        set box [$inst getBBox]
+        lappend memories [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+    set sites {}
+    set signal_nets [dict create]
+    foreach marker $markers {
+        lassign $marker layer x0 y0 x1 y1 nets
+        set supply 0
+        foreach name $nets {
+            if {$name in {VDD VSS}} {
+                set supply 1
+            } elseif {[set net [$block findNet $name]] ne "NULL"} {
+                dict set signal_nets $name $net
+            }
+        }
+        if {$supply} {
+            lappend sites [list [expr {$x0 - $margin}] [expr {$y0 - $margin}] [expr {$x1 + $margin}] [expr {$y1 + $margin}]]
+        }
+    }
+    set removed 0
+    set slack [dbu 0.03]
+    foreach supply {VDD VSS} {
+        foreach swire [[$block findNet $supply] getSWires] {
+            set centres {}
+            foreach shape [$swire getWires] {
+                if {![$shape isVia] || [$shape getBlockVia] eq "NULL"} continue
+                lassign [$shape getViaXY] x y
+                set over 0
+                foreach memory $memories {
+                    lassign $memory mx0 my0 mx1 my1
+                    if {$x > $mx0 && $x < $mx1 && $y > $my0 && $y < $my1} { set over 1 }
+                }
+                if {!$over} continue
+                foreach site $sites {
+                    lassign $site sx0 sy0 sx1 sy1
+                    if {$x >= $sx0 && $x <= $sx1 && $y >= $sy0 && $y <= $sy1} {
+                        lappend centres [list $x $y]
+                    }
+                }
+            }
+            foreach centre [lsort -unique $centres] {
+                lassign $centre cx cy
+                foreach shape [$swire getWires] {
+                    if {![$shape isVia]} continue
+                    lassign [$shape getViaXY] x y
+                    if {$y == $cy && abs($x - $cx) <= $slack} {
+                        odb::dbSBox_destroy $shape
+                    }
+                }
+                incr removed
+            }
+        }
+    }
+    return [list $removed [dict values $signal_nets]]
+}
+
+proc clear_strap_stack_markers {report log} {
+    global route_iterations
+    for {set round 1} {$round <= 3} {incr round} {
+        set markers [router_markers $report]
+        if {![llength $markers]} break
+        lassign [remove_strap_stacks_at $markers [dbu 0.2]] stacks nets
+        puts $log "strap stack round $round: [llength $markers] markers, stacks removed $stacks, nets routed again [llength $nets]"
+        if {!$stacks} break
+        foreach net $nets {
+            if {[$net getWire] ne "NULL"} {
+                odb::dbWire_destroy [$net getWire]
+            }
+        }
+        detailed_route \
+            -output_drc $report \
+            -drc_report_iter_step 5 \
+            -droute_end_iter $route_iterations \
+            -verbose 1
+    }
+    puts $log "router markers left [llength [router_markers $report]]"
+}
+
 if {$step eq "extract"} {
 
 load_corner_stage 9_route slow
@@ -179,6 +265,7 @@ detailed_route \
     -verbose 1
 
 clear_memory_stack_markers $backend_reports/10_eco_drc.rpt $log
+clear_strap_stack_markers $backend_reports/10_eco_drc.rpt $log
 global_connect
 
 estimate_parasitics -global_routing
