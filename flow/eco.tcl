@@ -77,14 +77,16 @@ proc remove_strap_stacks_at {markers margin} {
     return [list $removed [dict values $signal_nets]]
 }
 
-proc clear_strap_stack_markers {report log} {
-    global route_iterations
-    for {set round 1} {$round <= 3} {incr round} {
+# Both kinds of stack at the markers go in one round, and each round
+# routes the markers' nets again for at most 10 iterations
+proc clear_stack_markers {report log} {
+    for {set round 1} {$round <= 2} {incr round} {
         set markers [router_markers $report]
         if {![llength $markers]} break
-        lassign [remove_strap_stacks_at $markers [dbu 0.2]] stacks nets
-        puts $log "strap stack round $round: [llength $markers] markers, stacks removed $stacks, nets routed again [llength $nets]"
-        if {!$stacks} break
+        lassign [remove_memory_stacks_at $markers [dbu 0.2]] memory_stacks nets
+        lassign [remove_strap_stacks_at $markers [dbu 0.2]] strap_stacks
+        puts $log "stack round $round: [llength $markers] markers, memory stacks removed $memory_stacks, strap stacks removed $strap_stacks, nets routed again [llength $nets]"
+        if {!$memory_stacks && !$strap_stacks} break
         foreach net $nets {
             if {[$net getWire] ne "NULL"} {
                 odb::dbWire_destroy [$net getWire]
@@ -93,7 +95,7 @@ proc clear_strap_stack_markers {report log} {
         detailed_route \
             -output_drc $report \
             -drc_report_iter_step 5 \
-            -droute_end_iter $route_iterations \
+            -droute_end_iter 10 \
             -verbose 1
     }
     puts $log "router markers left [llength [router_markers $report]]"
@@ -264,8 +266,7 @@ detailed_route \
     -droute_end_iter $route_iterations \
     -verbose 1
 
-clear_memory_stack_markers $backend_reports/10_eco_drc.rpt $log
-clear_strap_stack_markers $backend_reports/10_eco_drc.rpt $log
+clear_stack_markers $backend_reports/10_eco_drc.rpt $log
 global_connect
 
 estimate_parasitics -global_routing
