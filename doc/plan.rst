@@ -162,16 +162,34 @@ Die area                              24,748.7 um2
 ===================================== ==================
 
 The order banks stand flush with the north edge of the core in two
-back-to-back pairs (R0 beside MY), so that every bank's pin edge faces a
-logic region. This leaves three regions: the west region with the control
-port, the clock root and the reset synchronizers beside their pins, the
-center region with the update datapath, inference and, in its south half,
-the ranking, and the east region. The channel at every bank's pin edge is
-at least 10 um wide. The four level files stand along the north edge of
-the center region, pins facing the datapath, spaced 24.5 um apart so that
-no bump feeds two of them. The strip south of the banks holds the ingress
-and alert egress registers beside their pins and the alert queue at its
-center. Soft blockages keep logic out of gaps too narrow to route.
+back-to-back pairs (R0 beside MY), so that every bank's pin edge faces the
+logic. The channel at every bank's pin edge is at least 10 um wide. The
+four level files stand along the north edge between the pairs, pins
+facing the datapath, spaced 24.5 um apart so that no bump feeds two of
+them. Soft blockages keep logic out of gaps too narrow to route.
+
+The logic is placed by the timing-driven global placer with no regions.
+Region constraints with groups for control, ingress, egress and the alert
+queue made global placement diverge on run 03 (GPL-0302 and GPL-0305), so
+the flow sets none. The placer gathers those units in one mass at the
+center, between the level files and the south edge, and leaves the strip
+south of the order banks nearly empty, although the south edge carries
+the event and alert pins there too. The port paths still meet their
+budgets with margin. The figures below were measured on the routed blocks
+(wire length by sign-off, port-path slack at SS in the functional mode
+from the flow's extraction, the densest 20 um bin by the own utilization
+script).
+
+============================== ==================== ====================
+Figure                         Run 09               Run 11
+============================== ==================== ====================
+Signal wire length             425,278 um           430,809 um
+Event input paths, slack       +39.4 ps             not measured
+Alert ready input, slack       +10.9 ps             not measured
+Event and alert outputs, slack +174.0 ps            not measured
+AXI inputs and outputs, slack  +553.3 ps            not measured
+Densest 20 um bin              0.685                not measured
+============================== ==================== ====================
 
 The south edge carries 196 pins (128 event bits, 64 alert bits and four
 handshakes) at about 1.1 um on average, in the decoder's order: event lane

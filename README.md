@@ -8,70 +8,69 @@ infers each order's hidden quantity, ranks the 48 largest reserves and
 returns alerts to the decoder. It is a hard macro in the ASAP7 kit at
 1.0 GHz (SS, 0.63 V, 100 C), placed four times in the accelerator.
 
-![Routed layout](runs/run09_layout.png)
+![Routed layout of run 09](runs/run09_layout.png)
 
 ## Status
 
-The RTL is frozen at commit `47a561e`, and the block has been taken
-through the whole flow to GDS and the full sign-off run. The block is
-**not signed off**. The sign-off run of run 09 passed 25 checks and
-failed three (ir, clocks and electrical), whose items now stand in
-`signoff/pending`. Every figure below comes from run 09, built with
-`make backend` and `make signoff` from the flow of commit `d367947`,
-unless its row names another source.
+The RTL is frozen at commit `47a561e`. The block is **not signed off**.
+Run 11 was built with `make backend` from the flow of commit `b16fc85`
+(its route stage restarted once within the run, as recorded in
+`runs/run11_signoff.rst`), and `make signoff-run` gave SIGNOFF FAIL:
+24 checks pass, `electrical` is open on one pin, and `drc` fails on new
+M6 and M8 faults of the rebuilt grid. The committed views were then
+renewed from run 11, and `rebuilt` and `record` were not run again. The
+own checks of `make signoff` were not run on run 11, and release 1.0 has
+not been made. Figures below come from run 11 unless the row names run 09.
 
-| Target                        | Limit                  | Measured                         | Source                        |
-|-------------------------------|------------------------|----------------------------------|-------------------------------|
-| Sustained event rate          | 500 per 1,000 cycles   | 500                              | bench `+test=workload`        |
-| Latency, accepted to alert    | at most 11 cycles      | 8                                | every bench run               |
-| Setup, every mode and corner  | slack >= 0             | +13.8 ps, worst                  | sign-off `slack`              |
-| Hold, every mode and corner   | slack >= 0             | +6.3 ps, worst                   | sign-off `slack`              |
-| Clock-pin slew at TT          | at most 60 ps          | 71.7 ps, 13 of 6,998 pins        | sign-off `clocks` (open)      |
-| Port register skew            | within 50 ps of mean   | 53.4 ps, 1 of 702 registers      | sign-off `clocks` (open)      |
-| Slew at cell pins             | Liberty's 320 ps       | 383 ps at SS, 92 scan enable pins | sign-off `electrical` (open) |
-| Static IR drop                | at most 2.5% a rail    | 6.30% VDD, 6.38% VSS (estimate)  | sign-off `ir` (open)          |
-| Power on the workload at TT   | none                   | 63.0 mW (estimate)               | sign-off `power`              |
-| DRC, LVS, routing             | clean                  | pass (DRC on 56 of 276 windows)  | sign-off                      |
-| Final netlist against RTL     | equal                  | pass                             | sign-off `rtl`, `equiv`       |
-| Outline                       | 2:1 at 52%             | 222.48 x 111.24 um, 52.0%        | frozen netlist                |
-| Cells                         | about 50,000           | 53,914 placed, 43,371 synthesized | run 09                       |
-| Utilization after routing     | none                   | 58.7%, worst 20 um bin 0.685     | `scripts/utilization`         |
-| SLVT share                    | at most 35%            | 19.6%                            | `scripts/vt_mix`              |
-| Scan chains                   | 16, at most 500        | 16 of 437 or 438, flushed        | `tests/scan`                  |
-| Coverage, lines and branches  | 90%                    | 100%                             | sign-off `coverage`           |
-| Mutants caught                | 85% and 70%            | 28 of 30, 20 of 20               | sign-off `mutants`            |
-| Manufacturability rules       | all three              | padding and M7 tracks pass, clock trunk fails | `scripts/rule_report` |
+| Target                        | Limit                  | Measured                          | Run, commit         |
+|-------------------------------|------------------------|-----------------------------------|---------------------|
+| Sustained event rate          | 500 per 1,000 cycles   | 500                               | 11, `b16fc85`       |
+| Latency, accepted to alert    | at most 11 cycles      | 8                                 | 11, `b16fc85`       |
+| Setup, every mode and corner  | slack >= 0             | +8.3 ps                           | 11, `b16fc85`       |
+| Hold, every mode and corner   | slack >= 0             | +3.8 ps                           | 11, `b16fc85`       |
+| Clock-pin slew at TT          | at most 60 ps          | 56.3 ps, pass                     | 11, `b16fc85`       |
+| Port register skew            | within 50 ps of mean   | pass                              | 11, `b16fc85`       |
+| Slew at cell pins             | Liberty's 320 ps       | 323.3 ps on one pin (open)        | 11, `b16fc85`       |
+| Static IR drop                | at most 2.5% a rail    | 1.71% worst rail (estimate)       | 11, `b16fc85`       |
+| Power on the workload at TT   | none                   | 63.1 mW (estimate)                | 11, `b16fc85`       |
+| Routing, LVS                  | clean                  | pass                              | 11, `b16fc85`       |
+| DRC                           | clean                  | fails on M6 and M8 (open)         | 11, `b16fc85`       |
+| Final netlist against RTL     | equal                  | pass                              | 11, `b16fc85`       |
+| Outline                       | 24,748.0 to 24,749.4 um2, 2:1 | 24,749 um2, 2.000          | 11, `b16fc85`       |
+| Coverage, lines and branches  | 90%                    | 100%                              | 11, `b16fc85`       |
+| Mutants caught                | 85% and 70%            | 30 of 30, 20 of 20                | 11, `b16fc85`       |
+| Manufacturability rules       | all three              | clock trunk fails (run 09)        | `scripts/rule_report` |
 
 Figures that involve the memories rest on their typical-only timing
-views and their budgeted power, and are estimates. The runs are recorded
-in `runs/`. The specification's `cells = 100000` is a ceiling at twice the planned
-50,000 instances, since synthesis settings alone move the count by half;
-`make ci` holds the synthesized netlist to a tighter bar of its own,
-75,000 cells.
+views and their budgeted power, and are estimates. The specification's
+`cells = 100000` is a ceiling at twice the planned 50,000 instances;
+`make ci` holds the synthesized netlist to a tighter bar of 75,000.
 
 ## Open items
 
-Each open item stands in `signoff/pending` with its figure, and run 09's
-record (`runs/run09_signoff.rst`) gives its cause.
+Each open item stands in `signoff/pending`.
 
-- Static IR drop is 6.30% on VDD and 6.38% on VSS, worst at the level
-  files, against 2.5%. Each level file has one strap of each net over it,
-  and its current runs 20 to 35 um along that strap.
-- Clock-pin slew at the typical corner reaches 71.7 ps on 13 pins behind
-  the rank's clock gates, and one scan chain head in the rank is clocked
-  53.4 ps after the mean of the port registers.
-- The scan enable tree reaches 383 ps of slew at SS on 92 pins, which the
-  change order's repair at the fast corner does not see.
-- The own rule report finds 464 short pieces of clock trunk wire on M2 to
-  M4 near buffer pins.
-- Logic does not sit in the regions of the floorplan plan. Region
-  constraints with groups made global placement diverge, so the flow
-  leaves them out (`runs/run03_grid_and_regions.rst`).
-- Two mutants survive, an inverted level file write clock and a reset
-  synchronizer output stuck at 1 in the scrub logic. Neither is visible
-  at the ports, and no test catches them yet.
+- DRC on run 11 breaks M6.AUX.3 and four M8 rules around the VSS strap
+  beside level file 0, where the memory ties' reach meets the added rail
+  stacks of the new grid.
+- One clock-side pin of the divider reads 323.3 ps of slew at SS.
+- The clock trunk rule of the own rule report fails (run 09), after
+  three attempts (`runs/run11_signoff.rst`).
+- The own checks, the views' rebuilt check and the record of run 11 were
+  not run after the views were renewed, and release 1.0 is not made.
 - The block was analyzed alone. The four copies at the top and their
   shared bump map were not.
+
+## Hand-off views
+
+`make views BUILD=build/NAME` writes every view of a finished run into
+`build/NAME/views/`: the GDS, an abstract LEF, the final netlist with
+and without supply pins, SPEF, Liberty timing models at SS, TT and FF,
+the SDC of each mode and the rule report of the same database. `make
+signoff` builds them first. The abstract LEF and the three Liberty files
+are committed in `views/` (generated by `flow/views.tcl`, from run 11),
+and sign-off checks that they equal the rebuilt ones.
+`doc/integration.rst` is the datasheet for placing the block.
 
 ## Layout of the repository
 
@@ -102,14 +101,12 @@ The test command, which CI runs, is
 
     make ci
 
-It runs the sign-off's function checks on the RTL (design, bench,
-coverage, mutants and goals), the four-state reset check, the flow
+It runs the sign-off's function checks on the RTL (design, bench, coverage and mutants; the goals need a whole run), the four-state reset check, the flow
 through placement with its own checks (unconstrained endpoints, unmatched
 constraints, illegal placement, open supplies), the floorplan and scan
 targets, the bump feed points against the grid, the Vt mix, the scan
 flush through every chain, the failure cases of the own checks, and
-`signoff run --early` on the placed database. It took 13 minutes on 8
-threads on a clean checkout of commit `d367947`.
+`signoff run --early` on the placed database. It took 874 s on a clean checkout of commit `b16fc85`.
 
 `make backend` continues from the placed database through the clock
 tree, global and detailed routing, the hold change order on the routed
