@@ -61,7 +61,7 @@ endef
 
 $(eval $(call stage_hash,1_synth,$(RTL) $(ROOT)/flow/config.mk $(ROOT)/flow/synth.sdc $(ROOT)/constraints/func.sdc $(ROOT)/constraints/common.sdc,$(DONT_USE)))
 $(eval $(call stage_hash,2_floorplan,$(BUILD)/1_synth.v $(ROOT)/flow/floorplan.tcl $(SETUP) $(CONSTRAINTS)))
-$(eval $(call stage_hash,3_pdn,$(BUILD)/2_floorplan.odb $(ROOT)/flow/pdn.tcl $(ROOT)/flow/grid.tcl $(ROOT)/flow/ir_estimate.tcl $(SETUP)))
+$(eval $(call stage_hash,3_pdn,$(BUILD)/2_floorplan.odb $(ROOT)/flow/pdn.tcl $(ROOT)/flow/grid.tcl $(ROOT)/flow/grid_check.tcl $(ROOT)/flow/ir_estimate.tcl $(SETUP)))
 $(eval $(call stage_hash,4_scan,$(BUILD)/3_pdn.odb $(ROOT)/flow/scan.tcl $(SETUP) $(wildcard $(ROOT)/flow/scan_insert.tcl)))
 $(eval $(call stage_hash,5_gplace,$(BUILD)/4_scan.odb $(ROOT)/flow/gplace.tcl $(ROOT)/flow/padding.tcl $(SETUP) $(wildcard $(ROOT)/flow/scan_stitch.tcl)))
 $(eval $(call stage_hash,6_place,$(BUILD)/5_gplace.odb $(ROOT)/flow/place.tcl $(ROOT)/flow/scan_enable.tcl $(ROOT)/flow/padding.tcl $(SETUP)))

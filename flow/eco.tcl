@@ -64,8 +64,14 @@ proc remove_strap_stacks_at {markers margin} {
             foreach centre [lsort -unique $centres] {
                 lassign $centre cx cy
                 foreach shape [$swire getWires] {
-                    if {![$shape isVia]} continue
-                    lassign [$shape getViaXY] x y
+                    if {[$shape isVia]} {
+                        lassign [$shape getViaXY] x y
+                    } elseif {[$shape getWireShapeType] eq "DRCFILL"} {
+                        set x [expr {([$shape xMin] + [$shape xMax]) / 2}]
+                        set y [expr {([$shape yMin] + [$shape yMax]) / 2}]
+                    } else {
+                        continue
+                    }
                     if {$y == $cy && abs($x - $cx) <= $slack} {
                         odb::dbSBox_destroy $shape
                     }
@@ -250,21 +256,35 @@ foreach net [dict values $touched] {
 puts $log "cells added, resized or moved $changed_cells, nets rerouted [dict size $touched]"
 global_route -end_incremental -congestion_report_file $backend_reports/10_eco_congestion.rpt
 
-# An incremental route of the touched nets stopped twice on run 08 on a
-# pin left without an access point (DRT-1231), each time on an unchanged
-# flop among the new cells. Every signal wire is therefore
-# destroyed, and the whole block is routed again from its guides, which
-# the incremental global route has brought up to date.
-foreach net [$block getNets] {
-    if {[$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} continue
-    odb::dbWire_destroy [$net getWire]
-}
+# Only the touched nets are routed again, so the clock trunks and every
+# other wire keep their routes. An incremental route stopped twice on
+# run 08 on a pin left without an access point (DRT-1231), each time on
+# an unchanged flop beside the new cells, so that error falls back to
+# routing the whole block again from its guides.
 set_routing_layers -signal M2-M7 -clock M5-M7
-detailed_route \
-    -output_drc $backend_reports/10_eco_drc.rpt \
-    -drc_report_iter_step 5 \
-    -droute_end_iter $route_iterations \
-    -verbose 1
+if {[catch {
+    detailed_route \
+        -output_drc $backend_reports/10_eco_drc.rpt \
+        -drc_report_iter_step 5 \
+        -droute_end_iter $route_iterations \
+        -verbose 1
+} message]} {
+    if {![string match *DRT-1231* $message]} {
+        error $message
+    }
+    puts $log "incremental route stopped ($message), whole block routed again"
+    foreach net [$block getNets] {
+        if {[$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} continue
+        odb::dbWire_destroy [$net getWire]
+    }
+    detailed_route \
+        -output_drc $backend_reports/10_eco_drc.rpt \
+        -drc_report_iter_step 5 \
+        -droute_end_iter $route_iterations \
+        -verbose 1
+} else {
+    puts $log "incremental route of the touched nets"
+}
 
 clear_stack_markers $backend_reports/10_eco_drc.rpt $log
 global_connect

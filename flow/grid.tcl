@@ -138,6 +138,24 @@ if {![llength $template_vias]} {
     error "grid: no rail stack found to copy"
 }
 
+# pdngen also draws fill patches that square off and enlarge the
+# stack's pads on M4 and M6 to M8, and a copy without them leaves bent
+# and undersized pads (run 11: 648 on each of M4, M6 and M7)
+set template_fills {}
+foreach swire [[$template_swire getNet] getSWires] {
+    foreach shape [$swire getWires] {
+        if {[$shape isVia] || [$shape getWireShapeType] ne "DRCFILL"} continue
+        set center_x [expr {([$shape xMin] + [$shape xMax]) / 2}]
+        set center_y [expr {([$shape yMin] + [$shape yMax]) / 2}]
+        if {abs($center_y - $template_y) > [dbu 0.02] || abs($center_x - $template_x) > [dbu 0.15]} continue
+        lappend template_fills [list [$shape getTechLayer] [expr {[$shape xMin] - $template_x}] \
+            [expr {[$shape yMin] - $template_y}] [expr {[$shape xMax] - $template_x}] [expr {[$shape yMax] - $template_y}]]
+    }
+}
+if {![llength $template_fills]} {
+    error "grid: the rail stack to copy has no fill patches"
+}
+
 set template_dx [lmap entry $template_vias { lindex $entry 2 }]
 set template_west [expr {[tcl::mathfunc::min {*}$template_dx] - [dbu 0.05]}]
 set template_east [expr {[tcl::mathfunc::max {*}$template_dx] + [dbu 0.05]}]
@@ -165,6 +183,11 @@ foreach net {VDD VSS} {
             foreach entry $template_vias {
                 lassign $entry kind via dx
                 odb::dbSBox_create $swire $via [expr {$x + $dx}] $y STRIPE
+            }
+            foreach fill $template_fills {
+                lassign $fill layer fx0 fy0 fx1 fy1
+                odb::dbSBox_create $swire $layer [expr {$x + $fx0}] [expr {$y + $fy0}] \
+                    [expr {$x + $fx1}] [expr {$y + $fy1}] DRCFILL
             }
             dict set stacked [list $net $center $y] 1
             incr added_stacks
@@ -622,6 +645,131 @@ foreach intrusion [lsort -unique [reserved_track_intrusions]] {
 }
 if {[llength [reserved_track_intrusions]]} {
     error "grid: supply vias still touch a reserved M7 track"
+}
+
+# ----------------------------------------------------------------------
+# M8 pads beside the memory ties
+# ----------------------------------------------------------------------
+
+# Where a memory's ties cross a strap, the logic ties stop at the reach
+# keepout, and the rail stacks there keep only their own M8 pad, below
+# the layer's area and within spacing of a tie (run 11: M8.A.1, M8.L.1,
+# M8.S.1 and M8.W.1 beside level file 0). Each such pad is joined to the
+# nearest tie of its net above or below by a bar as wide as the pad.
+# A pad that no bar can reach clear of the other net loses its stack,
+# and its rail is fed by the strap's other rails through the M1 and M2
+# rails.
+source $::env(IRT_ROOT)/flow/grid_check.tcl
+
+proc m8_bar_is_clear {bar net shapes spacing} {
+    lassign $bar bx0 by0 bx1 by1
+    foreach shape $shapes {
+        lassign $shape other_net kind box
+        lassign $box x0 y0 x1 y1
+        if {$x0 > $bx1 + $spacing || $x1 < $bx0 - $spacing || $y0 > $by1 + $spacing || $y1 < $by0 - $spacing} continue
+        lassign [grid_gap $bar $box] dx dy
+        if {$other_net ne $net} {
+            if {($dx == 0 || $dy == 0) && max($dx, $dy) < $spacing} {
+                return 0
+            }
+        } elseif {($dx == 0 && $dy > 0 && $dy < $spacing) || ($dy == 0 && $dx > 0 && $dx < $spacing)} {
+            return 0
+        }
+    }
+    return 1
+}
+
+proc m8_nearby {y0 y1} {
+    global m8_bins
+    set nearby {}
+    for {set bin [expr {$y0 / 1000 - 1}]} {$bin <= $y1 / 1000 + 1} {incr bin} {
+        if {[dict exists $m8_bins $bin]} {
+            lappend nearby {*}[dict get $m8_bins $bin]
+        }
+    }
+    return $nearby
+}
+
+set m8_spacing [expr {[$m8 getSpacing] + [dbu 0.02]}]
+set m8_min_width [$m8 getWidth]
+set m8_bars 0
+set m8_dropped {}
+set m8_groups [grid_pad_groups $m8 m8_shapes]
+set m8_bins [dict create]
+foreach shape $m8_shapes {
+    lassign [lindex $shape 2] x0 y0 x1 y1
+    for {set bin [expr {$y0 / 1000}]} {$bin <= $y1 / 1000} {incr bin} {
+        dict lappend m8_bins $bin $shape
+    }
+}
+foreach group $m8_groups {
+    if {![llength [grid_group_faults $m8 $group $m8_shapes]]} continue
+    lassign $group net bbox boxes others
+    lassign $bbox x0 y0 x1 y1
+    set nearby [m8_nearby $y0 $y1]
+    set options {}
+    foreach shape $nearby {
+        lassign $shape wire_net kind wire
+        if {$kind ne "wire" || $wire_net ne $net} continue
+        lassign $wire wx0 wy0 wx1 wy1
+        if {$wx0 > $x0 || $wx1 < $x1 || $wy0 > $y1 + [dbu 0.5] || $wy1 < $y0 - [dbu 0.5]} continue
+        if {$wy1 <= $y1} {
+            set bar [list $x0 [expr {min($y0, $wy1)}] $x1 [expr {max($y1, $wy1 + $m8_min_width)}]]
+            set distance [expr {$y0 - $wy1}]
+        } else {
+            set bar [list $x0 [expr {min($y0, $wy0 - $m8_min_width)}] $x1 [expr {max($y1, $wy0)}]]
+            set distance [expr {$wy0 - $y1}]
+        }
+        lappend options [list $distance $bar]
+    }
+    set placed 0
+    foreach option [lsort -integer -index 0 $options] {
+        set bar [lindex $option 1]
+        lassign $bar bx0 by0 bx1 by1
+        if {![m8_bar_is_clear $bar $net [m8_nearby $by0 $by1] $m8_spacing]} continue
+        set swire [odb::dbSWire_create [$block findNet $net] ROUTED]
+        odb::dbSBox_create $swire $m8 {*}$bar DRCFILL
+        for {set bin [expr {$by0 / 1000}]} {$bin <= $by1 / 1000} {incr bin} {
+            dict lappend m8_bins $bin [list $net pad $bar]
+        }
+        incr m8_bars
+        set placed 1
+        break
+    }
+    if {!$placed} {
+        lappend m8_dropped [list $net [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}]]
+    }
+}
+
+# A dropped pad takes its whole stack, cuts and patches, down to M2
+set dropped_sites [dict create]
+foreach site $m8_dropped {
+    lassign $site net site_x site_y
+    dict lappend dropped_sites [list $net $site_y] $site_x
+    puts "grid: rail stack of $net at [microns $site_x] [microns $site_y] has no clear M8 bar and is removed"
+}
+foreach net {VDD VSS} {
+    foreach swire [[$block findNet $net] getSWires] {
+        foreach shape [$swire getWires] {
+            if {![$shape isVia] && [$shape getWireShapeType] ne "DRCFILL"} continue
+            lassign [shape_center $shape] x y
+            if {![dict exists $dropped_sites [list $net $y]]} continue
+            foreach site_x [dict get $dropped_sites [list $net $y]] {
+                if {abs($x - $site_x) <= [dbu 0.15]} {
+                    odb::dbSBox_destroy $shape
+                    break
+                }
+            }
+        }
+    }
+}
+set m8_dropped [llength $m8_dropped]
+
+set grid_faults [grid_shape_faults {M4 M5 M6 M7 M8} grid_fault_examples]
+dict for {kind count} $grid_faults {
+    if {$count} {
+        error "grid: $count $kind pads or patches, first [lindex $grid_fault_examples 0]"
+    }
 }
 
 foreach net {VDD VSS} {

@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------
-# markers.tcl : memory stacks cleared at router markers
+# markers.tcl : router markers and memory stack removal
 # ----------------------------------------------------------------------
 
 # Runs 09 and earlier routed clean within eight iterations, and run 10
@@ -49,20 +49,27 @@ proc remove_memory_stacks_at {markers margin} {
             lappend sites [list [expr {$x0 - $margin}] [expr {$y0 - $margin}] [expr {$x1 + $margin}] [expr {$y1 + $margin}]]
         }
     }
+    # Only stacks over a memory, since the rail stacks over the logic use
+    # the same tech vias and carry fill patches centred on their cuts
+    set memories {}
+    foreach inst [block_instances] {
+        set box [$inst getBBox]
+        lappend memories [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
     set centres [dict create]
     foreach supply {VDD VSS} {
         foreach swire [[$block findNet $supply] getSWires] {
             foreach shape [$swire getWires] {
-                if {[$shape isVia]} {
-                    set via [$shape getTechVia]
-                    if {$via eq "NULL" || [$via getName] ni $stack_names} continue
-                    lassign [$shape getViaXY] x y
-                } elseif {[$shape getWireShapeType] eq "DRCFILL"} {
-                    set x [expr {([$shape xMin] + [$shape xMax]) / 2}]
-                    set y [expr {([$shape yMin] + [$shape yMax]) / 2}]
-                } else {
-                    continue
+                if {![$shape isVia]} continue
+                set via [$shape getTechVia]
+                if {$via eq "NULL" || [$via getName] ni $stack_names} continue
+                lassign [$shape getViaXY] x y
+                set over 0
+                foreach memory $memories {
+                    lassign $memory mx0 my0 mx1 my1
+                    if {$x > $mx0 && $x < $mx1 && $y > $my0 && $y < $my1} { set over 1 }
                 }
+                if {!$over} continue
                 foreach site $sites {
                     lassign $site sx0 sy0 sx1 sy1
                     if {$x >= $sx0 && $x <= $sx1 && $y >= $sy0 && $y <= $sy1} {
@@ -93,32 +100,4 @@ proc remove_memory_stacks_at {markers margin} {
         incr removed
     }
     return [list $removed [dict values $signal_nets]]
-}
-
-# Signal wires over the busiest level file could not clear the M5 to M7
-# pads of the memory stacks (12 markers on M6 over level file 2 in run
-# 10). Each memory stack within 0.2 um of a marker on a supply net is
-# removed whole, the marker's signal nets are routed again, and the round
-# is repeated while markers remain. A stack carries 1/2,400 of a memory's
-# current, so the drop does not change.
-proc clear_memory_stack_markers {report log} {
-    global route_iterations
-    for {set round 1} {$round <= 3} {incr round} {
-        set markers [router_markers $report]
-        if {![llength $markers]} break
-        lassign [remove_memory_stacks_at $markers [dbu 0.2]] stacks nets
-        puts $log "marker round $round: [llength $markers] markers, memory stacks removed $stacks, nets routed again [llength $nets]"
-        if {!$stacks} break
-        foreach net $nets {
-            if {[$net getWire] ne "NULL"} {
-                odb::dbWire_destroy [$net getWire]
-            }
-        }
-        detailed_route \
-            -output_drc $report \
-            -drc_report_iter_step 5 \
-            -droute_end_iter $route_iterations \
-            -verbose 1
-    }
-    puts $log "router markers left [llength [router_markers $report]]"
 }

@@ -16,6 +16,9 @@ puts $report [format "%-28s %10d" "memory stacks to M8" $macro_stacks]
 puts $report [format "%-28s %10d" "reserved M7 tracks" [llength $reserved_boxes]]
 puts $report [format "%-28s %10d" "rail stacks added" $added_stacks]
 puts $report [format "%-28s %10d" "stacks removed at rail ends" $removed_stacks]
+puts $report [format "%-28s %10d" "rail stack M8 bars" $m8_bars]
+puts $report [format "%-28s %10d" "rail stacks without a bar" $m8_dropped]
+puts $report [format "%-28s %10s" "pad and patch faults" [join [dict values $grid_faults] /]]
 close $report
 
 save_stage 3_pdn

@@ -43,6 +43,28 @@ foreach {tie port} {TIELOx1_ASAP7_75t_L L TIEHIx1_ASAP7_75t_L H} {
 }
 estimate_parasitics -placement
 repair_design -slew_margin 20 -cap_margin 20
+
+# Outputs held constant by a tie cell keep the BUFx2 from synthesis,
+# which repair_design leaves alone because the net carries no timing.
+# Sign-off still reads its slew into the port load (323 ps on
+# s_axi_bresp[1] in run 11, against 320 ps), so each takes a BUFx4.
+set constant_outputs 0
+foreach bterm [[ord::get_db_block] getBTerms] {
+    if {[$bterm getIoType] ne "OUTPUT" || [set net [$bterm getNet]] eq "NULL"} continue
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} continue
+    set inst [$driver getInst]
+    if {![regexp {^BUFx2_ASAP7_75t_(\w+)$} [[$inst getMaster] getName] -> vt]} continue
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isInputSignal] || [set input [$iterm getNet]] eq "NULL"} continue
+        set source [$input getFirstOutput]
+        if {$source ne "NULL" && [string match TIE* [[[$source getInst] getMaster] getName]]} {
+            $inst swapMaster [[ord::get_db] findMaster BUFx4_ASAP7_75t_$vt]
+            incr constant_outputs
+        }
+    }
+}
+puts "place: constant output drivers upsized $constant_outputs"
 detailed_placement
 
 # ----------------------------------------------------------------------

@@ -110,7 +110,11 @@ detailed_route \
     -drc_report_iter_step 5 \
     -droute_end_iter $route_iterations \
     -verbose 1
-clear_memory_stack_markers $backend_reports/9_route_drc.rpt $log
+
+# Run 11's rounds of clearing memory stacks at the markers took 30
+# minutes and left more markers than they found (12, then 40), so the
+# markers are left to the change order and its own rounds
+puts $log "router markers left [llength [router_markers $backend_reports/9_route_drc.rpt]]"
 
 set antenna_nets [check_antennas -report_file $backend_reports/9_antenna.txt]
 puts $log "antenna violations $antenna_nets"
