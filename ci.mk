@@ -54,3 +54,4 @@ ci-faults: $(BUILD)/6_place.odb
 	bash tests/cases/port_skew_no_tree.sh $(BUILD)/6_place.odb
 	bash tests/cases/ir_map_unparsed.sh
 	bash tests/cases/regfile_wclk_inverted.sh
+	bash tests/cases/grid_pads_fill_removed.sh $(BUILD)/3_pdn.odb

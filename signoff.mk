@@ -32,6 +32,7 @@ OWN_CHECKS := \
     "python3 tests/scan/scan_flush.py $(BUILD)/final.odb $(BUILD)/scan_chains.txt --work build/scan/final" \
     "bash tests/reset_xcheck/run.sh" \
     "scripts/rule_report $(BUILD)/final.odb $(OWN_REPORTS)/rule_report.txt" \
+    "scripts/grid_pads $(BUILD)/final.odb" \
     "scripts/vt_mix $(BUILD)/final.odb" \
     "scripts/utilization $(BUILD)/final.odb" \
     "scripts/port_skew --spef $(BUILD)/final.spef --report $(OWN_REPORTS)/port_skew.txt $(BUILD)/final.odb" \

@@ -220,15 +220,30 @@ reaches two more VDD straps with all 44 of its VDD ties, and two more VSS
 straps with 7 of its 44 VSS ties, because the VDD rail stacks beside it
 block the rest. Where a rail ends inside
 a strap beside a memory halo, pdngen leaves out that crossing's stack, and
-the flow adds a copy of a regular rail stack there. The shapes are listed
-below.
+the flow adds a copy of a regular rail stack there, together with the
+fill patches that pdngen draws to square off its pads on M4 and M6 to M8.
+
+Where a memory's ties cross a strap, the logic ties stop at the reach
+keepout, and a rail stack there would keep only its own M8 pad, below the
+layer's area and within spacing of a tie. Each such pad is joined to the
+nearest tie of its net above or below by a bar as wide as the pad (222
+bars on the floorplan of run 12). The pdn stage then checks every group
+of touching pads and patches that no strap, tie or pin of its net
+contains. It must be one rectangle, at least the layer's width and area,
+the layer's spacing away from every other supply shape and clear of the
+other net, and the stage fails otherwise. The floorplan of run 11 fails
+this check on 648 groups on each of M4, M6 and M7 and on 887 on M8 (the
+sign-off DRC faults of that run), and that of run 12 on none. The shapes
+are listed below.
 
 ============================ ==============================================
 Layer                        Shapes
 ============================ ==============================================
 M1, M2                       Rails, 18 nm, every row
-M2 to M9                     One single-cut stack at each rail crossing
+M2 to M9                     One single-cut stack at each rail crossing,
+                             with fill patches on M4 and M6 to M8
 M8                           0.224 um ties on every rail
+M8 at memory tie crossings   Bars from rail stack pads to the nearest tie
 M4 to M8 over memories       Single-cut stacks every 0.512 um on each stripe
 M8 over memories             0.34 um ties on every M4 supply stripe, to the
                              nearest own strap beyond the halo
