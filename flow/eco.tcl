@@ -83,10 +83,11 @@ proc remove_strap_stacks_at {markers margin} {
     return [list $removed [dict values $signal_nets]]
 }
 
-# Both kinds of stack at the markers go in one round, and each round
-# routes the markers' nets again for at most 10 iterations
+# Both kinds of stack at the markers go in one round, which routes the
+# markers' nets again for at most 10 iterations. Run 11's second round
+# found its markers away from any stack and removed nothing.
 proc clear_stack_markers {report log} {
-    for {set round 1} {$round <= 2} {incr round} {
+    for {set round 1} {$round <= 1} {incr round} {
         set markers [router_markers $report]
         if {![llength $markers]} break
         lassign [remove_memory_stacks_at $markers [dbu 0.2]] memory_stacks nets
