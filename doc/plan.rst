@@ -180,16 +180,31 @@ budgets with margin. The figures below were measured on the routed blocks
 from the flow's extraction, the densest 20 um bin by the own utilization
 script).
 
-============================== ==================== ====================
-Figure                         Run 09               Run 11
-============================== ==================== ====================
-Signal wire length             425,278 um           430,809 um
-Event input paths, slack       +39.4 ps             not measured
-Alert ready input, slack       +10.9 ps             not measured
-Event and alert outputs, slack +174.0 ps            not measured
-AXI inputs and outputs, slack  +553.3 ps            not measured
-Densest 20 um bin              0.685                not measured
-============================== ==================== ====================
+============================== ============ ============ ============
+Figure                         Run 09       Run 11       Run 12
+============================== ============ ============ ============
+Signal wire length             425,278 um   430,809 um   431,163 um
+Event input paths, slack       +39.4 ps     +71.2 ps     +73.9 ps
+Alert ready input, slack       +10.9 ps     +44.9 ps     +59.7 ps
+Event outputs, slack           +174.0 ps    +133.6 ps    +152.2 ps
+Alert outputs, slack           +204.7 ps    +186.8 ps    +177.0 ps
+AXI inputs, slack              +553.3 ps    +533.6 ps    +548.4 ps
+AXI outputs, slack             +653.4 ps    +648.5 ps    +647.5 ps
+``ctrl_phase``, slack          +326.0 ps    +321.9 ps    +310.8 ps
+Densest 20 um bin              0.685        0.700        0.700
+============================== ============ ============ ============
+
+Between runs 09 and 11 the mean clock arrival at the registers, from which
+the port delays count, came 25.9 ps earlier at SS (321.5 ps against
+347.4 ps), which moves about 26 ps of slack from the outputs to the
+inputs. The event input path also became 13.3 ps shorter, and the
+clock-to-port path of ``event_ready`` 23.1 ps longer. Run 11 carries the
+planned scan enable tree (327 buffers, 6 levels) in place of run 09's
+chain (286 buffers, 32 levels) and 1,214 clock nets at global route
+against 797, which together add 689 cells and 5.7 um2 of cell area in
+the densest bin.
+Run 12 kept run 11's placement flow, and its port figures moved by up
+to 19 ps with the new grid's fill patches and the routing around them.
 
 The south edge carries 196 pins (128 event bits, 64 alert bits and four
 handshakes) at about 1.1 um on average, in the decoder's order: event lane
@@ -375,6 +390,36 @@ The memory read (218 ps, 240 ps derated) leaves about 700 ps for the bank
 select and forwarding before the read register. The longest logic is the
 ranking compare (32 bits against 48 entries, one cycle) and the update
 stage with its refill multiply.
+
+Both modes hold ``scan_en`` constant by case analysis, so no mode times
+its own transition. Timed alone on run 11's extraction, as a path from
+the port launched by ``clk_scan`` with the 500 ps input delay that the
+flow gives the free test pins, the planned tree reaches the 7,049 SE
+pins (6,998 scan flops and 51 clock gates) in the times below.
+
+========== ==================== ============ ============
+Corner     Arrival at SE pins   Setup        Hold
+========== ==================== ============ ============
+SS         266.4 to 417.4 ps    +9,103.3 ps  +368.4 ps
+FF         145.7 to 245.5 ps    +9,278.9 ps  +397.5 ps
+========== ==================== ============ ============
+
+The enable is therefore safe when the tester changes it at least 103 ps
+after a scan clock edge at the port (the hold at FF less the 500 ps) and
+no later than 9.5 ns before the next one.
+
+In shift mode the flow's own timing reads the kit's views of the clock
+gates, in which a scan enable held at 1 switches off the clock arcs of
+all 52 gates. Only 1,773 of the 6,998 registers are then clocked, and the
+mean arrival from which ``constraints/shift.sdc`` (``set scan_clock
+[at_mean_arrival clk_scan]``) times ``scan_in`` is taken over them alone.
+Sign-off clocks every register. On run 11 that put the flow's launch of
+``scan_in`` 11.5 ps earlier than sign-off's and gave the flow -5.8 ps of
+hold at FF on ``scan_in[14]`` to ``u_rank/new_entry[3]``, which sign-off
+times at +5.7 ps with the same data path and capture clock. The flow's
+figure is the more pessimistic one for the scan inputs, but the flow
+does not time the gated registers in shift mode at all, so sign-off's
+shift-mode hold (+4.6 ps on run 11) is the figure of record.
 
 9 Test
 ======

@@ -34,6 +34,7 @@ Run   RTL       Stage    WNS ps   Hold ps    Overflow  DRC             Area um2 
 09    47a561e   final    +13.8    +6.3       0         pass            6,955.7    `run09_signoff.rst`
 10    47a561e   route    n/a      n/a        0         12 markers      n/a        `run11_signoff.rst`
 11    47a561e   final    +8.3     +3.8       0         fails M6, M8    7,028.6    `run11_signoff.rst`
+12    47a561e   final    pass     -10.3      0         pass            7,017.0    `run12_closure.rst`
 ===== ========= ======== ======== ========== ========= =============== ========== =========================
 
 RTL "a" is the first complete RTL at ``RANK_DEPTH`` 48 (42,314 cells and

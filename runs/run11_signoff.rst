@@ -101,6 +101,8 @@ to cell pins. Three attempts missed it.
    strap that a trunk run on M6 crosses, because pdngen gives every rail
    stack pads on M6 and M7 as wide as the strap (1.8 um). The rest are
    jogs at pins.
+   (Measured later on the databases, the rail stack pads of runs 09 and
+   11 are single cuts, at most 0.054 um wide. See ``run12_closure.rst``.)
 3. With M2 to M4 obstructed except within 0.1 um of the trunk pins, the
    trunk wire on those layers fell from about 380 um to 86 um, but the
    router left spacing markers against the obstructions themselves, and

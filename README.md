@@ -13,14 +13,19 @@ returns alerts to the decoder. It is a hard macro in the ASAP7 kit at
 ## Status
 
 The RTL is frozen at commit `47a561e`. The block is **not signed off**.
-Run 11 was built with `make backend` from the flow of commit `b16fc85`
-(its route stage restarted once within the run, as recorded in
-`runs/run11_signoff.rst`), and `make signoff-run` gave SIGNOFF FAIL:
-24 checks pass, `electrical` is open on one pin, and `drc` fails on new
-M6 and M8 faults of the rebuilt grid. The committed views were then
-renewed from run 11, and `rebuilt` and `record` were not run again. The
-own checks of `make signoff` were not run on run 11, and release 1.0 has
-not been made. Figures below come from run 11 unless the row names run 09.
+Run 12 was built from an empty build folder with `make backend` from the
+flow of commit `f588c3f` (its change order stage from `2a8db3d`), and
+`make signoff-run` on it gave SIGNOFF FAIL: the grid's pad and patch
+faults of run 11 are gone (`scripts/grid_pads`, none on the floorplan and
+on the final database, and sign-off's DRC breaks no judged rule), and run
+11's constant output slew is fixed, but
+run 12 misses hold by 10.3 ps on five scan input paths, has one short on
+M6 over level file 2 and two pins over the slew limit. The committed
+views are run 11's. Run 11 (flow of `b16fc85`) remains the best routed
+database: 24 checks pass there, and it fails only `drc` (grid faults now
+fixed at their cause) and one slew pin. Figures below come from run 11
+unless the row names run 12, and run 12's record is
+`runs/run12_closure.rst`.
 
 | Target                        | Limit                  | Measured                          | Run, commit         |
 |-------------------------------|------------------------|-----------------------------------|---------------------|
@@ -30,16 +35,16 @@ not been made. Figures below come from run 11 unless the row names run 09.
 | Hold, every mode and corner   | slack >= 0             | +3.8 ps                           | 11, `b16fc85`       |
 | Clock-pin slew at TT          | at most 60 ps          | 56.3 ps, pass                     | 11, `b16fc85`       |
 | Port register skew            | within 50 ps of mean   | pass                              | 11, `b16fc85`       |
-| Slew at cell pins             | Liberty's 320 ps       | 323.3 ps on one pin (open)        | 11, `b16fc85`       |
+| Slew at cell pins             | Liberty's 320 ps       | 342.9 ps on two pins (open)       | 12, `f588c3f`       |
 | Static IR drop                | at most 2.5% a rail    | 1.71% worst rail (estimate)       | 11, `b16fc85`       |
 | Power on the workload at TT   | none                   | 63.1 mW (estimate)                | 11, `b16fc85`       |
 | Routing, LVS                  | clean                  | pass                              | 11, `b16fc85`       |
-| DRC                           | clean                  | fails on M6 and M8 (open)         | 11, `b16fc85`       |
+| DRC                           | clean                  | pass, no judged rule broken       | 12, `f588c3f`       |
 | Final netlist against RTL     | equal                  | pass                              | 11, `b16fc85`       |
 | Outline                       | 24,748.0 to 24,749.4 um2, 2:1 | 24,749 um2, 2.000          | 11, `b16fc85`       |
 | Coverage, lines and branches  | 90%                    | 100%                              | 11, `b16fc85`       |
 | Mutants caught                | 85% and 70%            | 30 of 30, 20 of 20                | 11, `b16fc85`       |
-| Manufacturability rules       | all three              | clock trunk fails (run 09)        | `scripts/rule_report` |
+| Manufacturability rules       | all three              | clock trunk fails, 614 pieces     | 12, `f588c3f`       |
 
 Figures that involve the memories rest on their typical-only timing
 views and their budgeted power, and are estimates. The specification's
@@ -50,14 +55,17 @@ views and their budgeted power, and are estimates. The specification's
 
 Each open item stands in `signoff/pending`.
 
-- DRC on run 11 breaks M6.AUX.3 and four M8 rules around the VSS strap
-  beside level file 0, where the memory ties' reach meets the added rail
-  stacks of the new grid.
-- One clock-side pin of the divider reads 323.3 ps of slew at SS.
-- The clock trunk rule of the own rule report fails (run 09), after
-  three attempts (`runs/run11_signoff.rst`).
-- The own checks, the views' rebuilt check and the record of run 11 were
-  not run after the views were renewed, and release 1.0 is not made.
+- Run 12 misses hold by up to 10.3 ps on five paths from `scan_in` to
+  the first flop of a chain, which the change order does not see because
+  its constraints leave the test pins free.
+- Run 12 has one short of VDD to a signal net on M6 over level file 2,
+  among 16 router markers that the change order left there.
+- Two pins of run 12 (`u_level_store/_1505_`) read 342.9 ps of slew at SS.
+- The clock trunk rule of the own rule report fails: 557 pieces of trunk
+  wire off M5 to M7 on run 11 and 614 on run 12. The record of run 11 blamed
+  strap-wide rail stack pads, which the databases do not show
+  (`runs/run12_closure.rst`).
+- The committed views are run 11's, and release 1.0 is not made.
 - The block was analyzed alone. The four copies at the top and their
   shared bump map were not.
 
