@@ -34,7 +34,7 @@ endef
 
 $(eval $(call stage_hash,7_cts,$(BUILD)/6_place.odb $(ROOT)/flow/cts.tcl $(ROOT)/flow/clock_tree.tcl $(ROOT)/flow/repair.tcl $(BACKEND) $(ROOT)/flow/timing.tcl $(SETUP) $(CONSTRAINTS)))
 $(eval $(call stage_hash,9_route,$(BUILD)/7_cts.odb $(ROOT)/flow/route.tcl $(ROOT)/flow/markers.tcl $(BACKEND) $(ROOT)/flow/timing.tcl $(SETUP) $(CONSTRAINTS)))
-$(eval $(call stage_hash,10_eco,$(BUILD)/9_route.odb $(ROOT)/flow/eco.tcl $(ROOT)/flow/markers.tcl $(ROOT)/flow/scan_enable.tcl $(BACKEND) $(SETUP) $(CONSTRAINTS)))
+$(eval $(call stage_hash,10_eco,$(BUILD)/9_route.odb $(ROOT)/flow/eco.tcl $(ROOT)/flow/timing.tcl $(ROOT)/flow/markers.tcl $(ROOT)/flow/scan_enable.tcl $(BACKEND) $(SETUP) $(CONSTRAINTS)))
 $(eval $(call stage_hash,final,$(BUILD)/10_eco.odb $(ROOT)/flow/finish.tcl $(BACKEND) $(ROOT)/flow/timing.tcl $(SETUP) $(CONSTRAINTS)))
 
 # ----------------------------------------------------------------------
@@ -65,10 +65,42 @@ $(BUILD)/9_route.odb: $(BUILD)/9_route.hash
 	$(call report_timing,8_grt)
 	$(call run_backend,9_route,route.tcl,IRT_ROUTE_STEP=detail)
 
-# Hold left after routing is repaired on the routed database
+# Hold left after routing is repaired on the routed database, in each of
+# sign-off's four scenarios, one session each (eco.tcl), and the result is
+# extracted and timed in the same four. A second round starts from the
+# first one's result if any scenario still misses setup or hold.
+define eco_round
+	$(call run_backend,10_eco_extract_r$(1),eco.tcl,IRT_ECO_STEP=extract IRT_ECO_SOURCE=$(2) IRT_ECO_ROUND=$(1))
+	$(call run_backend,10_eco_flow_r$(1),eco.tcl,IRT_ECO_STEP=flow IRT_ECO_SOURCE=$(2) IRT_ECO_ROUND=$(1))
+	$(call run_backend,10_eco_func_fast_r$(1),eco.tcl,IRT_ECO_STEP=scenario IRT_MODE=func IRT_CORNER=fast IRT_ECO_SOURCE=$(2) IRT_ECO_ROUND=$(1))
+	$(call run_backend,10_eco_shift_fast_r$(1),eco.tcl,IRT_ECO_STEP=scenario IRT_MODE=shift IRT_CORNER=fast IRT_ECO_SOURCE=$(2) IRT_ECO_ROUND=$(1))
+	$(call run_backend,10_eco_func_slow_r$(1),eco.tcl,IRT_ECO_STEP=scenario IRT_MODE=func IRT_CORNER=slow IRT_ECO_SOURCE=$(2) IRT_ECO_ROUND=$(1))
+	$(call run_backend,10_eco_shift_slow_r$(1),eco.tcl,IRT_ECO_STEP=scenario IRT_MODE=shift IRT_CORNER=slow IRT_ECO_SOURCE=$(2) IRT_ECO_ROUND=$(1))
+	$(call run_backend,10_eco_route_r$(1),eco.tcl,IRT_ECO_STEP=route IRT_ECO_SOURCE=$(2) IRT_ECO_ROUND=$(1))
+	$(call run_backend,10_eco_check_r$(1),eco.tcl,IRT_ECO_STEP=extract IRT_ECO_SOURCE=10_eco IRT_ECO_ROUND=0)
+	$(call report_timing,10_eco)
+	cp $(BACKEND_REPORTS)/10_eco_timing.txt $(BACKEND_REPORTS)/10_eco_timing_round$(1).txt
+endef
+
+# Exit 0 if a timing table misses setup or hold anywhere, 1 if it meets
+# both, and 2 if it is not the four scenarios' table
+ECO_MISSED = awk 'NR > 1 && NF == 7 { n++; if ($$4 < 0 || $$6 < 0) bad = 1 } \
+	END { if (n != 4) { print "eco: timing table has " n " scenario lines"; exit 2 } exit !bad }'
+
 $(BUILD)/10_eco.odb: $(BUILD)/10_eco.hash
-	$(call run_backend,10_eco_extract,eco.tcl,IRT_ECO_STEP=extract)
-	$(call run_backend,10_eco,eco.tcl,IRT_ECO_STEP=hold)
+	$(call eco_round,1,9_route)
+	@$(ECO_MISSED) $(BACKEND_REPORTS)/10_eco_timing.txt; status=$$?; \
+	if [ $$status -eq 2 ]; then exit 1; fi; \
+	if [ $$status -eq 0 ]; then \
+	    echo "10_eco: a scenario misses after round 1, second round"; \
+	    mv $(BUILD)/10_eco.odb $(BUILD)/10_eco_round1.odb; \
+	    mv $(BUILD)/10_eco.spef $(BUILD)/10_eco_round1.spef; \
+	    $(MAKE) --no-print-directory -C $(ROOT) BUILD=$(BUILD) THREADS=$(THREADS) eco-round2 || exit 1; \
+	fi
+
+.PHONY: eco-round2
+eco-round2:
+	$(call eco_round,2,10_eco_round1)
 
 $(BUILD)/final.odb: $(BUILD)/final.hash
 	$(call run_backend,final,finish.tcl,)

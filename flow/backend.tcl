@@ -297,14 +297,15 @@ proc slack_figures {stage handle} {
 # slow latency up to its gate at the fast corner too, which shows hold
 # misses on clk_ctrl that do not exist. Sign-off and the repairs that
 # matter read one corner at a time.
-proc load_corner_stage {name corner} {
+# views "timing" reads the clock gates' timing copies (setup.tcl)
+proc load_corner_stage {name corner {views kit}} {
     global build platform
     read_db $build/$name.odb
     source $platform/liberty_suppressions.tcl
     suppress_message STA 1140
     suppress_message STA 1111
     define_corners $corner
-    foreach file [corner_libraries [dict get {slow SS fast FF} $corner]] {
+    foreach file [corner_libraries [dict get {slow SS fast FF} $corner] $views] {
         read_liberty -corner $corner $file
     }
     read_parasitic_estimates

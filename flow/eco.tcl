@@ -7,124 +7,82 @@ source $::env(IRT_ROOT)/flow/backend.tcl
 source $::env(IRT_ROOT)/flow/scan_enable.tcl
 source $::env(IRT_ROOT)/flow/markers.tcl
 
-# Extraction drops the router's patches from the database, so it runs in
-# a session of its own that saves nothing.
-set step $::env(IRT_ECO_STEP)
+# The change order works in rounds. A round starts from a routed
+# database (round 1: 9_route, round 2: the first round's result) and runs
+# one session a step, since each scenario needs its own corner and
+# constraints in a session of its own:
+#   extract   extraction of the round's source; scan enable drivers at
+#             the slow corner on the first round
+#   flow      scan enable and clock leaf sizing at the fast corner on the
+#             flow constraints (first round only); writes the state of
+#             every cell before the round
+#   scenario  slew and hold repair in one of sign-off's four scenarios,
+#             on the source's SPEF, with sign-off's constraint files and
+#             the timing views of the clock gates
+#   route     legalizes the new and resized cells, routes their nets
+#             again and fails on any router marker
+set step   $::env(IRT_ECO_STEP)
+set source [expr {[info exists ::env(IRT_ECO_SOURCE)] ? $::env(IRT_ECO_SOURCE) : "9_route"}]
+set round  [expr {[info exists ::env(IRT_ECO_ROUND)] ? $::env(IRT_ECO_ROUND) : 1}]
 
 set upsized_list $build/10_eco_slow_drivers.txt
+set before_file  $build/10_eco_before.txt
 
-# Run 11's route left its markers on M6 against the stacks that pdngen
-# draws from a memory's stripes to the straps above it, which the memory
-# stacks' rounds do not remove. Those stacks, over a memory and within
-# 0.2 um of a marker on a supply net, are removed whole in the same way.
-proc remove_strap_stacks_at {markers margin} {
-    set block [ord::get_db_block]
-    set memories {}
-    foreach inst [block_instances] {
-        set box [$inst getBBox]
-        lappend memories [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+# Hold is repaired to 6 ps in every scenario. The scenario sessions time
+# unchanged nets on the source's extraction, which sign-off's extraction
+# of run 12 matched to 0.01 ps on the worst hold paths, and new nets on
+# placement estimates; the margin covers the routed wire of the new
+# buffers. Setup at the slow corner is kept at 5 ps or more.
+set hold_target  6
+set setup_target 5
+
+proc write_cell_state {file} {
+    set handle [open $file.tmp w]
+    foreach inst [[ord::get_db_block] getInsts] {
+        puts $handle [list [$inst getName] [[$inst getMaster] getName] {*}[$inst getLocation]]
     }
-    set sites {}
-    set signal_nets [dict create]
-    foreach marker $markers {
-        lassign $marker layer x0 y0 x1 y1 nets
-        set supply 0
-        foreach name $nets {
-            if {$name in {VDD VSS}} {
-                set supply 1
-            } elseif {[set net [$block findNet $name]] ne "NULL"} {
-                dict set signal_nets $name $net
-            }
-        }
-        if {$supply} {
-            lappend sites [list [expr {$x0 - $margin}] [expr {$y0 - $margin}] [expr {$x1 + $margin}] [expr {$y1 + $margin}]]
-        }
-    }
-    set removed 0
-    set slack [dbu 0.03]
-    foreach supply {VDD VSS} {
-        foreach swire [[$block findNet $supply] getSWires] {
-            set centres {}
-            foreach shape [$swire getWires] {
-                if {![$shape isVia] || [$shape getBlockVia] eq "NULL"} continue
-                lassign [$shape getViaXY] x y
-                set over 0
-                foreach memory $memories {
-                    lassign $memory mx0 my0 mx1 my1
-                    if {$x > $mx0 && $x < $mx1 && $y > $my0 && $y < $my1} { set over 1 }
-                }
-                if {!$over} continue
-                foreach site $sites {
-                    lassign $site sx0 sy0 sx1 sy1
-                    if {$x >= $sx0 && $x <= $sx1 && $y >= $sy0 && $y <= $sy1} {
-                        lappend centres [list $x $y]
-                    }
-                }
-            }
-            foreach centre [lsort -unique $centres] {
-                lassign $centre cx cy
-                foreach shape [$swire getWires] {
-                    if {[$shape isVia]} {
-                        lassign [$shape getViaXY] x y
-                    } elseif {[$shape getWireShapeType] eq "DRCFILL"} {
-                        set x [expr {([$shape xMin] + [$shape xMax]) / 2}]
-                        set y [expr {([$shape yMin] + [$shape yMax]) / 2}]
-                    } else {
-                        continue
-                    }
-                    if {$y == $cy && abs($x - $cx) <= $slack} {
-                        odb::dbSBox_destroy $shape
-                    }
-                }
-                incr removed
-            }
-        }
-    }
-    return [list $removed [dict values $signal_nets]]
+    close $handle
+    file rename -force $file.tmp $file
 }
 
-# Both kinds of stack at the markers go in one round, which routes the
-# markers' nets again for at most 10 iterations. Run 11's second round
-# found its markers away from any stack and removed nothing.
-proc clear_stack_markers {report log} {
-    for {set round 1} {$round <= 1} {incr round} {
-        set markers [router_markers $report]
-        if {![llength $markers]} break
-        lassign [remove_memory_stacks_at $markers [dbu 0.2]] memory_stacks nets
-        lassign [remove_strap_stacks_at $markers [dbu 0.2]] strap_stacks
-        puts $log "stack round $round: [llength $markers] markers, memory stacks removed $memory_stacks, strap stacks removed $strap_stacks, nets routed again [llength $nets]"
-        if {!$memory_stacks && !$strap_stacks} break
-        foreach net $nets {
-            if {[$net getWire] ne "NULL"} {
-                odb::dbWire_destroy [$net getWire]
-            }
-        }
-        detailed_route \
-            -output_drc $report \
-            -drc_report_iter_step 5 \
-            -droute_end_iter 10 \
-            -verbose 1
+proc read_cell_state {file} {
+    set state [dict create]
+    set handle [open $file]
+    while {[gets $handle line] >= 0} {
+        lassign $line name master x y
+        dict set state $name [list $master [list $x $y]]
     }
-    puts $log "router markers left [llength [router_markers $report]]"
+    close $handle
+    if {![dict size $state]} {
+        error "eco: no cell state in $file"
+    }
+    return $state
+}
+
+proc scene_slacks {corner} {
+    set scene [sta::find_scene $corner]
+    list [sta::time_sta_ui [sta::worst_slack_scene $scene max]] \
+         [sta::time_sta_ui [sta::worst_slack_scene $scene min]]
 }
 
 if {$step eq "extract"} {
 
-load_corner_stage 9_route slow
+load_corner_stage $source slow
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $build/9_route.spef.tmp
-file rename -force $build/9_route.spef.tmp $build/9_route.spef
+write_spef $build/$source.spef.tmp
+file rename -force $build/$source.spef.tmp $build/$source.spef
 
+if {$round == 1} {
 # ----------------------------------------------------------------------
 # Scan enable drivers at the slow corner
 # ----------------------------------------------------------------------
 
-# The hold session below loads the fast corner only, so the slow corner's
-# scan enable drivers are sized here on the fresh extraction and the hold
+# The flow session below loads the fast corner only, so the slow corner's
+# scan enable drivers are sized here on the fresh extraction and the flow
 # session applies the list. Two corners in one session read 96 SE pins
 # over the limit at FF where the fast corner alone reads 150.
 read_mode_constraints flow
-read_spef $build/9_route.spef
+read_spef $build/$source.spef
 set log [open $backend_reports/10_eco_scan_enable.txt w]
 scan_enable_figures before slow $log
 set slow_upsized [upsize_scan_enable_drivers $scan_enable_target]
@@ -137,85 +95,124 @@ foreach entry $slow_upsized {
 }
 close $handle
 file rename -force $upsized_list.tmp $upsized_list
+}
 
-} else {
+} elseif {$step eq "flow"} {
 
 # ----------------------------------------------------------------------
-# Hold repair at the fast corner
+# Scan enable and clock leaves at the fast corner
 # ----------------------------------------------------------------------
 
-# One corner only, because with both loaded the divided clock takes the
-# slow latency up to its gate and shows hold misses that do not exist.
-# The flow constraints leave the test pins free, so shift paths are
-# repaired along with the functional ones.
-load_corner_stage 9_route fast
+# The flow constraints leave scan_en and test_mode free with a mid-cycle
+# input delay. They stand for the scan enable's own switching between
+# shift and capture, which neither of sign-off's modes times (both hold
+# scan_en constant), so the scan enable tree is sized on them here. No
+# hold is repaired on them: that is left to sign-off's scenarios below.
+load_corner_stage $source fast
 read_mode_constraints flow
-read_spef $build/9_route.spef
+read_spef $build/$source.spef
+set_flow_dont_use
+write_cell_state $before_file
+
+set log [open $backend_reports/10_eco_round$round.txt w]
+if {$round == 1} {
+    set block [ord::get_db_block]
+    set handle [open $upsized_list]
+    set slow_upsized [split [string trim [read $handle]] \n]
+    close $handle
+    apply_upsized_drivers $slow_upsized
+    set scan_enable_log [open $backend_reports/10_eco_scan_enable.txt a]
+    scan_enable_figures before fast $scan_enable_log
+    set fast_upsized [upsize_scan_enable_drivers $scan_enable_target]
+    scan_enable_figures after fast $scan_enable_log
+    puts $scan_enable_log "fast drivers upsized [llength $fast_upsized]"
+    close $scan_enable_log
+    puts $log "scan enable drivers upsized [llength $slow_upsized] slow, [llength $fast_upsized] fast"
+
+    # A leaf buffer whose sinks spread over 37 um gave 62 ps of clock slew
+    # at the typical corner, against 60 ps, and upsizing only leaves over
+    # 30 um left 61.6 ps. Every BUFx4 or BUFx8 leaf whose sinks span more
+    # than 20 um (half perimeter) takes the next larger buffer.
+    set upsized 0
+    foreach net [$block getNets] {
+        if {[$net getSigType] ne "CLOCK"} continue
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} continue
+        set inst [$driver getInst]
+        if {![regexp {^BUFx(4|8)_ASAP7_75t_(\w+)$} [[$inst getMaster] getName] -> size vt]} continue
+        set xs {}
+        set ys {}
+        foreach iterm [$net getITerms] {
+            lassign [[$iterm getInst] getLocation] x y
+            lappend xs $x
+            lappend ys $y
+        }
+        set span [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] +
+                        [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+        set larger [[ord::get_db] findMaster BUFx[dict get {4 8 8 12} $size]_ASAP7_75t_$vt]
+        if {$span > [dbu 20.0] && $larger ne "NULL"} {
+            $inst swapMaster $larger
+            incr upsized
+        }
+    }
+    puts $log "clock leaf buffers upsized $upsized"
+}
+close $log
+save_stage 10_eco_edit
+
+} elseif {$step eq "scenario"} {
+
+# ----------------------------------------------------------------------
+# One of sign-off's scenarios
+# ----------------------------------------------------------------------
+
+# Constraints are read after the parasitics, as sign-off does, since the
+# scan inputs are timed from a register's clock arrival. Nets that the
+# round has not touched keep the source's extraction; the placement
+# estimate, read first, serves the new and changed ones.
+set mode   $::env(IRT_MODE)
+set corner $::env(IRT_CORNER)
+load_corner_stage 10_eco_edit $corner timing
+estimate_parasitics -placement
+read_spef $build/$source.spef
+read_mode_constraints $mode
+set_flow_dont_use
+
+set log [open $backend_reports/10_eco_round$round.txt a]
+lassign [scene_slacks $corner] setup hold
+puts $log [format "%-5s %-4s before: setup %7.1f ps, hold %7.1f ps" $mode $corner $setup $hold]
+
+# Slew and capacitance at the slow corner on the routed extraction, 10 %
+# inside Liberty's limits (run 12: _1504_/Y drove 80 um to _1505_/A at
+# 343 ps against 320, repaired only at the fast corner before)
+if {$corner eq "slow"} {
+    repair_design -slew_margin 10 -cap_margin 10
+}
+repair_timing -hold -hold_margin $hold_target -setup_margin $setup_target -max_buffer_percent 5
+lassign [scene_slacks $corner] setup hold
+if {$corner eq "slow" && $setup < $setup_target} {
+    repair_timing -setup -setup_margin $setup_target -skip_buffer_removal
+    lassign [scene_slacks $corner] setup hold
+}
+puts $log [format "%-5s %-4s after:  setup %7.1f ps, hold %7.1f ps" $mode $corner $setup $hold]
+close $log
+save_stage 10_eco_edit
+
+} elseif {$step eq "route"} {
+
+# ----------------------------------------------------------------------
+# Legalization and routing of the round's changes
+# ----------------------------------------------------------------------
+
+load_corner_stage 10_eco_edit fast
+read_mode_constraints flow
 set_flow_dont_use
 pad_cells
-
-set log [open $backend_reports/10_eco.txt w]
-puts $log "before"
-corner_figures 10_eco fast $log
-
 set block [ord::get_db_block]
-set before {}
-foreach inst [$block getInsts] {
-    dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
-}
+set before [read_cell_state $before_file]
+set log [open $backend_reports/10_eco_round$round.txt a]
 
 global_route -start_incremental
-
-# ----------------------------------------------------------------------
-# Scan enable drivers at both corners
-# ----------------------------------------------------------------------
-
-# The slow list comes from the extraction session. Both corners are sized
-# on the extraction before repair_design, which sees estimated wires only.
-set handle [open $upsized_list]
-set slow_upsized [split [string trim [read $handle]] \n]
-close $handle
-apply_upsized_drivers $slow_upsized
-set scan_enable_log [open $backend_reports/10_eco_scan_enable.txt a]
-scan_enable_figures before fast $scan_enable_log
-set fast_upsized [upsize_scan_enable_drivers $scan_enable_target]
-scan_enable_figures after fast $scan_enable_log
-puts $scan_enable_log "fast drivers upsized [llength $fast_upsized]"
-close $scan_enable_log
-puts $log "scan enable drivers upsized [llength $slow_upsized] slow, [llength $fast_upsized] fast"
-
-# A leaf buffer whose sinks spread over 37 um gave 62 ps of clock slew at
-# the typical corner, against 60 ps, and upsizing only leaves over 30 um
-# left 61.6 ps. Every BUFx4 or BUFx8 leaf whose sinks span more than
-# 20 um (half perimeter) takes the next larger buffer.
-set upsized 0
-foreach net [$block getNets] {
-    if {[$net getSigType] ne "CLOCK"} continue
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL"} continue
-    set inst [$driver getInst]
-    if {![regexp {^BUFx(4|8)_ASAP7_75t_(\w+)$} [[$inst getMaster] getName] -> size vt]} continue
-    set xs {}
-    set ys {}
-    foreach iterm [$net getITerms] {
-        lassign [[$iterm getInst] getLocation] x y
-        lappend xs $x
-        lappend ys $y
-    }
-    set span [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] +
-                    [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-    set larger [[ord::get_db] findMaster BUFx[dict get {4 8 8 12} $size]_ASAP7_75t_$vt]
-    if {$span > [dbu 20.0] && $larger ne "NULL"} {
-        $inst swapMaster $larger
-        incr upsized
-    }
-}
-puts $log "clock leaf buffers upsized $upsized"
-
-# Other nets at the fast corner. Without estimated parasitics the repair
-# falls back to wire load models (EST-0027) and sees pin loads only.
-repair_design -slew_margin 10 -cap_margin 10
-repair_timing -hold -hold_margin 8 -max_buffer_percent 5
 
 # Unchanged cells are locked while the new and resized ones are legalized,
 # so that their pins keep the access that their wires were routed to
@@ -227,14 +224,15 @@ foreach inst [$block getInsts] {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
 }
-pad_cells
 detailed_placement
 foreach inst $locked {
     $inst setPlacementStatus PLACED
 }
 check_placement -verbose
 
-# Every net on a new, resized or moved cell is routed again
+# Every net on a new, resized or moved cell is routed again. The edits
+# were made in earlier sessions, so each such net is connected again to
+# one of its pins, which marks it for the incremental global route.
 set touched {}
 set changed_cells 0
 foreach inst [$block getInsts] {
@@ -253,8 +251,13 @@ foreach net [dict values $touched] {
     if {[$net getWire] ne "NULL"} {
         odb::dbWire_destroy [$net getWire]
     }
+    set iterm [lindex [$net getITerms] 0]
+    if {$iterm ne ""} {
+        $iterm disconnect
+        $iterm connect $net
+    }
 }
-puts $log "cells added, resized or moved $changed_cells, nets rerouted [dict size $touched]"
+puts $log "cells added, resized or moved $changed_cells, nets routed again [dict size $touched]"
 global_route -end_incremental -congestion_report_file $backend_reports/10_eco_congestion.rpt
 
 # Only the touched nets are routed again, so the clock trunks and every
@@ -263,6 +266,7 @@ global_route -end_incremental -congestion_report_file $backend_reports/10_eco_co
 # an unchanged flop beside the new cells, so that error falls back to
 # routing the whole block again from its guides.
 set_routing_layers -signal M2-M7 -clock M5-M7
+file delete -force {*}[glob -nocomplain $backend_reports/10_eco_drc.rpt*]
 if {[catch {
     detailed_route \
         -output_drc $backend_reports/10_eco_drc.rpt \
@@ -286,16 +290,20 @@ if {[catch {
 } else {
     puts $log "incremental route of the touched nets"
 }
-
-clear_stack_markers $backend_reports/10_eco_drc.rpt $log
 global_connect
 
-estimate_parasitics -global_routing
-puts $log "after, with the new nets estimated"
-corner_figures 10_eco fast $log
+# No database with a router marker goes on: run 12's change order left 16
+# markers over level file 2, one of them a short that sign-off's LVS found
+set markers [llength [router_markers $backend_reports/10_eco_drc.rpt]]
+puts $log "router markers left $markers"
 lassign [cell_figures] cells area utilization
 puts $log [format "cells %d, area %.1f um2, utilization %.1f %%" $cells $area $utilization]
 close $log
-
+if {$markers > 0} {
+    save_stage 10_eco_markers
+    error "eco: $markers router markers left (database kept as 10_eco_markers.odb)"
+}
 save_stage 10_eco
+} else {
+    error "eco: unknown step $step"
 }

@@ -97,13 +97,52 @@ proc snap_down {value step} {
     expr {floor($value / $step + 1e-9) * $step}
 }
 
+# A memory's supply stripes are M4 pins 0.384 um apart, and the grid
+# stacks vias on them up to the straps, with a pad on M6 at each stripe.
+# M6 runs across the memories on 64 nm tracks. Level files at an origin
+# of 75.456 um (runs 10 to 12) put each pad half-way between two tracks,
+# so every pad row closed two of each six M6 tracks over the macro, and
+# the level store's buses crossing level file 2 left router markers there.
+# The origin is snapped down to the nearest y that keeps the pins on the
+# M4 grid and puts the pads' centres on M6 tracks: one track a row.
+proc supply_stripe_centre {master} {
+    foreach mterm [$master getMTerms] {
+        if {[$mterm getSigType] ni {POWER GROUND}} continue
+        foreach mpin [$mterm getMPins] {
+            foreach box [$mpin getGeometry] {
+                if {[[$box getTechLayer] getName] ne "M4"} continue
+                return [expr {([$box yMin] + [$box yMax]) / 2}]
+            }
+        }
+    }
+    error "floorplan: [$master getName] has no M4 supply stripe"
+}
+
+proc track_snap_down {value master} {
+    global block tech
+    set grid  [$block findTrackGrid [$tech findLayer M6]]
+    set tracks [$grid getGridY]
+    set origin [lindex $tracks 0]
+    set pitch  [expr {[lindex $tracks 1] - $origin}]
+    set stripe [supply_stripe_centre $master]
+    set m4     [dbu 0.048]
+    set y [expr {int(floor([dbu $value] / double($m4))) * $m4}]
+    for {set step 0} {$step < 64} {incr step} {
+        if {(($y + $stripe - $origin) % $pitch) == 0} {
+            return [microns $y]
+        }
+        set y [expr {$y - $m4}]
+    }
+    error "floorplan: no origin below $value puts [$master getName]'s stripes on M6 tracks"
+}
+
 proc place_macro_at {inst x y orient} {
     place_inst -name [$inst getName] -location [list $x $y] -orientation $orient -status FIRM
 }
 
 # Two back-to-back pairs, each bank's pin edge facing a logic region.
 # Partners abut exactly, so only the pair's origin is snapped.
-set bank_y [snap_down [expr {$core_y1 - $bank_height}] 0.048]
+set bank_y [track_snap_down [expr {$core_y1 - $bank_height}] [[lindex $banks 0] getMaster]]
 foreach pair_x0 [list $pair_a_x0 $pair_b_x0] pair [list [lrange $banks 0 1] [lrange $banks 2 3]] {
     set x [snap_down $pair_x0 0.054]
     place_macro_at [lindex $pair 0] $x $bank_y R0
@@ -111,7 +150,7 @@ foreach pair_x0 [list $pair_a_x0 $pair_b_x0] pair [list [lrange $banks 0 1] [lra
 }
 
 # Level files along the center's north edge, pins toward its middle
-set level_y [snap_down [expr {$core_y1 - $level_height}] 0.048]
+set level_y [track_snap_down [expr {$core_y1 - $level_height}] [[lindex $levels 0] getMaster]]
 for {set i 0} {$i < 4} {incr i} {
     set x [snap_down [expr {$center_x0 + $channel + $halo + $i * ($level_width + $spread)}] 0.054]
     place_macro_at [lindex $levels $i] $x $level_y [expr {$i < 2 ? "MY" : "R0"}]

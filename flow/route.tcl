@@ -105,16 +105,24 @@ foreach mode {func shift} {
 # Detailed route
 # ----------------------------------------------------------------------
 
+file delete -force {*}[glob -nocomplain $backend_reports/9_route_drc.rpt*]
 detailed_route \
     -output_drc $backend_reports/9_route_drc.rpt \
     -drc_report_iter_step 5 \
     -droute_end_iter $route_iterations \
     -verbose 1
 
-# Run 11's rounds of clearing memory stacks at the markers took 30
-# minutes and left more markers than they found (12, then 40), so the
-# markers are left to the change order and its own rounds
-puts $log "router markers left [llength [router_markers $backend_reports/9_route_drc.rpt]]"
+# Runs 10 to 12 left router markers on M6 over level file 2, where the
+# memory stacks' pads stood half-way between two tracks (the floorplan now
+# puts them on a track). No database with a marker goes on to the change
+# order: it is kept as 9_route_markers.odb and the stage fails.
+set markers [llength [router_markers $backend_reports/9_route_drc.rpt]]
+puts $log "router markers left $markers"
+if {$markers > 0} {
+    close $log
+    save_stage 9_route_markers
+    error "route: $markers router markers left (database kept as 9_route_markers.odb)"
+}
 
 set antenna_nets [check_antennas -report_file $backend_reports/9_antenna.txt]
 puts $log "antenna violations $antenna_nets"

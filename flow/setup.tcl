@@ -19,18 +19,62 @@ file mkdir $reports
 set vt_flavors {LVT SLVT RVT}
 set memories   {fakeram_256x128 fakeregfile_128x64}
 
-proc corner_libraries {tag} {
+# views: "kit" gives the kit's views; "timing" gives the same views with
+# the clock gates' SEQ files from timing_seq_view below
+proc corner_libraries {tag {views kit}} {
     global platform vt_flavors memories
     set files {}
     foreach vt $vt_flavors {
         foreach {family release} {AO 211120 INVBUF 220122 OA 211120 SEQ 220123 SIMPLE 211120} {
-            lappend files {*}[glob $platform/lib/NLDM/asap7sc7p5t_${family}_${vt}_${tag}_nldm_${release}.lib*]
+            set found [glob $platform/lib/NLDM/asap7sc7p5t_${family}_${vt}_${tag}_nldm_${release}.lib*]
+            if {$family eq "SEQ" && $views eq "timing"} {
+                set found [timing_seq_view [lindex $found 0]]
+            }
+            lappend files {*}$found
         }
     }
     foreach memory $memories {
         lappend files $platform/lib/NLDM/$memory.lib
     }
     return $files
+}
+
+# The kit's clock gate cells give their clock arcs the condition
+# "(ENA) + (!ENA * SE)" on the arc from CLK to GCLK. OpenSTA then passes no clock edge through a gate
+# whose SE is held at 1, so in shift mode the timer clocks 1,773 of the
+# 6,998 registers (run 12's record, section 6), while sign-off clocks all
+# of them. The flow's timing sessions read a copy of each SEQ view,
+# written into the build folder, without that condition, so that they
+# clock every register as sign-off does. The copy is made here from the
+# kit's file, takes the condition off that arc only (its power and
+# pulse width groups keep theirs), and fails unless it finds one such arc
+# in each clock gate cell.
+proc timing_seq_view {source} {
+    global build
+    set folder $build/views_timing
+    file mkdir $folder
+    set copy $folder/[file tail [regsub {\.gz$} $source {}]]
+    if {[file exists $copy]} {
+        return $copy
+    }
+    if {[string match *.gz $source]} {
+        set text [exec gzip -dc $source]
+    } else {
+        set handle [open $source]
+        set text [read $handle]
+        close $handle
+    }
+    set pattern {(timing_type : combinational_(?:rise|fall);)\n[ \t]*when : "\(ENA\) \+ \(!ENA \* SE\)";}
+    set removed [regsub -all $pattern $text {\1} text]
+    set icgs [regexp -all {cell \(ICG} $text]
+    if {$removed == 0 || $removed != $icgs} {
+        error "timing_seq_view: $source: $removed clock gate conditions removed in $icgs clock gate cells"
+    }
+    set handle [open $copy.[pid].tmp w]
+    puts -nonewline $handle $text
+    close $handle
+    file rename -force $copy.[pid].tmp $copy
+    return $copy
 }
 
 proc read_corners {} {

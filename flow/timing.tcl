@@ -9,8 +9,10 @@ set stage  $::env(IRT_STAGE)
 set mode   $::env(IRT_MODE)
 set corner $::env(IRT_CORNER)
 
-load_corner_stage $stage $corner
-read_mode_constraints $mode
+# The clock gates' timing views (setup.tcl, timing_seq_view), so that
+# shift mode clocks every register. The constraints time the scan inputs
+# from a register's clock arrival, so they are read after the parasitics.
+load_corner_stage $stage $corner timing
 # Estimates written with both corners loaded carry the corner's name
 set spef $build/${stage}_$corner.spef
 if {![file exists $spef]} {
@@ -20,6 +22,7 @@ if {![file exists $spef]} {
     error "timing: no parasitics for $stage"
 }
 read_spef $spef
+read_mode_constraints $mode
 
 set tag ${stage}_${mode}_${corner}
 set scene [sta::find_scene $corner]
