@@ -55,3 +55,4 @@ ci-faults: $(BUILD)/6_place.odb
 	bash tests/cases/ir_map_unparsed.sh
 	bash tests/cases/regfile_wclk_inverted.sh
 	bash tests/cases/grid_pads_fill_removed.sh $(BUILD)/3_pdn.odb
+	bash tests/cases/flow_guards.sh

@@ -16,6 +16,7 @@ source $::env(IRT_ROOT)/flow/markers.tcl
 #   flow      scan enable and clock leaf sizing at the fast corner on the
 #             flow constraints (first round only); writes the state of
 #             every cell before the round
+#   clock     clock leaves over the slew target at the typical corner
 #   scenario  slew and hold repair in one of sign-off's four scenarios,
 #             on the source's SPEF, with sign-off's constraint files and
 #             the timing views of the clock gates
@@ -160,6 +161,131 @@ if {$round == 1} {
 close $log
 save_stage 10_eco_edit
 
+} elseif {$step eq "clock"} {
+
+# ----------------------------------------------------------------------
+# Clock leaves at the typical corner
+# ----------------------------------------------------------------------
+
+# Sign-off bounds the slew at clock pins at 60 ps at the typical corner.
+# Run 12 read 75.5 ps there at seven flops of leaf 38, a BUFx12 that also
+# drives level file 2's two clock pins (25 fF each), with its wire on M3
+# and M4 where run 11's ran on M5 and M6. Each leaf whose worst clock pin
+# reads over 54 ps (10 % inside the limit) on the routed extraction is
+# mended here: a BUFx4 or BUFx8 takes the next size, and a BUFx12 gets a
+# twin fed from the same net, which takes the leaf's memory clock pins
+# or, without them, the half of its pins farthest from the leaf buffer.
+set slew_target 54.0
+read_db $build/10_eco_edit.odb
+source $platform/liberty_suppressions.tcl
+suppress_message STA 1140
+suppress_message STA 1111
+define_corners typical
+foreach file [corner_libraries TT timing] {
+    read_liberty -corner typical $file
+}
+read_parasitic_estimates
+estimate_parasitics -placement
+read_spef $build/$source.spef
+read_mode_constraints func
+set block [ord::get_db_block]
+set log [open $backend_reports/10_eco_round$round.txt a]
+
+set mended 0
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} continue
+    set leaf [$driver getInst]
+    if {![regexp {^BUFx(4|8|12)_ASAP7_75t_(\w+)$} [[$leaf getMaster] getName] -> size vt]} continue
+    set worst 0.0
+    set worst_pin ""
+    set sinks {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm getIoType] ne "INPUT"} continue
+        set name [$iterm getName]
+        set pin [get_pins -quiet [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+        if {$pin eq ""} {
+            error "eco: no timing pin for $name"
+        }
+        lappend sinks $iterm
+        set slew [get_property $pin slew_max]
+        if {$slew > $worst} {
+            set worst $slew
+            set worst_pin $name
+        }
+    }
+    if {$worst <= $slew_target} continue
+    incr mended
+    if {$size ne "12"} {
+        set larger [[ord::get_db] findMaster BUFx[dict get {4 8 8 12} $size]_ASAP7_75t_$vt]
+        $leaf swapMaster $larger
+        puts $log [format "clock leaf %s: %.1f ps at %s, %s upsized to %s" [$net getName] $worst $worst_pin \
+            BUFx$size [$larger getName]]
+        continue
+    }
+    set memory_pins {}
+    foreach iterm $sinks {
+        if {[[[$iterm getInst] getMaster] isBlock]} {
+            lappend memory_pins $iterm
+        }
+    }
+    if {[llength $memory_pins] && [llength $memory_pins] < [llength $sinks]} {
+        set moved $memory_pins
+    } else {
+        lassign [iterm_center $driver] dx dy
+        set ranked {}
+        foreach iterm $sinks {
+            lassign [iterm_center $iterm] x y
+            lappend ranked [list [expr {abs($x - $dx) + abs($y - $dy)}] $iterm]
+        }
+        set ranked [lsort -real -decreasing -index 0 $ranked]
+        set moved {}
+        foreach entry [lrange $ranked 0 [expr {[llength $ranked] / 2 - 1}]] {
+            lappend moved [lindex $entry 1]
+        }
+    }
+    set xs {}
+    set ys {}
+    foreach iterm $moved {
+        lassign [iterm_center $iterm] x y
+        lappend xs $x
+        lappend ys $y
+    }
+    set x [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}]
+    set y [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}]
+    # Beside a memory pin the twin stands outside the macro and its halo
+    foreach iterm $moved {
+        if {[[[$iterm getInst] getMaster] isBlock]} {
+            set box [[$iterm getInst] getBBox]
+            lassign [iterm_center $iterm] px py
+            set x [expr {abs($px - [$box xMin]) < abs($px - [$box xMax]) ?
+                         [$box xMin] - [dbu 2.5] : [$box xMax] + [dbu 2.5]}]
+            set y $py
+            break
+        }
+    }
+    set twin [odb::dbInst_create $block [$leaf getMaster] "[$leaf getName]_twin"]
+    $twin setLocation $x $y
+    $twin setPlacementStatus PLACED
+    set twin_net [odb::dbNet_create $block "[$net getName]_twin"]
+    $twin_net setSigType CLOCK
+    if {[$net getNonDefaultRule] ne "NULL"} {
+        $twin_net setNonDefaultRule [$net getNonDefaultRule]
+    }
+    [$twin findITerm A] connect [[$leaf findITerm A] getNet]
+    [$twin findITerm Y] connect $twin_net
+    foreach iterm $moved {
+        $iterm disconnect
+        $iterm connect $twin_net
+    }
+    puts $log [format "clock leaf %s: %.1f ps at %s, twin %s takes %d of its %d pins" [$net getName] \
+        $worst $worst_pin [$twin getName] [llength $moved] [llength $sinks]]
+}
+puts $log "clock leaves over [format %.0f $slew_target] ps at TT mended $mended"
+close $log
+save_stage 10_eco_edit
+
 } elseif {$step eq "scenario"} {
 
 # ----------------------------------------------------------------------
@@ -231,8 +357,14 @@ foreach inst $locked {
 check_placement -verbose
 
 # Every net on a new, resized or moved cell is routed again. The edits
-# were made in earlier sessions, so each such net is connected again to
-# one of its pins, which marks it for the incremental global route.
+# were made in earlier sessions: a net that had a route is marked for the
+# incremental global route by the removal of its wire and by the moves of
+# legalization, but one that a repair created there has no guides and the
+# incremental global route does not see it, even reconnected (run 12's
+# database: two nets of a slew repair left unrouted), nor a net whose pins
+# a repair changed there. Each touched net is therefore made again, with
+# the same name, type, non-default rule and pins, inside the incremental
+# step.
 set touched {}
 set changed_cells 0
 foreach inst [$block getInsts] {
@@ -247,18 +379,45 @@ foreach inst [$block getInsts] {
         }
     }
 }
-foreach net [dict values $touched] {
+set made 0
+foreach name [dict keys $touched] {
+    set net [dict get $touched $name]
     if {[$net getWire] ne "NULL"} {
         odb::dbWire_destroy [$net getWire]
     }
-    set iterm [lindex [$net getITerms] 0]
-    if {$iterm ne ""} {
-        $iterm disconnect
-        $iterm connect $net
+    set type  [$net getSigType]
+    set rule  [$net getNonDefaultRule]
+    set iterms [$net getITerms]
+    set bterms [$net getBTerms]
+    foreach iterm $iterms { $iterm disconnect }
+    foreach bterm $bterms { $bterm disconnect }
+    odb::dbNet_destroy $net
+    set net [odb::dbNet_create $block $name]
+    $net setSigType $type
+    if {$rule ne "NULL"} {
+        $net setNonDefaultRule $rule
+    }
+    foreach iterm $iterms { $iterm connect $net }
+    foreach bterm $bterms { $bterm connect $net }
+    dict set touched $name $net
+    incr made
+}
+puts $log "cells added, resized or moved $changed_cells, nets routed again [dict size $touched], of them made again $made"
+global_route -end_incremental -congestion_report_file $backend_reports/10_eco_congestion.rpt
+
+# Every touched net with two or more pins has guides now, or the stage stops
+set unguided {}
+foreach name [dict keys $touched] {
+    set net [$block findNet $name]
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+    if {![llength [$net getGuides]]} {
+        lappend unguided $name
     }
 }
-puts $log "cells added, resized or moved $changed_cells, nets routed again [dict size $touched]"
-global_route -end_incremental -congestion_report_file $backend_reports/10_eco_congestion.rpt
+if {[llength $unguided]} {
+    close $log
+    error "eco: [llength $unguided] touched nets without global route guides: [lrange $unguided 0 9]"
+}
 
 # Only the touched nets are routed again, so the clock trunks and every
 # other wire keep their routes. An incremental route stopped twice on
