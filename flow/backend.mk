@@ -73,6 +73,7 @@ define eco_round
 	$(call run_backend,10_eco_extract_r$(1),eco.tcl,IRT_ECO_STEP=extract IRT_ECO_SOURCE=$(2) IRT_ECO_ROUND=$(1))
 	$(call run_backend,10_eco_flow_r$(1),eco.tcl,IRT_ECO_STEP=flow IRT_ECO_SOURCE=$(2) IRT_ECO_ROUND=$(1))
 	$(call run_backend,10_eco_clock_r$(1),eco.tcl,IRT_ECO_STEP=clock IRT_ECO_SOURCE=$(2) IRT_ECO_ROUND=$(1))
+	$(call run_backend,10_eco_ports_r$(1),eco.tcl,IRT_ECO_STEP=ports IRT_ECO_SOURCE=$(2) IRT_ECO_ROUND=$(1))
 	$(call run_backend,10_eco_func_fast_r$(1),eco.tcl,IRT_ECO_STEP=scenario IRT_MODE=func IRT_CORNER=fast IRT_ECO_SOURCE=$(2) IRT_ECO_ROUND=$(1))
 	$(call run_backend,10_eco_shift_fast_r$(1),eco.tcl,IRT_ECO_STEP=scenario IRT_MODE=shift IRT_CORNER=fast IRT_ECO_SOURCE=$(2) IRT_ECO_ROUND=$(1))
 	$(call run_backend,10_eco_func_slow_r$(1),eco.tcl,IRT_ECO_STEP=scenario IRT_MODE=func IRT_CORNER=slow IRT_ECO_SOURCE=$(2) IRT_ECO_ROUND=$(1))

@@ -17,6 +17,7 @@ source $::env(IRT_ROOT)/flow/markers.tcl
 #             flow constraints (first round only); writes the state of
 #             every cell before the round
 #   clock     clock leaves over the slew target at the typical corner
+#   ports     port registers clocked far before the mean at SS
 #   scenario  slew and hold repair in one of sign-off's four scenarios,
 #             on the source's SPEF, with sign-off's constraint files and
 #             the timing views of the clock gates
@@ -36,6 +37,16 @@ set before_file  $build/10_eco_before.txt
 # buffers. Setup at the slow corner is kept at 5 ps or more.
 set hold_target  6
 set setup_target 5
+
+proc filter_objs_direction {ports direction} {
+    set found {}
+    foreach port $ports {
+        if {[get_property $port direction] eq $direction} {
+            lappend found $port
+        }
+    }
+    return $found
+}
 
 proc write_cell_state {file} {
     set handle [open $file.tmp w]
@@ -283,6 +294,130 @@ foreach net [$block getNets] {
         $worst $worst_pin [$twin getName] [llength $moved] [llength $sinks]]
 }
 puts $log "clock leaves over [format %.0f $slew_target] ps at TT mended $mended"
+close $log
+save_stage 10_eco_edit
+
+} elseif {$step eq "ports"} {
+
+# ----------------------------------------------------------------------
+# Port registers clocked early at the slow corner
+# ----------------------------------------------------------------------
+
+# Sign-off bounds how far a port register's clock arrival lies from the
+# mean arrival over the registers at 50 ps. Run 12 read 52.8 ps at SS in
+# func on u_alert_queue/alert_data[32] (267.5 ps against a mean of 320.3).
+# Each port register whose arrival lies more than 45 ps before the mean,
+# on the routed extraction, gets a BUFx2 of the clock's own Vt in front of
+# its clock pin, beside it, which delays it by about 15 ps.
+set skew_target 45.0
+load_corner_stage 10_eco_edit slow timing
+estimate_parasitics -placement
+read_spef $build/$source.spef
+read_mode_constraints func
+set block [ord::get_db_block]
+set log [open $backend_reports/10_eco_round$round.txt a]
+
+# The mean arrival of each clock over its registers, from the helper
+# that the constraints use to time the ports
+set means {}
+foreach clock {clk_core clk_ctrl} {
+    lassign [::clock_arrival::measure $clock] name pins corner_means
+    if {![dict exists $corner_means slow]} {
+        close $log
+        error "eco: no mean arrival of $clock at SS"
+    }
+    dict set means $clock [sta::time_sta_ui [dict get $corner_means slow]]
+}
+
+# Port registers as the own port skew check takes them: flops whose D
+# pin an input reaches, and flops from which an output is reached, over
+# the data ports (not clocks, resets or test pins)
+set port_registers {}
+set data_ports {}
+foreach port [get_ports *] {
+    if {[regexp {^(clk|rst_n|ctrl_rst_n|scan_|test_mode)} [get_full_name $port]]} continue
+    lappend data_ports $port
+}
+set inputs  [filter_objs_direction $data_ports input]
+set outputs [filter_objs_direction $data_ports output]
+foreach pin [get_fanout -from $inputs -endpoints_only -flat] {
+    if {[get_property $pin is_port] || [get_property $pin lib_pin_name] ne "D"} continue
+    set inst [sta::sta_to_db_inst [$pin instance]]
+    dict set port_registers [$inst getName] $inst
+}
+foreach pin [get_fanin -to $outputs -startpoints_only -flat] {
+    if {[get_property $pin is_port]} continue
+    set inst [sta::sta_to_db_inst [$pin instance]]
+    if {[$inst findITerm CLK] eq "NULL"} continue
+    dict set port_registers [$inst getName] $inst
+}
+foreach name [dict keys $port_registers] {
+    if {![regexp {^(DFF|SDF)} [[[dict get $port_registers $name] getMaster] getName]]} {
+        dict unset port_registers $name
+    }
+}
+if {[dict size $port_registers] < 100} {
+    close $log
+    error "eco: only [dict size $port_registers] port registers found"
+}
+set early_leaves {}
+foreach name [dict keys $port_registers] {
+    set inst [dict get $port_registers $name]
+    set clock_iterm [$inst findITerm CLK]
+    if {$clock_iterm eq "NULL" || [$clock_iterm getNet] eq "NULL"} continue
+    set pin [get_pins [$inst getName]/CLK]
+    set clocks [lmap clock [get_property $pin clocks] {get_full_name $clock}]
+    if {[llength $clocks] != 1 || ![dict exists $means [lindex $clocks 0]]} continue
+    set mean [dict get $means [lindex $clocks 0]]
+    set late  [get_property $pin arrival_max_rise]
+    set early [get_property $pin arrival_min_rise]
+    if {![string is double -strict $late] || ![string is double -strict $early]} {
+        close $log
+        error "eco: no clock arrival at $name/CLK"
+    }
+    # Midway between the early and the late arrival, as with derates
+    set arrival [expr {($early + $late) / 2.0}]
+    set before [expr {$mean - $arrival}]
+    if {![info exists earliest] || $before > [lindex $earliest 0]} {
+        set earliest [list $before $name]
+    }
+    if {$before <= $skew_target} continue
+    dict lappend early_leaves [[$clock_iterm getNet] getName] [list $name $before]
+}
+
+# A delay buffer goes in front of each leaf buffer that clocks such a
+# register, so that the leaf's registers move together
+set delayed 0
+dict for {leaf_name registers} $early_leaves {
+    set leaf_net [$block findNet $leaf_name]
+    set leaf [[$leaf_net getFirstOutput] getInst]
+    set input [$leaf findITerm A]
+    if {$input eq "NULL"} {
+        puts $log "leaf $leaf_name: driver [$leaf getName] has no input A, not delayed"
+        continue
+    }
+    set parent [$input getNet]
+    set vt [lindex [regexp -inline {_ASAP7_75t_(\w+)$} [[$leaf getMaster] getName]] 1]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4_ASAP7_75t_$vt] "clkdelay_$delayed"]
+    lassign [$leaf getLocation] x y
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    set net [odb::dbNet_create $block "clknet_delay_$delayed"]
+    $net setSigType CLOCK
+    if {[$parent getNonDefaultRule] ne "NULL"} {
+        $net setNonDefaultRule [$parent getNonDefaultRule]
+    }
+    [$buffer findITerm A] connect $parent
+    $input disconnect
+    $input connect $net
+    [$buffer findITerm Y] connect $net
+    set worst [lindex [lsort -real -decreasing -index 1 $registers] 0]
+    puts $log [format "leaf %s: %d port registers over %.0f ps before the mean, worst %.1f ps at %s; clkdelay_%d in front of %s" \
+        $leaf_name [llength $registers] $skew_target [lindex $worst 1] [lindex $worst 0] $delayed [$leaf getName]]
+    incr delayed
+}
+puts $log [format "port registers %d, clocked more than %.0f ps before the mean at SS on %d leaves, delayed; earliest before: %.1f ps at %s" \
+    [dict size $port_registers] $skew_target $delayed {*}$earliest]
 close $log
 save_stage 10_eco_edit
 
