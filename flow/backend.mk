@@ -91,7 +91,7 @@ ECO_MISSED = awk 'NR > 1 && NF == 7 { n++; if ($$4 < 0 || $$6 < 0) bad = 1 } \
 
 $(BUILD)/10_eco.odb: $(BUILD)/10_eco.hash
 	$(call eco_round,1,9_route)
-	@$(ECO_MISSED) $(BACKEND_REPORTS)/10_eco_timing.txt; status=$$?; \
+	@status=0; $(ECO_MISSED) $(BACKEND_REPORTS)/10_eco_timing.txt || status=$$?; \
 	if [ $$status -eq 2 ]; then exit 1; fi; \
 	if [ $$status -eq 0 ]; then \
 	    echo "10_eco: a scenario misses after round 1, second round"; \
