@@ -1,32 +1,50 @@
 # ----------------------------------------------------------------------
-# layout_picture.tcl : small picture of a routed database
+# layout_picture.tcl : small picture of a finished database
 # ----------------------------------------------------------------------
+# Writes the die, the macros, the placed cells and the M9 supply straps
+# of PICTURE_DB to a shape list beside PICTURE_PNG, and draws them with
+# scripts/layout_picture.py. Signal wiring and the lower supply layers
+# are left out, since at this size they cover everything else.
 
 set database $::env(PICTURE_DB)
 set picture  $::env(PICTURE_PNG)
+set here     [file dirname [file normalize [info script]]]
 
 read_db $database
-
-set script [file rootname $picture].tcl
-set handle [open $script w]
-# Signal wiring on M4 to M7 over the macros' outlines, because the
-# cells and the lower layers fill a picture of this size with noise
-puts $handle {
-    gui::fit
-    gui::set_display_controls "*" visible false
-    foreach layer {M4 M5 M6 M7} {
-        gui::set_display_controls "Layers/$layer" visible true
+set block [ord::get_db_block]
+set shapes [file rootname $picture].shapes
+set handle [open $shapes w]
+set die [$block getDieArea]
+puts $handle "die [$die xMin] [$die yMin] [$die xMax] [$die yMax]"
+set cells 0
+set macros 0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set box [$inst getBBox]
+    if {[$master isBlock]} {
+        puts $handle "macro [$box xMin] [$box yMin] [$box xMax] [$box yMax]"
+        incr macros
+    } elseif {[$master getType] eq "CORE"} {
+        puts $handle "cell [$box xMin] [$box yMin] [$box xMax] [$box yMax]"
+        incr cells
     }
-    gui::set_display_controls "Instances/*" visible true
-    gui::set_display_controls "Instances/StdCells/*" visible false
-    gui::set_display_controls "Shape Types/Routing/*" visible true
-    gui::set_display_controls "Nets/Signal" visible true
-    gui::set_display_controls "Nets/Clock" visible true
-    gui::set_display_controls "Misc/Scale bar" visible true
 }
-puts $handle "save_image -width 640 $picture"
+set straps 0
+foreach name {VDD VSS} {
+    foreach swire [[$block findNet $name] getSWires] {
+        foreach shape [$swire getWires] {
+            if {[$shape isVia] || [[$shape getTechLayer] getName] ne "M9"} continue
+            puts $handle "[string tolower $name] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]"
+            incr straps
+        }
+    }
+}
 close $handle
-gui::show "source $script" false
+if {!$macros || !$cells || !$straps} {
+    error "layout_picture: $macros macros, $cells cells and $straps M9 straps in $database"
+}
+puts "layout_picture: $macros macros, $cells cells, $straps M9 straps"
+exec python3 $here/layout_picture.py $shapes $picture
 if {![file exists $picture]} {
     error "layout_picture: $picture was not written"
 }
