@@ -48,10 +48,22 @@ proc filter_objs_direction {ports direction} {
     return $found
 }
 
+# A cell's state is its master, its location and the net on each of its
+# pins, so that a pin swap of the repair (run 13's first change order:
+# two inputs of u_counters/_1536_ swapped, left open) counts as a change
+proc cell_nets {inst} {
+    set nets {}
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        lappend nets [expr {$net eq "NULL" ? "-" : [$net getName]}]
+    }
+    return $nets
+}
+
 proc write_cell_state {file} {
     set handle [open $file.tmp w]
     foreach inst [[ord::get_db_block] getInsts] {
-        puts $handle [list [$inst getName] [[$inst getMaster] getName] {*}[$inst getLocation]]
+        puts $handle [list [$inst getName] [[$inst getMaster] getName] {*}[$inst getLocation] [cell_nets $inst]]
     }
     close $handle
     file rename -force $file.tmp $file
@@ -61,8 +73,8 @@ proc read_cell_state {file} {
     set state [dict create]
     set handle [open $file]
     while {[gets $handle line] >= 0} {
-        lassign $line name master x y
-        dict set state $name [list $master [list $x $y]]
+        lassign $line name master x y nets
+        dict set state $name [list $master [list $x $y] $nets]
     }
     close $handle
     if {![dict size $state]} {
@@ -179,6 +191,11 @@ save_stage 10_eco_edit
 # ----------------------------------------------------------------------
 
 # Sign-off bounds the slew at clock pins at 60 ps at the typical corner.
+# A leaf that clocks a memory and flops gives the memory's clock pins to
+# a twin beside the memory in any case: run 13's first change order
+# upsized leaf 62 (level file 3 and 13 flops, 33 um apart) and routed it
+# again, and it read 82.4 ps at TT after routing, where the clock step had
+# read it under 54 ps on the route stage's wiring.
 # Run 12 read 75.5 ps there at seven flops of leaf 38, a BUFx12 that also
 # drives level file 2's two clock pins (25 fF each), with its wire on M3
 # and M4 where run 11's ran on M5 and M6. Each leaf whose worst clock pin
@@ -226,22 +243,23 @@ foreach net [$block getNets] {
             set worst_pin $name
         }
     }
-    if {$worst <= $slew_target} continue
-    incr mended
-    if {$size ne "12"} {
-        set larger [[ord::get_db] findMaster BUFx[dict get {4 8 8 12} $size]_ASAP7_75t_$vt]
-        $leaf swapMaster $larger
-        puts $log [format "clock leaf %s: %.1f ps at %s, %s upsized to %s" [$net getName] $worst $worst_pin \
-            BUFx$size [$larger getName]]
-        continue
-    }
     set memory_pins {}
     foreach iterm $sinks {
         if {[[[$iterm getInst] getMaster] isBlock]} {
             lappend memory_pins $iterm
         }
     }
-    if {[llength $memory_pins] && [llength $memory_pins] < [llength $sinks]} {
+    set mixed [expr {[llength $memory_pins] && [llength $memory_pins] < [llength $sinks]}]
+    if {$worst <= $slew_target && !$mixed} continue
+    incr mended
+    if {$size ne "12" && !$mixed} {
+        set larger [[ord::get_db] findMaster BUFx[dict get {4 8 8 12} $size]_ASAP7_75t_$vt]
+        $leaf swapMaster $larger
+        puts $log [format "clock leaf %s: %.1f ps at %s, %s upsized to %s" [$net getName] $worst $worst_pin \
+            BUFx$size [$larger getName]]
+        continue
+    }
+    if {$mixed} {
         set moved $memory_pins
     } else {
         lassign [iterm_center $driver] dx dy
@@ -293,7 +311,7 @@ foreach net [$block getNets] {
     puts $log [format "clock leaf %s: %.1f ps at %s, twin %s takes %d of its %d pins" [$net getName] \
         $worst $worst_pin [$twin getName] [llength $moved] [llength $sinks]]
 }
-puts $log "clock leaves over [format %.0f $slew_target] ps at TT mended $mended"
+puts $log "clock leaves with memory pins or over [format %.0f $slew_target] ps at TT mended $mended"
 close $log
 save_stage 10_eco_edit
 
@@ -504,13 +522,22 @@ set touched {}
 set changed_cells 0
 foreach inst [$block getInsts] {
     set name [$inst getName]
-    set state [list [[$inst getMaster] getName] [$inst getLocation]]
+    set nets  [cell_nets $inst]
+    set state [list [[$inst getMaster] getName] [$inst getLocation] $nets]
     if {[dict exists $before $name] && [dict get $before $name] eq $state} continue
     incr changed_cells
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-            dict set touched [$net getName] $net
+    # A cell that kept its master and place (a pin swap, a pin moved to a
+    # new net) has only the nets of its changed pins routed again, so that
+    # a memory whose clock pins moved to a twin keeps its other wires
+    set only_changed [expr {[dict exists $before $name] &&
+        [lrange [dict get $before $name] 0 1] eq [lrange $state 0 1]}]
+    set old_nets [expr {[dict exists $before $name] ? [lindex [dict get $before $name] 2] : {}}]
+    foreach iterm [$inst getITerms] new_name $nets old_name $old_nets {
+        if {$only_changed && $new_name eq $old_name} continue
+        foreach candidate [list [$iterm getNet] [$block findNet $old_name]] {
+            if {$candidate ne "NULL" && $candidate ne "" && [$candidate getSigType] ni {POWER GROUND}} {
+                dict set touched [$candidate getName] $candidate
+            }
         }
     }
 }
