@@ -201,3 +201,45 @@ change and none after it. Stack columns are now skipped only near straps
 of their own net, which raised the memory stacks from 5,874 to 19,638.
 PG-3, PG-4, PG-5 and PG-9 were not changed before run 10 and stand as
 weaknesses, judged by sign-off's drop analysis of that run.
+
+4 Findings from the review of run 12
+====================================
+
+Run 12 was read against its sign-off report, its router reports and its
+change order. The cases below give each finding, its verdict, the change
+made and the run that covers it. Run 13's record
+(``runs/run13_release.rst``) holds the before-and-after tables.
+
+===== ======== ============================================================ ============================================ ==================================
+Item  Verdict  Case                                                         Change                                       Covered by
+===== ======== ============================================================ ============================================ ==================================
+RV-14 fault    The change order repaired hold at FF only, on the flow       One session a scenario (func and shift at FF Run 12 trial (restart from its
+               constraints with the test pins freed, with the constraints   and SS), each with the mode's constraint     routed database) and run 13:
+               read before the SPEF and the kit's clock gate views, which   file, the SPEF read first and clock gate     sign-off ``slack``
+               clock 1,773 of 6,998 registers in shift mode. Sign-off times views without the SE condition; hold to
+               each mode with its own file at SS and FF, so scan input      +6 ps, setup at SS kept at +5 ps; the stage
+               paths missed hold by up to 10.3 ps (func, SS).               extracts and times all four again after
+                                                                            routing and starts a second round on a miss
+RV-15 fault    Runs 10 to 12 left router markers on M6 over level file 2:   Level files placed with their stripes on     Run 13: route and change order
+               all 17 of run 12's route lie within 0.14 um of a memory      M6 tracks (origin 75.456 to 75.360 um).      stages, sign-off ``lvs``
+               supply stripe row, against the M6 pads of the stacks that    The stack removal round is gone, and the
+               the grid puts on each stripe. The level files' origin put    route and change order stages fail on any
+               every one of their 3,652 pads half-way between two M6        marker left
+               tracks, so each pad row closed two of every six tracks, and
+               the level store's buses cross level file 2 on M6.
+RV-16 fault    ``u_level_store/_1504_`` (AO32x1) drives 80 um to            Slew and capacitance repaired at SS on the   Run 12 trial and run 13:
+               ``_1505_`` (BUFx2), level file 0's read enable. The          routed extraction, 10% inside Liberty's      sign-off ``electrical``
+               placement and global route repairs saw it on estimates under limits, in the change order
+               their margins, and the change order repaired at FF only.
+               Routed, it read 343 ps at SS against 320.
+RV-17 fault    Run 12 ran no own check but the rule report and the grid     ``make signoff`` (views, sign-off, every own Run 13
+               pads, built no views and wrote no sign-off record. Its       check) on the closing run, and the record
+               record also left out that its ``clocks`` check failed:       written from the full log
+               clock pin slew 75.5 ps at TT (limit 60) on seven flops of
+               leaf 38, which also clocks level file 2, and one port
+               register 52.8 ps before the mean (limit 50).
+RV-18 fault    The clock pin slew and the port register skew of run 12      A clock step mends leaves over 54 ps at TT,  Run 13: sign-off ``clocks``
+               come from routing (leaf 38 ran on M3 and M4 where run 11's   and a ports step delays each leaf whose port
+               ran on M5 and M6) and are seen only on the routed            registers lie more than 45 ps before the
+               extraction.                                                  mean at SS, both in the change order
+===== ======== ============================================================ ============================================ ==================================

@@ -168,6 +168,17 @@ four level files stand along the north edge between the pairs, pins
 facing the datapath, spaced 24.5 um apart so that no bump feeds two of
 them. Soft blockages keep logic out of gaps too narrow to route.
 
+Each macro's origin is snapped down to the nearest y that keeps its pins
+on the M4 grid and puts the centres of its supply stripes, and so the M6
+pads of the grid's stacks on them, on M6 tracks. The order banks already
+stood so; the level files moved from y = 75.456 um (runs 10 to 12) to
+75.360 um from run 13 on. Over level file 2, 262 of the 525 M6 tracks
+then pass clear of every pad at the M6 spacing of the stack patches,
+against 174 before, and the grid and its drop are unchanged (1.48% and
+1.07% on VDD and VSS in the floorplan estimate, 1.46% and 1.06% before).
+Runs 10 to 12 had left router markers on M6 over level file 2; run 13's
+route and change order left none.
+
 The logic is placed by the timing-driven global placer with no regions.
 Region constraints with groups for control, ingress, egress and the alert
 queue made global placement diverge on run 03 (GPL-0302 and GPL-0305), so
@@ -408,18 +419,36 @@ The enable is therefore safe when the tester changes it at least 103 ps
 after a scan clock edge at the port (the hold at FF less the 500 ps) and
 no later than 9.5 ns before the next one.
 
-In shift mode the flow's own timing reads the kit's views of the clock
-gates, in which a scan enable held at 1 switches off the clock arcs of
-all 52 gates. Only 1,773 of the 6,998 registers are then clocked, and the
-mean arrival from which ``constraints/shift.sdc`` (``set scan_clock
-[at_mean_arrival clk_scan]``) times ``scan_in`` is taken over them alone.
-Sign-off clocks every register. On run 11 that put the flow's launch of
-``scan_in`` 11.5 ps earlier than sign-off's and gave the flow -5.8 ps of
-hold at FF on ``scan_in[14]`` to ``u_rank/new_entry[3]``, which sign-off
-times at +5.7 ps with the same data path and capture clock. The flow's
-figure is the more pessimistic one for the scan inputs, but the flow
-does not time the gated registers in shift mode at all, so sign-off's
-shift-mode hold (+4.6 ps on run 11) is the figure of record.
+In shift mode the kit's views of the clock gates, in which a scan enable
+held at 1 switches off the clock arcs of all 52 gates, leave 1,773 of the
+6,998 registers clocked in OpenSTA, and the mean arrival from which
+``constraints/shift.sdc`` (``set scan_clock [at_mean_arrival clk_scan]``)
+times ``scan_in`` is then taken over them alone (run 12's record, section
+6). The flow's timing sessions therefore read a copy of each SEQ view,
+written into the build folder at run time, in which the arc from CLK to
+GCLK of each clock gate has no condition, and they read the parasitics
+before the constraints. With both, the flow clocks every register in
+shift mode and matches sign-off on the same database.
+
+The change order (stage ``10_eco``) works in one session a scenario, as
+sign-off does: ``func`` and ``shift``, each with its own constraint file,
+at FF and at SS, on the routed extraction. At SS it first repairs slew and
+capacitance to 10% inside Liberty's limits. In each scenario it repairs
+hold to +6 ps and keeps setup at +5 ps or more at SS. The new and changed
+nets are timed on placement estimates until they are routed, and the
+6 ps cover their routed wire (run 12 trial below: the flow's +5.6 ps
+equalled sign-off's +5.58 ps after routing). After routing, the stage
+extracts the block and times all four scenarios again; a second round
+starts if any of them misses setup or hold.
+
+The flow constraints (``func.sdc`` with ``scan_en`` and ``test_mode``
+freed and given a mid-cycle input delay) serve the placement and tree
+stages, which repair both modes at once on them before the routed
+extraction exists, and the scan enable driver step of the change order.
+They stand for the scan enable's own switching between shift and capture,
+which neither of sign-off's modes times, since both hold ``scan_en``
+constant; its timing is derived above. The change order repairs no hold
+on them.
 
 9 Test
 ======
