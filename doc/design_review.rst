@@ -243,3 +243,10 @@ RV-18 fault    The clock pin slew and the port register skew of run 12      A cl
                ran on M5 and M6) and are seen only on the routed            registers lie more than 45 ps before the
                extraction.                                                  mean at SS, both in the change order
 ===== ======== ============================================================ ============================================ ==================================
+
+On run 13, sign-off's ``slack`` (+5.7 ps setup, +0.7 ps hold), ``lvs``
+and ``routing`` (no marker, short or open) and ``electrical`` pass, which
+closes RV-14 to RV-16. RV-17 is done: run 13's record gives every own
+check's lines. Under RV-18 the clock pin slew passes and the port register
+skew stays open at 50.34 ps. The level files' move for RV-15 brought one
+M8.S.5 spacing below level files 2 and 3, which stays open.

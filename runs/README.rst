@@ -35,6 +35,7 @@ Run   RTL       Stage    WNS ps   Hold ps    Overflow  DRC             Area um2 
 10    47a561e   route    n/a      n/a        0         12 markers      n/a        `run11_signoff.rst`
 11    47a561e   final    +8.3     +3.8       0         fails M6, M8    7,028.6    `run11_signoff.rst`
 12    47a561e   final    pass     -10.3      0         pass            7,017.0    `run12_closure.rst`
+13    47a561e   final    +5.7     +0.7       0         one M8.S.5      7,014.7    `run13_release.rst`
 ===== ========= ======== ======== ========== ========= =============== ========== =========================
 
 RTL "a" is the first complete RTL at ``RANK_DEPTH`` 48 (42,314 cells and
@@ -52,23 +53,22 @@ is the kit's deck on the windows that sign-off draws.
 2 Stage times
 =============
 
-The stage times of run 09 on 8 threads are given below. Run 07 ran side
-by side with run 08, and run 09 with the end of run 08 and with CI, so
-the routing times are longer than on an idle machine.
+The stage times of run 13 on 8 threads are given below, the change order
+being its second one (run record, section 1).
 
 =========== ======== ============================================
 Stage       Time     Content
 =========== ======== ============================================
-synth       72 s     ORFS Yosys and the ORFS synthesis database
-floorplan   13 s     outline, macros, halos, taps, pins
-pdn         153 s    grid, checks and the IR estimate
-scan        12 s     scan flop swap
-gplace      50 s     timing-driven placement, chain stitching
+synth       79 s     ORFS Yosys and the ORFS synthesis database
+floorplan   18 s     outline, macros on the M6 track rule, pins
+pdn         288 s    grid, pad and patch check, IR estimate
+scan        13 s     scan flop swap
+gplace      67 s     timing-driven placement, chain stitching
 place       104 s    port buffers, repair at both corners
-cts         277 s    tree, then hold and setup one corner each
-grt         221 s    global route and repair
-route       2,518 s  detailed route
-eco         2,401 s  extraction, hold repair, whole-block reroute
-final       108 s    filler, checks, extraction, timing
-gds         13 s     stream-out with the platform's KLayout layers
+cts         314 s    tree, then hold and setup one corner each
+grt         175 s    global route and repair
+route       3,319 s  detailed route, stops on any marker
+eco         1,507 s  clock and port leaves, four scenarios, routing
+final       135 s    filler, checks, extraction, timing
+gds         15 s     stream-out with the platform's KLayout layers
 =========== ======== ============================================
