@@ -13,10 +13,10 @@ returns alerts to the decoder. It is a hard macro in the ASAP7 kit at
 ## Status
 
 The RTL is frozen at commit `47a561e`. Release 1.0 is made from run 13,
-and the block is **not signed off**: sign-off of run 13 fails on three
-listed items, port register skew (50.34 ps against 50 ps), one M8 spacing
-below level files 2 and 3, and the clock trunk rule of the own rule
-report. Everything else that sign-off judges passes there: setup and hold
+and the block is **not signed off**: sign-off of run 13 fails on two
+listed items, port register skew (50.34 ps against 50 ps) and one M8
+spacing below level files 2 and 3, and the own rule report fails its
+clock trunk rule. Everything else that sign-off judges passes there: setup and hold
 in both modes at every corner, slew, routing with no open or short, LVS,
 IR drop, power, the grid, the function and gate-level checks.
 
