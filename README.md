@@ -129,8 +129,8 @@ through placement with its own checks (unconstrained endpoints, unmatched
 constraints, illegal placement, open supplies), the floorplan and scan
 targets, the bump feed points against the grid, the Vt mix, the scan
 flush through every chain, the failure cases of the own checks, and
-`signoff run --early` on the placed database. CI passed it in 976 s on
-commit `d6072ee`; it was not run by hand on the commits of run 13.
+`signoff run --early` on the placed database. `.ci/run` passed on a clean
+clone of the release commit `0871315` in 1,063 s, with an empty HOME.
 
 `make backend` continues from the placed database through the clock
 tree, global and detailed routing, the change order on the routed
