@@ -438,6 +438,95 @@ foreach inst [block_instances] {
 # other net's stacks pass 0.27 um away.
 set row_height 0.270
 set m8_width   0.224
+
+# The rail stacks' M8 pads and fill patches, by net, in 1 um bins of y
+set m8_pad_bins [dict create]
+foreach net {VDD VSS} {
+    foreach swire [[$block findNet $net] getSWires] {
+        foreach shape [$swire getWires] {
+            if {[$shape isVia]} {
+                set via [$shape getBlockVia]
+                if {$via eq "NULL"} {
+                    set via [$shape getTechVia]
+                }
+                lassign [$shape getViaXY] x y
+                foreach box [$via getBoxes] {
+                    if {[$box getTechLayer] ne $m8} continue
+                    set pad [list [expr {$x + [$box xMin]}] [expr {$y + [$box yMin]}] \
+                                  [expr {$x + [$box xMax]}] [expr {$y + [$box yMax]}]]
+                    dict lappend m8_pad_bins [list $net [expr {$y / 1000}]] $pad
+                }
+            } elseif {[$shape getTechLayer] eq $m8 && [$shape getWireShapeType] eq "DRCFILL"} {
+                set pad [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+                dict lappend m8_pad_bins [list $net [expr {([$shape yMin] + [$shape yMax]) / 2000}]] $pad
+            }
+        }
+    }
+}
+
+# Run 13 cut the VDD tie at y 74.25 um at the halo of level file 3, at
+# x 155.25 um, half-way across the 0.188 um fill patch of a rail stack
+# (155.186 to 155.374 um). The tie and the patch merged into one
+# polygon with 92 nm steps at its end, and the deck's spacing for edges
+# of 80 to 120 nm (80 nm, M8.S.5) then applied to the whole tie against
+# its neighbours 46 nm away. A tie end that falls inside a pad or patch
+# of its own net is therefore carried to that pad's far edge, so that
+# the tie ends in one straight edge of its full width.
+proc m8_other_clear {net x0 x1 y0 y1} {
+    global m8_pad_bins tie_bands
+    set other [expr {$net eq "VDD" ? "VSS" : "VDD"}]
+    set margin [dbu 0.12]
+    set x0 [expr {$x0 - $margin}]
+    set x1 [expr {$x1 + $margin}]
+    set y0 [expr {$y0 - $margin}]
+    set y1 [expr {$y1 + $margin}]
+    foreach band $tie_bands {
+        lassign $band band_net bx0 by0 bx1 by1
+        if {$band_net eq $other && $bx1 > $x0 && $bx0 < $x1 && $by1 > $y0 && $by0 < $y1} {
+            return 0
+        }
+    }
+    for {set bin [expr {$y0 / 1000 - 1}]} {$bin <= $y1 / 1000 + 1} {incr bin} {
+        if {![dict exists $m8_pad_bins [list $other $bin]]} continue
+        foreach pad [dict get $m8_pad_bins [list $other $bin]] {
+            lassign $pad px0 py0 px1 py1
+            if {$px1 > $x0 && $px0 < $x1 && $py1 > $y0 && $py0 < $y1} {
+                return 0
+            }
+        }
+    }
+    return 1
+}
+
+proc tie_ends_over_pads {net x0 x1 y0 y1} {
+    global m8_pad_bins
+    set moved 1
+    while {$moved} {
+        set moved 0
+        for {set bin [expr {$y0 / 1000 - 1}]} {$bin <= $y1 / 1000 + 1} {incr bin} {
+            if {![dict exists $m8_pad_bins [list $net $bin]]} continue
+            foreach pad [dict get $m8_pad_bins [list $net $bin]] {
+                lassign $pad px0 py0 px1 py1
+                if {$py1 <= $y0 || $py0 >= $y1} continue
+                foreach end {west east} {
+                    set at [expr {$end eq "west" ? $x0 : $x1}]
+                    if {$px0 >= $at || $px1 <= $at} continue
+                    set to [expr {$end eq "west" ? $px0 : $px1}]
+                    set from_x [expr {min($at, $to)}]
+                    set to_x   [expr {max($at, $to)}]
+                    if {![m8_other_clear $net $from_x $to_x $y0 $y1]} {
+                        error "grid: the $net tie end at [microns $at] [microns $y0] lies in a pad and cannot reach its edge clear of the other net"
+                    }
+                    if {$end eq "west"} { set x0 $to } else { set x1 $to }
+                    set moved 1
+                    incr ::tie_ends_moved
+                }
+            }
+        }
+    }
+    list $x0 $x1
+}
+set tie_ends_moved 0
 set ties 0
 set tie_vias 0
 foreach net {VSS VDD} first_rail {2 1} {
@@ -467,6 +556,7 @@ foreach net {VSS VDD} first_rail {2 1} {
 
         foreach span $spans {
             lassign $span sx0 sx1
+            lassign [tie_ends_over_pads $net $sx0 $sx1 $y0 $y1] sx0 sx1
             set tied {}
             foreach strap $net_straps {
                 lassign $strap x0 x1
@@ -764,6 +854,13 @@ foreach net {VDD VSS} {
     }
 }
 set m8_dropped [llength $m8_dropped]
+
+# No M8 tie may end inside a pad or patch of its own net (M8.S.5 on run
+# 13, tie_ends_over_pads above; grid_check.tcl)
+set tie_end_faults [tie_ends_in_pads]
+if {[llength $tie_end_faults]} {
+    error "grid: [llength $tie_end_faults] M8 ties end inside a pad of their net, first [lindex $tie_end_faults 0]"
+}
 
 set grid_faults [grid_shape_faults {M4 M5 M6 M7 M8} grid_fault_examples]
 dict for {kind count} $grid_faults {

@@ -271,3 +271,63 @@ proc grid_shape_faults {layer_names {examples_var ""}} {
     }
     return $faults
 }
+
+# ----------------------------------------------------------------------
+# M8 tie ends
+# ----------------------------------------------------------------------
+
+# An M8 tie that ends inside a pad or fill patch of its own net merges
+# with it into one polygon with short steps at its end, and the deck's
+# spacing for edges of 80 to 120 nm (M8.S.5, 80 nm) then applies to the
+# whole tie against its neighbours 46 nm away (run 13). Each tie end, as
+# drawn, is checked against the pads; the faults come back as
+# {net x0 y0 x1 y1} in um.
+proc tie_ends_in_pads {} {
+    set m8 [[ord::get_db_tech] findLayer M8]
+    set faults {}
+    foreach net {VDD VSS} {
+        set ties {}
+        set pads {}
+        foreach swire [[[ord::get_db_block] findNet $net] getSWires] {
+            foreach shape [$swire getWires] {
+                if {[$shape isVia]} {
+                    set via [$shape getBlockVia]
+                    if {$via eq "NULL"} {
+                        set via [$shape getTechVia]
+                    }
+                    lassign [$shape getViaXY] x y
+                    foreach box [$via getBoxes] {
+                        if {[$box getTechLayer] ne $m8} continue
+                        lappend pads [list [expr {$x + [$box xMin]}] [expr {$y + [$box yMin]}] \
+                                           [expr {$x + [$box xMax]}] [expr {$y + [$box yMax]}]]
+                    }
+                } elseif {[$shape getTechLayer] eq $m8} {
+                    set box [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+                    if {[$shape getWireShapeType] eq "DRCFILL"} {
+                        lappend pads $box
+                    } elseif {[$shape xMax] - [$shape xMin] > [$shape yMax] - [$shape yMin]} {
+                        lappend ties $box
+                    }
+                }
+            }
+        }
+        set bins [dict create]
+        foreach pad $pads {
+            dict lappend bins [expr {([lindex $pad 1] + [lindex $pad 3]) / 2000}] $pad
+        }
+        foreach tie $ties {
+            lassign $tie x0 y0 x1 y1
+            for {set bin [expr {$y0 / 1000 - 1}]} {$bin <= $y1 / 1000 + 1} {incr bin} {
+                if {![dict exists $bins $bin]} continue
+                foreach pad [dict get $bins $bin] {
+                    lassign $pad px0 py0 px1 py1
+                    if {$py1 <= $y0 || $py0 >= $y1} continue
+                    if {($px0 < $x0 && $px1 > $x0) || ($px0 < $x1 && $px1 > $x1)} {
+                        lappend faults [list $net [microns $x0] [microns $y0] [microns $x1] [microns $y1]]
+                    }
+                }
+            }
+        }
+    }
+    return $faults
+}

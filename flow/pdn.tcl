@@ -10,6 +10,7 @@ source $::env(IRT_ROOT)/flow/grid.tcl
 set report [open $reports/pdn.txt w]
 puts $report [format "%-28s %10.3f um at %.3f um pitch" "M9 straps" $m9_width $m9_pitch]
 puts $report [format "%-28s %10.3f um, %d segments" "M8 ties" $m8_width $ties]
+puts $report [format "%-28s %10d" "M8 tie ends over pads" $tie_ends_moved]
 puts $report [format "%-28s %10.3f um, %d segments" "M8 ties over memories" $macro_tie_width $macro_ties]
 puts $report [format "%-28s %10d" "M8 to M9 cuts" $tie_vias]
 puts $report [format "%-28s %10d" "memory stacks to M8" $macro_stacks]
