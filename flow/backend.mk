@@ -32,8 +32,8 @@ define report_timing
 	@cat $(BACKEND_REPORTS)/$(1)_timing.txt
 endef
 
-$(eval $(call stage_hash,7_cts,$(BUILD)/6_place.odb $(ROOT)/flow/cts.tcl $(ROOT)/flow/clock_tree.tcl $(ROOT)/flow/repair.tcl $(BACKEND) $(ROOT)/flow/timing.tcl $(SETUP) $(CONSTRAINTS)))
-$(eval $(call stage_hash,9_route,$(BUILD)/7_cts.odb $(ROOT)/flow/route.tcl $(ROOT)/flow/markers.tcl $(BACKEND) $(ROOT)/flow/timing.tcl $(SETUP) $(CONSTRAINTS)))
+$(eval $(call stage_hash,7_cts,$(BUILD)/6_place.odb $(ROOT)/flow/cts.tcl $(ROOT)/flow/balance.tcl $(ROOT)/flow/clock_tree.tcl $(ROOT)/flow/repair.tcl $(BACKEND) $(ROOT)/flow/timing.tcl $(SETUP) $(CONSTRAINTS)))
+$(eval $(call stage_hash,9_route,$(BUILD)/7_cts.odb $(ROOT)/flow/route.tcl $(ROOT)/flow/markers.tcl $(ROOT)/flow/clock_tree.tcl $(BACKEND) $(ROOT)/flow/timing.tcl $(SETUP) $(CONSTRAINTS)))
 $(eval $(call stage_hash,10_eco,$(BUILD)/9_route.odb $(ROOT)/flow/eco.tcl $(ROOT)/flow/timing.tcl $(ROOT)/flow/markers.tcl $(ROOT)/flow/scan_enable.tcl $(BACKEND) $(SETUP) $(CONSTRAINTS)))
 $(eval $(call stage_hash,final,$(BUILD)/10_eco.odb $(ROOT)/flow/finish.tcl $(BACKEND) $(ROOT)/flow/timing.tcl $(SETUP) $(CONSTRAINTS)))
 
@@ -50,10 +50,12 @@ finish:  $(BUILD)/final.odb
 gds:     $(BUILD)/final.gds
 backend: $(BUILD)/final.gds
 
-# Hold is repaired one corner at a time, fast first, and the slow pass
-# then restores setup
+# The free clock branch is balanced against the gated ones on a global
+# route, then hold is repaired one corner at a time, fast first, and the
+# slow pass then restores setup
 $(BUILD)/7_cts.odb: $(BUILD)/7_cts.hash
 	$(call run_backend,7_cts,cts.tcl,)
+	$(call run_backend,7_cts_balance,balance.tcl,)
 	$(call run_backend,7_cts_fast,repair.tcl,IRT_STAGE=7_cts IRT_CORNER=fast)
 	$(call run_backend,7_cts_slow,repair.tcl,IRT_STAGE=7_cts IRT_CORNER=slow)
 	$(call report_timing,7_cts)
@@ -82,6 +84,9 @@ define eco_round
 	$(call run_backend,10_eco_check_r$(1),eco.tcl,IRT_ECO_STEP=extract IRT_ECO_SOURCE=10_eco IRT_ECO_ROUND=0)
 	$(call report_timing,10_eco)
 	cp $(BACKEND_REPORTS)/10_eco_timing.txt $(BACKEND_REPORTS)/10_eco_timing_round$(1).txt
+	$(call run_backend,10_eco_skew_r$(1),eco.tcl,IRT_ECO_STEP=skew IRT_ECO_SOURCE=10_eco IRT_ECO_ROUND=$(1))
+	cat $(BACKEND_REPORTS)/10_eco_port_skew.txt
+	cp $(BACKEND_REPORTS)/10_eco_port_skew.txt $(BACKEND_REPORTS)/10_eco_port_skew_round$(1).txt
 endef
 
 # Exit 0 if a timing table misses setup or hold anywhere, 1 if it meets
@@ -89,12 +94,19 @@ endef
 ECO_MISSED = awk 'NR > 1 && NF == 7 { n++; if ($$4 < 0 || $$6 < 0) bad = 1 } \
 	END { if (n != 4) { print "eco: timing table has " n " scenario lines"; exit 2 } exit !bad }'
 
+# Exit 0 if a port register lies over the skew step's limit before the
+# mean, 1 if none does, and 2 if the report is not one line of figures
+ECO_SKEWED = awk 'NR == 2 { n++; if (NF == 9 && $$4 ~ /^[0-9]+$$/) over = $$4; else bad = 1 } \
+	END { if (n != 1 || bad) { print "eco: port skew report has no figures"; exit 2 } exit !(over > 0) }'
+
 $(BUILD)/10_eco.odb: $(BUILD)/10_eco.hash
 	$(call eco_round,1,9_route)
 	@status=0; $(ECO_MISSED) $(BACKEND_REPORTS)/10_eco_timing.txt || status=$$?; \
 	if [ $$status -eq 2 ]; then exit 1; fi; \
-	if [ $$status -eq 0 ]; then \
-	    echo "10_eco: a scenario misses after round 1, second round"; \
+	skewed=0; $(ECO_SKEWED) $(BACKEND_REPORTS)/10_eco_port_skew.txt || skewed=$$?; \
+	if [ $$skewed -eq 2 ]; then exit 1; fi; \
+	if [ $$status -eq 0 ] || [ $$skewed -eq 0 ]; then \
+	    echo "10_eco: a scenario misses or a port register lies over the skew limit after round 1, second round"; \
 	    mv $(BUILD)/10_eco.odb $(BUILD)/10_eco_round1.odb; \
 	    mv $(BUILD)/10_eco.spef $(BUILD)/10_eco_round1.spef; \
 	    $(MAKE) --no-print-directory -C $(ROOT) BUILD=$(BUILD) THREADS=$(THREADS) eco-round2 || exit 1; \

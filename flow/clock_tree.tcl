@@ -215,3 +215,80 @@ proc copy_gates_for_port_registers {corner limit} {
     }
     return $result
 }
+
+# ----------------------------------------------------------------------
+# Free branch against the gated branches
+# ----------------------------------------------------------------------
+
+# The mean arrival of clk_core over its registers, and over those that no
+# gate clocks and those behind a gate, in ps at the given corner
+proc branch_means {corner} {
+    lassign [::clock_arrival::measure clk_core] name pins means
+    if {![dict exists $means $corner]} {
+        error "clock_tree: no arrival of clk_core at $corner"
+    }
+    set free {}
+    set gated {}
+    dict for {pin corners} $pins {
+        set time [sta::time_sta_ui [dict get $corners $corner]]
+        if {[clock_gate_of [sta::sta_to_db_pin $pin]] eq ""} {
+            lappend free $time
+        } else {
+            lappend gated $time
+        }
+    }
+    if {![llength $free] || ![llength $gated]} {
+        error "clock_tree: [llength $free] free and [llength $gated] gated registers of clk_core"
+    }
+    list [sta::time_sta_ui [dict get $means $corner]] \
+        [expr {[tcl::mathop::+ {*}$free] / [llength $free]}] \
+        [expr {[tcl::mathop::+ {*}$gated] / [llength $gated]}] \
+        [llength $free] [llength $gated]
+}
+
+# Run 13 clocked the registers that no gate clocks (1,773, all 671 port
+# registers among them) 45 ps before the 5,008 behind the rank's gates
+# at SS on the routed extraction (284.7 against 329.9 ps on average).
+# The builder's five delay buffers ahead of clk_regs balance the free
+# branch against the gated ones on the placement estimate, which prices
+# every clock wire at M5 and read them 5.6 ps apart; the gated leaves,
+# split after the builder (split_gated_leaves) and routed on M2 to M4,
+# come out later, and the trunk on M5 to M7 earlier. The mean over all
+# registers then lies 34 ps after the free registers, and the earliest
+# port registers 50 ps before it. On the global route's parasitics the
+# gap shows (run 13's tree: 337.5 ps over all registers, 303.2 ps free,
+# 349.7 ps gated), so the tree stage routes the design globally and adds
+# stages to the builder's delay chain ahead of clk_regs, one at a time,
+# until the free registers' mean at SS is within the target of the mean
+# over all registers (balance.tcl).
+# The stage is drawn by odb calls in a session that repairs nothing
+# afterwards (balance.tcl): a repair after such an edit on global route
+# parasitics stopped with EST-0104 (inconsistent parasitics state), and
+# the resizer's insert_buffer stopped in the legalizer (signal 8)
+proc add_free_branch_stage {index} {
+    set block [ord::get_db_block]
+    set net [$block findNet clk_regs]
+    if {$net eq "NULL" || [$net getFirstOutput] eq "NULL"} {
+        error "clock_tree: no driven clk_regs net"
+    }
+    set driver [$net getFirstOutput]
+    set driver_inst [$driver getInst]
+    set master [$driver_inst getMaster]
+    if {![regexp {^BUF} [$master getName]]} {
+        set master [[ord::get_db] findMaster BUFx12_ASAP7_75t_SL]
+    }
+    set buffer [odb::dbInst_create $block $master "clkbalance_$index"]
+    set between [odb::dbNet_create $block "clknet_balance_$index"]
+    $between setSigType CLOCK
+    if {[$net getNonDefaultRule] ne "NULL"} {
+        $between setNonDefaultRule [$net getNonDefaultRule]
+    }
+    $driver disconnect
+    $driver connect $between
+    [$buffer findITerm A] connect $between
+    [$buffer findITerm Y] connect $net
+    lassign [$driver_inst getLocation] x y
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    return [$master getName]
+}

@@ -69,6 +69,13 @@ foreach hung [hang_memory_clocks $memory_pins] {
 # arrivals need only the clocks, propagated once the tree is built.
 set ::clock_tree_built 1
 set_propagated_clock [all_clocks]
+# The placement estimate prices every clock wire at M5 and shows the
+# free branch balanced against the gated ones; balance.tcl, the next
+# session of this stage, balances them on a global route
+estimate_parasitics -placement
+lassign [branch_means slow] mean free gated free_count gated_count
+puts $log [format "branch means at SS: all %.1f ps, free %.1f ps (%d), gated %.1f ps (%d)" \
+    $mean $free $free_count $gated $gated_count]
 lassign [trim_divider_delay] removed offset
 puts $log [format "divider delay buffers removed %d, clk_ctrl %.1f ps after clk_core" $removed $offset]
 

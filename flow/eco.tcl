@@ -23,6 +23,7 @@ source $::env(IRT_ROOT)/flow/markers.tcl
 #             the timing views of the clock gates
 #   route     legalizes the new and resized cells, routes their nets
 #             again and fails on any router marker
+#   skew      port register skew at SS on the round's routed extraction
 set step   $::env(IRT_ECO_STEP)
 set source [expr {[info exists ::env(IRT_ECO_SOURCE)] ? $::env(IRT_ECO_SOURCE) : "9_route"}]
 set round  [expr {[info exists ::env(IRT_ECO_ROUND)] ? $::env(IRT_ECO_ROUND) : 1}]
@@ -30,12 +31,15 @@ set round  [expr {[info exists ::env(IRT_ECO_ROUND)] ? $::env(IRT_ECO_ROUND) : 1
 set upsized_list $build/10_eco_slow_drivers.txt
 set before_file  $build/10_eco_before.txt
 
-# Hold is repaired to 6 ps in every scenario. The scenario sessions time
+# Hold is repaired to 8 ps in every scenario. The scenario sessions time
 # unchanged nets on the source's extraction, which sign-off's extraction
 # of run 12 matched to 0.01 ps on the worst hold paths, and new nets on
 # placement estimates; the margin covers the routed wire of the new
-# buffers. Setup at the slow corner is kept at 5 ps or more.
-set hold_target  6
+# buffers. Run 13 repaired to 6 ps and its routing of the new buffers
+# took 5.3 ps of it (+0.69 ps at FF in both modes on the routed
+# extraction), so the target is that cost and 2.7 ps more. Setup at the
+# slow corner is kept at 5 ps or more, in the hold repair as well.
+set hold_target  8
 set setup_target 5
 
 proc filter_objs_direction {ports direction} {
@@ -81,6 +85,79 @@ proc read_cell_state {file} {
         error "eco: no cell state in $file"
     }
     return $state
+}
+
+# Each port register as {name before leaf}: how far its clock arrival at
+# SS lies before the mean over all registers of its clock (negative when
+# after), in ps, and the leaf net that clocks it. This is the quantity
+# that sign-off bounds at 50 ps: the mean is the constraints' own helper
+# (::clock_arrival::measure) over every register of the clock, and a
+# register's arrival lies midway between its early and late arrival, as
+# with derates. Port registers are taken as the own port skew check
+# takes them: flops whose D pin an input reaches, and flops from which an
+# output is reached, over the data ports (not clocks, resets or test
+# pins). The session holds the slow corner, its parasitics and the func
+# constraints.
+set port_registers_skipped {}
+proc port_register_offsets {} {
+    set means {}
+    foreach clock {clk_core clk_ctrl} {
+        lassign [::clock_arrival::measure $clock] name pins corner_means
+        if {![dict exists $corner_means slow]} {
+            error "eco: no mean arrival of $clock at SS"
+        }
+        dict set means $clock [sta::time_sta_ui [dict get $corner_means slow]]
+    }
+    set port_registers {}
+    set data_ports {}
+    foreach port [get_ports *] {
+        if {[regexp {^(clk|rst_n|ctrl_rst_n|scan_|test_mode)} [get_full_name $port]]} continue
+        lappend data_ports $port
+    }
+    set inputs  [filter_objs_direction $data_ports input]
+    set outputs [filter_objs_direction $data_ports output]
+    foreach pin [get_fanout -from $inputs -endpoints_only -flat] {
+        if {[get_property $pin is_port] || [get_property $pin lib_pin_name] ne "D"} continue
+        set inst [sta::sta_to_db_inst [$pin instance]]
+        dict set port_registers [$inst getName] $inst
+    }
+    foreach pin [get_fanin -to $outputs -startpoints_only -flat] {
+        if {[get_property $pin is_port]} continue
+        set inst [sta::sta_to_db_inst [$pin instance]]
+        if {[$inst findITerm CLK] eq "NULL"} continue
+        dict set port_registers [$inst getName] $inst
+    }
+    foreach name [dict keys $port_registers] {
+        if {![regexp {^(DFF|SDF)} [[[dict get $port_registers $name] getMaster] getName]]} {
+            dict unset port_registers $name
+        }
+    }
+    if {[dict size $port_registers] < 100} {
+        error "eco: only [dict size $port_registers] port registers found"
+    }
+    set offsets {}
+    foreach name [dict keys $port_registers] {
+        set inst [dict get $port_registers $name]
+        set clock_iterm [$inst findITerm CLK]
+        if {$clock_iterm eq "NULL" || [$clock_iterm getNet] eq "NULL"} {
+            error "eco: port register $name has no clock net"
+        }
+        set pin [get_pins [$inst getName]/CLK]
+        set clocks [lmap clock [get_property $pin clocks] {get_full_name $clock}]
+        if {[llength $clocks] != 1 || ![dict exists $means [lindex $clocks 0]]} {
+            lappend ::port_registers_skipped [list $name $clocks]
+            continue
+        }
+        set mean [dict get $means [lindex $clocks 0]]
+        set late  [get_property $pin arrival_max_rise]
+        set early [get_property $pin arrival_min_rise]
+        if {![string is double -strict $late] || ![string is double -strict $early]} {
+            error "eco: no clock arrival at $name/CLK"
+        }
+        set arrival [expr {($early + $late) / 2.0}]
+        lappend offsets [list $name [expr {$mean - $arrival}] [[$clock_iterm getNet] getName]]
+    }
+    return $offsets
 }
 
 proc scene_slacks {corner} {
@@ -324,9 +401,11 @@ save_stage 10_eco_edit
 # Sign-off bounds how far a port register's clock arrival lies from the
 # mean arrival over the registers at 50 ps. Run 12 read 52.8 ps at SS in
 # func on u_alert_queue/alert_data[32] (267.5 ps against a mean of 320.3).
-# Each port register whose arrival lies more than 45 ps before the mean,
-# on the routed extraction, gets a BUFx2 of the clock's own Vt in front of
-# its clock pin, beside it, which delays it by about 15 ps.
+# Each leaf that clocks a port register whose arrival lies more than 45 ps
+# before the mean, on the source's extraction, gets a BUFx4 of the leaf's
+# own Vt in front of its leaf buffer, which delays the leaf by about 15 ps.
+# From run 14 on, the tree stage balances the free branch against the
+# gated ones (clock_tree.tcl), and this step is the net below it.
 set skew_target 45.0
 load_corner_stage 10_eco_edit slow timing
 estimate_parasitics -placement
@@ -335,73 +414,17 @@ read_mode_constraints func
 set block [ord::get_db_block]
 set log [open $backend_reports/10_eco_round$round.txt a]
 
-# The mean arrival of each clock over its registers, from the helper
-# that the constraints use to time the ports
-set means {}
-foreach clock {clk_core clk_ctrl} {
-    lassign [::clock_arrival::measure $clock] name pins corner_means
-    if {![dict exists $corner_means slow]} {
-        close $log
-        error "eco: no mean arrival of $clock at SS"
-    }
-    dict set means $clock [sta::time_sta_ui [dict get $corner_means slow]]
-}
-
-# Port registers as the own port skew check takes them: flops whose D
-# pin an input reaches, and flops from which an output is reached, over
-# the data ports (not clocks, resets or test pins)
-set port_registers {}
-set data_ports {}
-foreach port [get_ports *] {
-    if {[regexp {^(clk|rst_n|ctrl_rst_n|scan_|test_mode)} [get_full_name $port]]} continue
-    lappend data_ports $port
-}
-set inputs  [filter_objs_direction $data_ports input]
-set outputs [filter_objs_direction $data_ports output]
-foreach pin [get_fanout -from $inputs -endpoints_only -flat] {
-    if {[get_property $pin is_port] || [get_property $pin lib_pin_name] ne "D"} continue
-    set inst [sta::sta_to_db_inst [$pin instance]]
-    dict set port_registers [$inst getName] $inst
-}
-foreach pin [get_fanin -to $outputs -startpoints_only -flat] {
-    if {[get_property $pin is_port]} continue
-    set inst [sta::sta_to_db_inst [$pin instance]]
-    if {[$inst findITerm CLK] eq "NULL"} continue
-    dict set port_registers [$inst getName] $inst
-}
-foreach name [dict keys $port_registers] {
-    if {![regexp {^(DFF|SDF)} [[[dict get $port_registers $name] getMaster] getName]]} {
-        dict unset port_registers $name
-    }
-}
-if {[dict size $port_registers] < 100} {
-    close $log
-    error "eco: only [dict size $port_registers] port registers found"
-}
+set offsets [port_register_offsets]
 set early_leaves {}
-foreach name [dict keys $port_registers] {
-    set inst [dict get $port_registers $name]
-    set clock_iterm [$inst findITerm CLK]
-    if {$clock_iterm eq "NULL" || [$clock_iterm getNet] eq "NULL"} continue
-    set pin [get_pins [$inst getName]/CLK]
-    set clocks [lmap clock [get_property $pin clocks] {get_full_name $clock}]
-    if {[llength $clocks] != 1 || ![dict exists $means [lindex $clocks 0]]} continue
-    set mean [dict get $means [lindex $clocks 0]]
-    set late  [get_property $pin arrival_max_rise]
-    set early [get_property $pin arrival_min_rise]
-    if {![string is double -strict $late] || ![string is double -strict $early]} {
-        close $log
-        error "eco: no clock arrival at $name/CLK"
-    }
-    # Midway between the early and the late arrival, as with derates
-    set arrival [expr {($early + $late) / 2.0}]
-    set before [expr {$mean - $arrival}]
+foreach entry $offsets {
+    lassign $entry name before leaf_name
     if {![info exists earliest] || $before > [lindex $earliest 0]} {
         set earliest [list $before $name]
     }
     if {$before <= $skew_target} continue
-    dict lappend early_leaves [[$clock_iterm getNet] getName] [list $name $before]
+    dict lappend early_leaves $leaf_name [list $name $before]
 }
+set port_count [llength $offsets]
 
 # A delay buffer goes in front of each leaf buffer that clocks such a
 # register, so that the leaf's registers move together
@@ -416,11 +439,11 @@ dict for {leaf_name registers} $early_leaves {
     }
     set parent [$input getNet]
     set vt [lindex [regexp -inline {_ASAP7_75t_(\w+)$} [[$leaf getMaster] getName]] 1]
-    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4_ASAP7_75t_$vt] "clkdelay_$delayed"]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4_ASAP7_75t_$vt] "clkdelay_r${round}_$delayed"]
     lassign [$leaf getLocation] x y
     $buffer setLocation $x $y
     $buffer setPlacementStatus PLACED
-    set net [odb::dbNet_create $block "clknet_delay_$delayed"]
+    set net [odb::dbNet_create $block "clknet_delay_r${round}_$delayed"]
     $net setSigType CLOCK
     if {[$parent getNonDefaultRule] ne "NULL"} {
         $net setNonDefaultRule [$parent getNonDefaultRule]
@@ -430,14 +453,48 @@ dict for {leaf_name registers} $early_leaves {
     $input connect $net
     [$buffer findITerm Y] connect $net
     set worst [lindex [lsort -real -decreasing -index 1 $registers] 0]
-    puts $log [format "leaf %s: %d port registers over %.0f ps before the mean, worst %.1f ps at %s; clkdelay_%d in front of %s" \
-        $leaf_name [llength $registers] $skew_target [lindex $worst 1] [lindex $worst 0] $delayed [$leaf getName]]
+    puts $log [format "leaf %s: %d port registers over %.0f ps before the mean, worst %.1f ps at %s; clkdelay_r%d_%d in front of %s" \
+        $leaf_name [llength $registers] $skew_target [lindex $worst 1] [lindex $worst 0] $round $delayed [$leaf getName]]
     incr delayed
 }
 puts $log [format "port registers %d, clocked more than %.0f ps before the mean at SS on %d leaves, delayed; earliest before: %.1f ps at %s" \
-    [dict size $port_registers] $skew_target $delayed {*}$earliest]
+    $port_count $skew_target $delayed {*}$earliest]
+puts $log "port registers left out, not of one clock with a mean: [llength $port_registers_skipped] $port_registers_skipped"
 close $log
 save_stage 10_eco_edit
+
+} elseif {$step eq "skew"} {
+
+# ----------------------------------------------------------------------
+# Port register skew on the round's result
+# ----------------------------------------------------------------------
+
+# The ports step aims at 45 ps on the source's extraction, and its own
+# routing moves the arrivals again (run 13: 9 of 702 port registers 50.34
+# ps before the mean after it). The routed result is therefore measured
+# on its own extraction, and backend.mk starts a second round while any
+# port register lies more than the limit below before the mean.
+set skew_limit 47.0
+load_corner_stage $source slow timing
+read_spef $build/$source.spef
+read_mode_constraints func
+set offsets [port_register_offsets]
+set sorted [lsort -real -decreasing -index 1 $offsets]
+lassign [lindex $sorted 0] early_name early_before
+lassign [lindex $sorted end] late_name late_before
+set over 0
+foreach entry $offsets {
+    if {[lindex $entry 1] > $skew_limit} {
+        incr over
+    }
+}
+set handle [open $backend_reports/10_eco_port_skew.txt w]
+puts $handle "round limit_ps port_registers over_limit earliest_before_ps earliest late_after_ps latest skipped"
+puts $handle [format "%d %.1f %d %d %.2f %s %.2f %s %d" $round $skew_limit [llength $offsets] $over \
+    $early_before $early_name [expr {-$late_before}] $late_name [llength $port_registers_skipped]]
+close $handle
+puts [format "eco: port registers %d, %d over %.0f ps before the mean; earliest %.2f ps before at %s, latest %.2f ps after at %s" \
+    [llength $offsets] $over $skew_limit $early_before $early_name [expr {-$late_before}] $late_name]
 
 } elseif {$step eq "scenario"} {
 

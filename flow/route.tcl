@@ -8,6 +8,7 @@ set threads [ord::thread_count]
 source $::env(IRT_ROOT)/flow/setup.tcl
 source $::env(IRT_ROOT)/flow/backend.tcl
 source $::env(IRT_ROOT)/flow/markers.tcl
+source $::env(IRT_ROOT)/flow/clock_tree.tcl
 set_thread_count $threads
 
 # The global step ends in single-corner timing sessions, which the
@@ -42,6 +43,12 @@ global_route -congestion_iterations 100 -verbose \
 estimate_parasitics -global_routing
 puts $log "after global route"
 slack_figures 8_grt $log
+
+# The tree stage balanced the free branch against the gated ones on a
+# global route of its own (balance.tcl); the figures on this route
+lassign [branch_means slow] mean free gated free_count gated_count
+puts $log [format "branch means at SS: all %.1f ps, free %.1f ps (%d), gated %.1f ps (%d)" \
+    $mean $free $free_count $gated $gated_count]
 
 # ----------------------------------------------------------------------
 # Repair on routed parasitics
