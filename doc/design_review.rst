@@ -250,3 +250,48 @@ closes RV-14 to RV-16. RV-17 is done: run 13's record gives every own
 check's lines. Under RV-18 the clock pin slew passes and the port register
 skew stays open at 50.34 ps. The level files' move for RV-15 brought one
 M8.S.5 spacing below level files 2 and 3, which stays open.
+
+5 Findings from the review of run 13
+====================================
+
+Run 13 was read against its sign-off report, its tree and route reports
+and the own rule report. The cases below give each finding, its verdict,
+the change made and the run that covers it. Run 14's record
+(``runs/run14_release.rst``) holds the before-and-after tables.
+
+===== ======== ============================================================ ============================================ ==================================
+Item  Verdict  Case                                                         Change                                       Covered by
+===== ======== ============================================================ ============================================ ==================================
+RV-19 fault    One M8.S.5 spacing below level files 2 and 3: the halo of    A logic tie end that falls inside a pad or   Trial on run 13's floorplan; run
+               level file 3 cut the VDD tie at y 74.25 um at x 155.25 um,   fill patch of its own net is carried to the  14: pdn stage, sign-off ``drc``
+               half-way across a rail stack's 0.188 um fill patch. Tie and  patch's far edge, clear of the other net by  and further draws
+               patch merged into one polygon with 92 nm steps, and the      0.12 um or the stage fails; the grid stage
+               deck's 80 nm spacing for edges of 80 to 120 nm then applied  fails on any tie end left inside a pad
+               to the whole tie against its neighbours 46 nm away.          (``tests/cases/flow_guards.sh`` case 4)
+RV-20 fault    The builder's delay chain ahead of ``clk_regs`` balances     The tree stage routes globally in a session  Trial on run 13's placement; run
+               the free branch against the gated ones on the placement      of its own and adds BUFx12 stages ahead of   14: sign-off ``clocks``
+               estimate (5.6 ps apart); routed, the 1,773 free registers,   ``clk_regs`` until the free mean is within
+               the port registers among them, came 45 ps before the 5,008   12 ps of the mean; the change order measures
+               behind the rank's gates at SS, and the earliest port         each port register against the mean on its
+               registers 50.34 ps before the mean over all registers.       routed result and starts a second round
+                                                                            over 47 ps
+RV-21 fault    588 pieces of clock trunk below M5 on run 13. On run 13's    Not in the flow of run 14 (section 6 of the  Trials on run 13's global route;
+               route 553: 217 in a pin's gcell, 169 within 0.15 um of a     run record): trunk-first routing was         run 14: rule report
+               rail stack, 167 other.                                       stopped, a single-spaced M6 trunk rule was
+                                                                            measured
+RV-22 minor    The change order repaired hold to +6 ps and the routing of   Hold target 8 ps, from that cost and 2.7 ps  Run 14: sign-off ``slack``
+               its buffers took 5.3 ps (+0.69 ps at FF after it).           more; setup kept at +5 ps at SS
+RV-23 fault    Found on run 14 by a further drc draw (``--seed 2``): the    Not yet changed: the cuts of a tie must stay Run 14: drc draw ``--seed 2``
+               M8 to M9 cut pads of the topmost VSS tie pass the top end of inside its strap, or the strap must reach
+               their M9 strap by 31 nm, a feature under M9.L.1's 40 nm, at  past the tie
+               three places (x 10.76, 55.56, 173.58 um; run 13 too).
+===== ======== ============================================================ ============================================ ==================================
+
+On run 14, sign-off's ``drc`` passes on its draw, which covers the place of
+run 13's marker, and ``clocks`` passes with the worst port register 25.17
+ps from the mean at SS (0 of 702 over), which closes RV-19 and RV-20.
+RV-22 is closed: hold reads +3.0 ps at FF after the change order's
+routing, setup +16.0 ps at SS. RV-21 stays open: the rule report finds
+632 pieces on run 14, and the single-spaced M6 trunk rule (325 on run
+13's route against 553) is not yet in the flow. RV-23 stays open; sign-off's
+own draw and three further draws pass.

@@ -63,6 +63,22 @@ deepest pipeline that must be flushed (8 cycles).
 In ``func`` the case analysis holds ``scan_en`` and ``test_mode`` at 0,
 and in ``shift`` at 1.
 
+The tree builder puts a chain of delay buffers ahead of ``clk_regs``, the
+root of the free branch, to balance it against the branches behind the
+rank's 52 clock gates. It balances on the placement estimate, which
+prices every clock wire at M5 (run 14: free registers 307.1 ps against
+312.7 ps behind gates at SS). Routed, the gated leaves run on M2 to M4
+and come out later: on run 13 the 1,773 free registers, all port
+registers among them, were clocked 45 ps before the 5,008 gated ones,
+and the mean over all registers then lay 50 ps after the earliest port
+registers, at sign-off's bound. The tree stage therefore routes the
+design globally in a session of its own (``flow/balance.tcl``) and adds
+BUFx12 stages to the chain while the free registers' mean at SS lies 12
+ps or more before the mean over all registers. On run 14 two stages took
+that gap from 33.2 ps to 4.5 ps. The change order then measures each
+port register against the mean on its routed extraction and starts a
+second round on any over 47 ps (section 8).
+
 3 Pipeline and latency
 ======================
 
@@ -434,12 +450,15 @@ The change order (stage ``10_eco``) works in one session a scenario, as
 sign-off does: ``func`` and ``shift``, each with its own constraint file,
 at FF and at SS, on the routed extraction. At SS it first repairs slew and
 capacitance to 10% inside Liberty's limits. In each scenario it repairs
-hold to +6 ps and keeps setup at +5 ps or more at SS. The new and changed
-nets are timed on placement estimates until they are routed, and the
-6 ps cover their routed wire (run 12 trial below: the flow's +5.6 ps
-equalled sign-off's +5.58 ps after routing). After routing, the stage
-extracts the block and times all four scenarios again; a second round
-starts if any of them misses setup or hold.
+hold to +8 ps and keeps setup at +5 ps or more at SS. The new and changed
+nets are timed on placement estimates until they are routed; on run 13
+the routing of the new buffers took 5.3 ps of a 6 ps target (+0.69 ps
+at FF after it), so the target is that cost and 2.7 ps more. After
+routing, the stage extracts the block, times all four scenarios again
+and measures each port register's clock arrival at SS against the mean
+over all registers of its clock, the quantity that sign-off bounds at 50
+ps; a second round starts if any scenario misses setup or hold or any
+port register lies more than 47 ps before the mean.
 
 The flow constraints (``func.sdc`` with ``scan_en`` and ``test_mode``
 freed and given a mid-cycle input delay) serve the placement and tree

@@ -36,6 +36,7 @@ Run   RTL       Stage    WNS ps   Hold ps    Overflow  DRC             Area um2 
 11    47a561e   final    +8.3     +3.8       0         fails M6, M8    7,028.6    `run11_signoff.rst`
 12    47a561e   final    pass     -10.3      0         pass            7,017.0    `run12_closure.rst`
 13    47a561e   final    +5.7     +0.7       0         one M8.S.5      7,014.7    `run13_release.rst`
+14    47a561e   final    +16.0    +3.0       0         pass            7,005.4    `run14_release.rst`
 ===== ========= ======== ======== ========== ========= =============== ========== =========================
 
 RTL "a" is the first complete RTL at ``RANK_DEPTH`` 48 (42,314 cells and
@@ -53,22 +54,24 @@ is the kit's deck on the windows that sign-off draws.
 2 Stage times
 =============
 
-The stage times of run 13 on 8 threads are given below, the change order
-being its second one (run record, section 1).
+The stage times of run 14 on 8 threads are given below (run record,
+section 1).
 
 =========== ======== ============================================
 Stage       Time     Content
 =========== ======== ============================================
-synth       79 s     ORFS Yosys and the ORFS synthesis database
-floorplan   18 s     outline, macros on the M6 track rule, pins
-pdn         288 s    grid, pad and patch check, IR estimate
-scan        13 s     scan flop swap
-gplace      67 s     timing-driven placement, chain stitching
-place       104 s    port buffers, repair at both corners
-cts         314 s    tree, then hold and setup one corner each
-grt         175 s    global route and repair
-route       3,319 s  detailed route, stops on any marker
-eco         1,507 s  clock and port leaves, four scenarios, routing
-final       135 s    filler, checks, extraction, timing
-gds         15 s     stream-out with the platform's KLayout layers
+synth       66 s     ORFS Yosys and the ORFS synthesis database
+floorplan   13 s     outline, macros on the M6 track rule, pins
+pdn         248 s    grid, pad, patch and tie end check, IR estimate
+scan        16 s     scan flop swap
+gplace      36 s     timing-driven placement, chain stitching
+place       97 s     port buffers, repair at both corners
+cts         459 s    tree, free branch balance on a global route,
+                     then hold and setup one corner each
+grt         144 s    global route and repair
+route       3,283 s  detailed route, stops on any marker
+eco         1,615 s  clock and port leaves, four scenarios, routing,
+                     port register skew
+final       119 s    filler, checks, extraction, timing
+gds         10 s     stream-out with the platform's KLayout layers
 =========== ======== ============================================

@@ -8,69 +8,91 @@ infers each order's hidden quantity, ranks the 48 largest reserves and
 returns alerts to the decoder. It is a hard macro in the ASAP7 kit at
 1.0 GHz (SS, 0.63 V, 100 C), placed four times in the accelerator.
 
-![Run 13: outline, the eight macros (blue), placed cells (grey) and the M9 straps (VDD red, VSS green)](runs/run13_layout.png)
+![Run 14: outline, the eight macros (blue), placed cells (grey) and the M9 straps (VDD red, VSS green)](runs/run14_layout.png)
 
 ## Status
 
-The RTL is frozen at commit `47a561e`. Release 1.0 is made from run 13,
-and the block is **not signed off**: sign-off of run 13 fails on two
-listed items, port register skew (50.34 ps against 50 ps) and one M8
-spacing below level files 2 and 3, and the own rule report fails its
-clock trunk rule. Everything else that sign-off judges passes there: setup and hold
-in both modes at every corner, slew, routing with no open or short, LVS,
-IR drop, power, the grid, the function and gate-level checks.
+The RTL is frozen at commit `47a561e`. Release 1.1 is made from run 14.
+Sign-off of run 14 on the release commit reads **SIGNOFF PASS**, from
+`signoff run` (28 checks passed) and from `signoff run --release` (29
+passed), so the block is signed off. Two items stay open outside that
+verdict, both in `signoff/pending`: the own rule report's clock trunk
+rule (632 pieces), and one M9 feature shorter than 40 nm (M9.L.1) that a
+further DRC draw found at the top VSS tie row, with three such places in
+the database, which sign-off's own draw does not cover.
 
-Run 13 was built from a clean clone with an empty build folder on 8
-threads: the flow of `9e64f23` up to detailed routing, the change order
-and what follows from `0fa4126`, then `make signoff`. Its record is
-`runs/run13_release.rst`. Figures below come from run 13 and flow
-`0fa4126` unless the row says otherwise.
+Run 14 was built from a clean clone of `8ec1cc5` with an empty build
+folder on 8 threads by `make signoff`. Its record is
+`runs/run14_release.rst`. Figures below come from run 14 and flow
+`8ec1cc5`.
 
 | Target                        | Limit                  | Measured                          | Run, commit         |
 |-------------------------------|------------------------|-----------------------------------|---------------------|
-| Sustained event rate          | 500 per 1,000 cycles   | 500                               | 13, `0fa4126`       |
-| Latency, accepted to alert    | at most 11 cycles      | 8                                 | 13, `0fa4126`       |
-| Setup, every mode and corner  | slack >= 0             | +5.7 ps (func, SS)                | 13, `0fa4126`       |
-| Hold, every mode and corner   | slack >= 0             | +0.7 ps (func and shift, FF)      | 13, `0fa4126`       |
-| Clock-pin slew at TT          | at most 60 ps          | pass                              | 13, `0fa4126`       |
-| Port register skew            | within 50 ps of mean   | 50.34 ps at SS, 9 of 702 (open)   | 13, `0fa4126`       |
-| Slew at cell pins             | Liberty's 320 ps       | pass, worst 284.7 ps              | 13, `0fa4126`       |
-| Static IR drop                | at most 2.5% a rail    | 1.57% VDD, 1.25% VSS (estimate)   | 13, `0fa4126`       |
-| Power on the workload at TT   | none                   | 63.2 mW (estimate)                | 13, `0fa4126`       |
-| Routing, LVS                  | clean                  | pass                              | 13, `0fa4126`       |
-| DRC                           | clean                  | one M8.S.5 (open)                 | 13, `0fa4126`       |
-| Final netlist against RTL     | equal                  | pass                              | 13, `0fa4126`       |
-| Outline                       | 24,748.0 to 24,749.4 um2, 2:1 | 24,749 um2, 2.000          | 13, `0fa4126`       |
-| Coverage, lines and branches  | 90%                    | 100%                              | 13, `0fa4126`       |
-| Mutants caught                | 85% and 70%            | pass                              | 13, `0fa4126`       |
-| Rule: cell padding            | every listed cell      | pass, 12,593 cells                | 13, `0fa4126`       |
-| Rule: reserved M7 tracks      | one in four free       | pass, 869 tracks                  | 13, `0fa4126`       |
-| Rule: clock trunk on M5 to M7 | no piece below M5      | 588 pieces (open)                 | 13, `0fa4126`       |
+| Sustained event rate          | 500 per 1,000 cycles   | 500                               | 14, `8ec1cc5`       |
+| Latency, accepted to alert    | at most 11 cycles      | 8                                 | 14, `8ec1cc5`       |
+| Setup, every mode and corner  | slack >= 0             | +16.0 ps (func, SS)               | 14, `8ec1cc5`       |
+| Hold, every mode and corner   | slack >= 0             | +3.0 ps (func and shift, FF)      | 14, `8ec1cc5`       |
+| Clock-pin slew at TT          | at most 60 ps          | 23.9 ps                           | 14, `8ec1cc5`       |
+| Port register skew            | within 50 ps of mean   | 25.17 ps at SS, 0 of 702 over     | 14, `8ec1cc5`       |
+| Slew at cell pins             | Liberty's 320 ps       | pass, worst 287.4 ps              | 14, `8ec1cc5`       |
+| Static IR drop                | at most 2.5% a rail    | 1.57% VDD, 1.22% VSS (estimate)   | 14, `8ec1cc5`       |
+| Power on the workload at TT   | none                   | 63.2 mW (estimate)                | 14, `8ec1cc5`       |
+| Routing, LVS                  | clean                  | pass                              | 14, `8ec1cc5`       |
+| DRC                           | clean                  | pass; a further draw: M9.L.1 (open) | 14, `8ec1cc5`       |
+| Final netlist against RTL     | equal                  | pass                              | 14, `8ec1cc5`       |
+| Outline                       | 24,748.0 to 24,749.4 um2, 2:1 | 24,749 um2, 2.000          | 14, `8ec1cc5`       |
+| Coverage, lines and branches  | 90%                    | 100%: 455 of 455, 196 of 196      | 14, `8ec1cc5`       |
+| Mutants caught                | 85% and 70%            | 100%: 30 of 30, 20 of 20 (control) | 14, `8ec1cc5`       |
+| Rule: cell padding            | every listed cell      | pass, 12,593 cells                | 14, `8ec1cc5`       |
+| Rule: reserved M7 tracks      | one in four free       | pass, 869 tracks                  | 14, `8ec1cc5`       |
+| Rule: clock trunk on M5 to M7 | no piece below M5      | 632 pieces (open)                 | 14, `8ec1cc5`       |
 
 Figures that involve the memories rest on their typical-only timing
 views and their budgeted power, and are estimates. The specification's
 `cells = 100000` is a ceiling at twice the planned 50,000 instances;
 `make ci` holds the synthesized netlist to a tighter bar of 75,000.
+Run 14 has 54,314 cells at 58.9% of the core (finish stage's report),
+and sign-off reads 7,005.4 um2 of cell area and 430,684 um of wire.
 
 ## Open items
 
 Each open item stands in `signoff/pending`.
 
-- Port register skew: nine port registers of `clk_core` are clocked
-  slightly more than 50 ps before the mean at SS, the worst by 50.34 ps.
-  The change order delays the clock leaves of early port registers, and
-  its own routing left these just over.
-- DRC: one M8.S.5 spacing at (144.07, 74.12) um. Placing the level files
-  96 nm lower, so that their supply pads sit on M6 tracks (which removed
-  run 12's router markers and short), brought their halos over an M8 rail
-  row that the grid then draws as a memory tie. The grid script was not
-  yet changed for it.
-- The clock trunk rule of the own rule report: 588 pieces of trunk wire
-  below M5 (run 12: 614, run 11: 557). Its causes and three attempts are
-  in the records of runs 11, 12 and 13; routing the trunk first in the
-  route stage is the next job.
+- The clock trunk rule of the own rule report: 632 pieces of trunk wire
+  below M5 (run 13: 588). On run 13's route they lie in pins' gcells
+  (217), beside the rail stacks, where the trunk rule's double M6
+  spacing meets the stacks' pads (169), and elsewhere (167). Routing the
+  trunk first was tried again and stopped, since the other nets then
+  routed about 24 times slower; a trunk rule with single M6 spacing gave
+  325 pieces on run 13's global route with no router marker and is the
+  next change to the flow. The four attempts are in run 14's record.
+- DRC: a further draw of sign-off's deck (`--seed 2`) breaks M9.L.1 at
+  (57.36, 109.10) um. The M8 to M9 cut pads of the topmost VSS tie pass
+  the top end of their M9 strap by 31 nm; the database holds three such
+  places (run 13's too). Sign-off's own draw and three other seeds pass.
+  The grid script is not yet changed for it.
 - The block was analyzed alone. The four copies at the top and their
   shared bump map were not.
+
+## Release 1.1
+
+Release 1.1 is commit `640ccaf`. It commits the three timing models that
+run 14 built (the abstract is unchanged from 1.0) and changes no input
+of any stage.
+`make signoff SIGNOFF_FLAGS=--record` on that commit with run 14's build
+folder rebuilt no stage, found the committed views equal to the rebuilt
+ones and read SIGNOFF PASS (28 checks passed); `signoff run
+signoff/huanuco_irt.toml --release` on it read SIGNOFF PASS (29 passed).
+Sign-off's DRC draws 56 of the die's 276 windows; four further draws on
+run 14's GDS (`--seed 1` to `4`) covered about 134 distinct windows with
+the default one, and seed 2 broke M9.L.1 once (open item above). The own
+checks pass but for the clock trunk rule. The record is
+`runs/run14_release.rst`.
+
+| Release | Commit    | Run | `signoff run`                         | `signoff run --release`           |
+|---------|-----------|-----|---------------------------------------|-----------------------------------|
+| 1.0     | `0871315` | 13  | SIGNOFF OPEN, 26 passed; drc, clocks open | SIGNOFF FAIL, 27 passed; drc, clocks |
+| 1.1     | `640ccaf` | 14  | SIGNOFF PASS, 28 passed               | SIGNOFF PASS, 29 passed           |
 
 ## Release 1.0
 
@@ -81,8 +103,9 @@ folder rebuilt no stage, found the committed views equal to the rebuilt
 ones, and read SIGNOFF OPEN (26 checks passed; `drc` and `clocks` open,
 as listed). `signoff run signoff/huanuco_irt.toml --release` on it read
 SIGNOFF FAIL (27 passed; `drc` and `clocks` failed), since a release
-allows no open item. The own checks pass but for the clock trunk rule.
-The items still open are the three above.
+allows no open item. The own checks passed but for the clock trunk rule.
+Its three open items were port register skew (50.34 ps) and one M8.S.5
+spacing, both closed in 1.1, and the clock trunk rule.
 
 ## Hand-off views
 
@@ -91,7 +114,7 @@ The items still open are the three above.
 and without supply pins, SPEF, Liberty timing models at SS, TT and FF,
 the SDC of each mode and the rule report of the same database. `make
 signoff` builds them first. The abstract LEF and the three Liberty files
-are committed in `views/` (generated by `flow/views.tcl`, from run 13),
+are committed in `views/` (generated by `flow/views.tcl`, from run 14),
 and sign-off checks that they equal the rebuilt ones.
 `doc/integration.rst` is the datasheet for placing the block.
 
@@ -129,15 +152,16 @@ through placement with its own checks (unconstrained endpoints, unmatched
 constraints, illegal placement, open supplies), the floorplan and scan
 targets, the bump feed points against the grid, the Vt mix, the scan
 flush through every chain, the failure cases of the own checks, and
-`signoff run --early` on the placed database. `.ci/run` passed on a clean
-clone of the release commit `0871315` in 1,063 s, with an empty HOME.
+`signoff run --early` on the placed database. TBD-CI
 
 `make backend` continues from the placed database through the clock
-tree, global and detailed routing, the change order on the routed
-database (stage `10_eco`: clock leaves, port register leaves, then slew
-and hold in each of sign-off's four scenarios, one session each), filler
-and GDS. On run 13 this took about 100 minutes on 8 threads (detailed route
-55 minutes, change order 25). The route and change order stages stop on
+tree (with the free branch balanced against the gated ones on a global
+route of its own), global and detailed routing, the change order on the
+routed database (stage `10_eco`: clock leaves, port register leaves,
+then slew and hold in each of sign-off's four scenarios, one session
+each, and the port register skew on its routed result), filler and GDS.
+On run 14 the whole run took 104 minutes to GDS on 8 threads (detailed
+route 55 minutes, change order 27). The route and change order stages stop on
 any router marker. `make signoff` then builds the views and runs the full
 sign-off and the own checks on the result: the scan flush on the final
 netlist, the four-state reset check, the rule report, the grid pad
