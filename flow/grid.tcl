@@ -161,6 +161,25 @@ set template_west [expr {[tcl::mathfunc::min {*}$template_dx] - [dbu 0.05]}]
 set template_east [expr {[tcl::mathfunc::max {*}$template_dx] + [dbu 0.05]}]
 set free_dbu [dbu $free_step]
 
+# How far the stack's pads reach along the strap from the rail, on M8
+# and M9. Run 14's grid put three stacks on the topmost VSS rail
+# (y 109.08 um), whose M9 pads (to 109.12 um) passed the top end of their
+# strap (109.089 um) by 31 nm, a feature under M9.L.1's 40 nm. A stack
+# whose pads would pass an end of its strap is not drawn; the rail is fed
+# by its other stacks through the M1 and M2 rails.
+set template_reach 0
+foreach entry $template_vias {
+    lassign $entry kind via dx
+    foreach box [$via getBoxes] {
+        if {[[$box getTechLayer] getName] ni {M8 M9}} continue
+        set template_reach [expr {max($template_reach, abs([$box yMin]), abs([$box yMax]))}]
+    }
+}
+if {$template_reach == 0} {
+    error "grid: the rail stack to copy has no M8 or M9 pad"
+}
+set stacks_short_of_strap_end 0
+
 set added_stacks 0
 foreach net {VDD VSS} {
     set swire [odb::dbSWire_create [$block findNet $net] ROUTED]
@@ -173,6 +192,10 @@ foreach net {VDD VSS} {
             set center [expr {($x0 + $x1) / 2}]
             if {$y < $y0 || $y > $y1 || $x1 <= $rx0 || $x0 >= $rx1} continue
             if {[dict exists $stacked [list $net $center $y]]} continue
+            if {$y - $template_reach < $y0 || $y + $template_reach > $y1} {
+                incr stacks_short_of_strap_end
+                continue
+            }
 
             # Where the rail ends short of the strap's center, the stack
             # moves along the strap by whole free M7 steps
@@ -857,6 +880,10 @@ set m8_dropped [llength $m8_dropped]
 
 # No M8 tie may end inside a pad or patch of its own net (M8.S.5 on run
 # 13, tie_ends_over_pads above; grid_check.tcl)
+set strap_end_faults [pads_past_strap_ends]
+if {[llength $strap_end_faults]} {
+    error "grid: [llength $strap_end_faults] M8 or M9 via pads pass an end of their M9 strap, first [lindex $strap_end_faults 0]"
+}
 set tie_end_faults [tie_ends_in_pads]
 if {[llength $tie_end_faults]} {
     error "grid: [llength $tie_end_faults] M8 ties end inside a pad of their net, first [lindex $tie_end_faults 0]"

@@ -331,3 +331,50 @@ proc tie_ends_in_pads {} {
     }
     return $faults
 }
+
+# ----------------------------------------------------------------------
+# Via pads at strap ends
+# ----------------------------------------------------------------------
+
+# A via's M9 pad that crosses an end of its net's M9 strap leaves a stub
+# past the strap's end, which the deck holds to a length of 40 nm
+# (M9.L.1; run 14, three stubs of 31 nm on the topmost VSS rail). Each
+# M9 pad of a via is checked against the straps of its net that it
+# overlaps; the faults come back as {net x0 y0 x1 y1} in um.
+proc pads_past_strap_ends {} {
+    set m9 [[ord::get_db_tech] findLayer M9]
+    set faults {}
+    foreach net {VDD VSS} {
+        set straps {}
+        set pads {}
+        foreach swire [[[ord::get_db_block] findNet $net] getSWires] {
+            foreach shape [$swire getWires] {
+                if {[$shape isVia]} {
+                    set via [$shape getBlockVia]
+                    if {$via eq "NULL"} {
+                        set via [$shape getTechVia]
+                    }
+                    lassign [$shape getViaXY] x y
+                    foreach box [$via getBoxes] {
+                        if {[$box getTechLayer] ne $m9} continue
+                        lappend pads [list [expr {$x + [$box xMin]}] [expr {$y + [$box yMin]}] \
+                                           [expr {$x + [$box xMax]}] [expr {$y + [$box yMax]}]]
+                    }
+                } elseif {[$shape getTechLayer] eq $m9} {
+                    lappend straps [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+                }
+            }
+        }
+        foreach pad $pads {
+            lassign $pad px0 py0 px1 py1
+            foreach strap $straps {
+                lassign $strap sx0 sy0 sx1 sy1
+                if {$px1 <= $sx0 || $px0 >= $sx1} continue
+                if {($py0 < $sy1 && $py1 > $sy1) || ($py0 < $sy0 && $py1 > $sy0)} {
+                    lappend faults [list $net [microns $px0] [microns $py0] [microns $px1] [microns $py1]]
+                }
+            }
+        }
+    }
+    return $faults
+}

@@ -11,6 +11,8 @@
 #    own net must report that tie, and none once the tie covers the patch.
 # 5. backend.mk's port skew test of the change order must fail on a
 #    report without figures and call for a second round on one over.
+# 6. pads_past_strap_ends on an M8 to M9 cut whose pad crosses the end
+#    of its M9 strap must report it, and none once the cut lies inside.
 
 set -uo pipefail
 
@@ -61,7 +63,20 @@ odb::dbSBox_destroy \$patch
 odb::dbSBox_create \$swire \$m8 9812 230 10000 270 DRCFILL
 set good [llength [tie_ends_in_pads]]
 puts "guard 4: \$bad tie ends in a pad, then \$good"
-puts "results [join \$results { }] \$count \$bad \$good"
+set m9 [[ord::get_db_tech] findLayer M9]
+set vss [\$block findNet VSS]
+\$vss setSpecial
+\$vss setSigType GROUND
+set vss_wire [odb::dbSWire_create \$vss ROUTED]
+# a strap ending at 20 um and a cut centred on its end, as on run 14
+odb::dbSBox_create \$vss_wire \$m9 20000 0 21800 20000 STRIPE
+set cut [odb::dbSBox_create \$vss_wire [[ord::get_db_tech] findVia VIA89] 20900 20000 STRIPE]
+set past [llength [pads_past_strap_ends]]
+odb::dbSBox_destroy \$cut
+odb::dbSBox_create \$vss_wire [[ord::get_db_tech] findVia VIA89] 20900 19900 STRIPE
+set inside [llength [pads_past_strap_ends]]
+puts "guard 6: \$past cut pads past a strap end, then \$inside"
+puts "results [join \$results { }] \$count \$bad \$good \$past \$inside"
 TCL
 
 output=$(openroad -no_init -no_splash -exit "$work/guards.tcl" 2>&1)
@@ -72,8 +87,8 @@ if [ $status -ne 0 ]; then
   exit 1
 fi
 line=$(grep '^results' <<< "$output")
-if [ "$line" != "results 1 1 1 1 0" ]; then
-  echo "case flow_guards: FAIL: expected 'results 1 1 1 1 0', got '$line'"
+if [ "$line" != "results 1 1 1 1 0 1 0" ]; then
+  echo "case flow_guards: FAIL: expected 'results 1 1 1 1 0 1 0', got '$line'"
   exit 1
 fi
 if ! grep -q '^guard 1: timing_seq_view: .* 0 clock gate conditions removed in 10 clock gate cells' <<< "$output"; then
@@ -109,4 +124,4 @@ if [ "$codes" != " 2 2 0 1" ]; then
   echo "case flow_guards: FAIL: expected exit codes 2 2 0 1"
   exit 1
 fi
-echo "case flow_guards: the guards failed as expected, one marker and one tie end in a pad were counted, and the port skew test called for a second round only on a register over its limit"
+echo "case flow_guards: the guards failed as expected, one marker, one tie end in a pad and one cut pad past a strap end were counted, and the port skew test called for a second round only on a register over its limit"
