@@ -281,10 +281,10 @@ RV-21 fault    588 pieces of clock trunk below M5 on run 13. On run 13's    Not 
                                                                             measured
 RV-22 minor    The change order repaired hold to +6 ps and the routing of   Hold target 8 ps, from that cost and 2.7 ps  Run 14: sign-off ``slack``
                its buffers took 5.3 ps (+0.69 ps at FF after it).           more; setup kept at +5 ps at SS
-RV-23 fault    Found on run 14 by a further drc draw (``--seed 2``): the    Not yet changed: the cuts of a tie must stay Run 14: drc draw ``--seed 2``
-               M8 to M9 cut pads of the topmost VSS tie pass the top end of inside its strap, or the strap must reach
-               their M9 strap by 31 nm, a feature under M9.L.1's 40 nm, at  past the tie
-               three places (x 10.76, 55.56, 173.58 um; run 13 too).
+RV-23 fault    Found on run 14 by a further drc draw (``--seed 2``): the    A copied rail stack whose pads would pass an Run 14: drc draw ``--seed 2``;
+               M8 to M9 cut pads of the topmost VSS tie pass the top end of end of its strap is not drawn, and the grid  pdn stage from ``94717dc`` on
+               their M9 strap by 31 nm, a feature under M9.L.1's 40 nm, at  stage fails on any via pad past a strap end  run 14's floorplan (3 to 0)
+               three places (x 10.76, 55.56, 173.58 um; run 13 too).        (``94717dc``); no full run yet
 ===== ======== ============================================================ ============================================ ==================================
 
 On run 14, sign-off's ``drc`` passes on its draw, which covers the place of
@@ -293,5 +293,6 @@ ps from the mean at SS (0 of 702 over), which closes RV-19 and RV-20.
 RV-22 is closed: hold reads +3.0 ps at FF after the change order's
 routing, setup +16.0 ps at SS. RV-21 stays open: the rule report finds
 632 pieces on run 14, and the single-spaced M6 trunk rule (325 on run
-13's route against 553) is not yet in the flow. RV-23 stays open; sign-off's
-own draw and three further draws pass.
+13's route against 553) is not yet in the flow. RV-23 stays open until a
+full run uses the changed grid; sign-off's own draw and three further
+draws pass on run 14.

@@ -151,9 +151,26 @@ past the strap's end: a feature shorter than the rule's 40 nm. A search
 of the final database for M8 to M9 pads that cross an end of their net's
 strap finds three, all on that tie row (x 10.76, 55.56 and 173.58 um);
 run 13's database holds the same three. The default draw and seeds 1, 3
-and 4 cover none of them. It is open (``signoff/pending``), and the
-grid script is not yet changed for it: the cuts of a tie must stay
-inside the strap, or the strap must reach past the tie.
+and 4 cover none of them. The pads belong to rail stacks that the grid
+copies from pdngen's own, moved along the rail where it ends short of
+the strap's centre; the copy checked the rail's y against the strap but
+not the pads' reach. From ``94717dc`` the grid stage does not draw a
+copied stack whose M8 or M9 pads would pass an end of its strap, and it
+fails on any via pad past a strap end (``pads_past_strap_ends``, seen to
+fail in ``tests/cases/flow_guards.sh``, case 6). On run 14's floorplan
+(pdn stage only):
+
+============================ ============== ==============
+Figure                       Run 14         From 94717dc
+============================ ============== ==============
+rail stacks added            647            644
+stacks short of strap ends   (none)         3
+M9 pads past a strap end     3              0
+drop estimate VDD / VSS      1.48% / 1.07%  1.48% / 1.07%
+============================ ============== ==============
+
+No full run has used that grid yet, so the item stays open
+(``signoff/pending``).
 
 3 Free clock branch against the gated ones (RV-20)
 ===================================================

@@ -24,7 +24,9 @@ the database, which sign-off's own draw does not cover.
 Run 14 was built from a clean clone of `8ec1cc5` with an empty build
 folder on 8 threads by `make signoff`. Its record is
 `runs/run14_release.rst`. Figures below come from run 14 and flow
-`8ec1cc5`.
+`8ec1cc5`. The flow at the head of the repository differs from run 14's
+in the grid stage only (`94717dc`, the M9.L.1 item below), which no full
+run has used yet.
 
 | Target                        | Limit                  | Measured                          | Run, commit         |
 |-------------------------------|------------------------|-----------------------------------|---------------------|
@@ -70,7 +72,11 @@ Each open item stands in `signoff/pending`.
   (57.36, 109.10) um. The M8 to M9 cut pads of the topmost VSS tie pass
   the top end of their M9 strap by 31 nm; the database holds three such
   places (run 13's too). Sign-off's own draw and three other seeds pass.
-  The grid script is not yet changed for it.
+  From `94717dc` the grid stage no longer draws those three rail stacks
+  and fails on any via pad past a strap end; on run 14's floorplan no
+  such pad is left, and the floorplan drop estimate stays at 1.48% and
+  1.07%. That grid has not yet been through a full run, so the item
+  stays open.
 - The block was analyzed alone. The four copies at the top and their
   shared bump map were not.
 
