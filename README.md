@@ -159,7 +159,8 @@ constraints, illegal placement, open supplies), the floorplan and scan
 targets, the bump feed points against the grid, the Vt mix, the scan
 flush through every chain, the failure cases of the own checks, and
 `signoff run --early` on the placed database. `.ci/run` passed on a clean
-clone of the release commit `640ccaf` in 1,004 s, with an empty HOME.
+clone of the release commit `640ccaf` in 1,004 s, and on one of `94717dc`
+(the grid change after it) in 918 s, each with an empty HOME.
 
 `make backend` continues from the placed database through the clock
 tree (with the free branch balanced against the gated ones on a global
