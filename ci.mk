@@ -56,3 +56,4 @@ ci-faults: $(BUILD)/6_place.odb
 	bash tests/cases/regfile_wclk_inverted.sh
 	bash tests/cases/grid_pads_fill_removed.sh $(BUILD)/3_pdn.odb
 	bash tests/cases/flow_guards.sh
+	bash tests/cases/drc_windows_bad_draws.sh

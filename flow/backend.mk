@@ -33,8 +33,8 @@ define report_timing
 endef
 
 $(eval $(call stage_hash,7_cts,$(BUILD)/6_place.odb $(ROOT)/flow/cts.tcl $(ROOT)/flow/balance.tcl $(ROOT)/flow/clock_tree.tcl $(ROOT)/flow/repair.tcl $(BACKEND) $(ROOT)/flow/timing.tcl $(SETUP) $(CONSTRAINTS)))
-$(eval $(call stage_hash,9_route,$(BUILD)/7_cts.odb $(ROOT)/flow/route.tcl $(ROOT)/flow/markers.tcl $(ROOT)/flow/clock_tree.tcl $(BACKEND) $(ROOT)/flow/timing.tcl $(SETUP) $(CONSTRAINTS)))
-$(eval $(call stage_hash,10_eco,$(BUILD)/9_route.odb $(ROOT)/flow/eco.tcl $(ROOT)/flow/timing.tcl $(ROOT)/flow/markers.tcl $(ROOT)/flow/scan_enable.tcl $(BACKEND) $(SETUP) $(CONSTRAINTS)))
+$(eval $(call stage_hash,9_route,$(BUILD)/7_cts.odb $(ROOT)/flow/route.tcl $(ROOT)/flow/markers.tcl $(ROOT)/flow/clock_tree.tcl $(ROOT)/flow/trunk.tcl $(ROOT)/scripts/rules.tcl $(BACKEND) $(ROOT)/flow/timing.tcl $(SETUP) $(CONSTRAINTS)))
+$(eval $(call stage_hash,10_eco,$(BUILD)/9_route.odb $(ROOT)/flow/eco.tcl $(ROOT)/flow/timing.tcl $(ROOT)/flow/markers.tcl $(ROOT)/flow/scan_enable.tcl $(ROOT)/flow/trunk.tcl $(ROOT)/scripts/rules.tcl $(BACKEND) $(SETUP) $(CONSTRAINTS)))
 $(eval $(call stage_hash,final,$(BUILD)/10_eco.odb $(ROOT)/flow/finish.tcl $(BACKEND) $(ROOT)/flow/timing.tcl $(SETUP) $(CONSTRAINTS)))
 
 # ----------------------------------------------------------------------
@@ -65,6 +65,7 @@ $(BUILD)/7_cts.odb: $(BUILD)/7_cts.hash
 $(BUILD)/9_route.odb: $(BUILD)/9_route.hash
 	$(call run_backend,8_grt,route.tcl,IRT_ROUTE_STEP=global)
 	$(call report_timing,8_grt)
+	$(call run_backend,8_trunk,route.tcl,IRT_ROUTE_STEP=trunk)
 	$(call run_backend,9_route,route.tcl,IRT_ROUTE_STEP=detail)
 
 # Hold left after routing is repaired on the routed database, in each of

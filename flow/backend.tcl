@@ -222,21 +222,26 @@ proc trim_divider_delay {} {
 # Trunk rule
 # ----------------------------------------------------------------------
 
-# Trunk nets keep to M5..M7 in global routing and take double spacing.
+# Trunk nets keep to M5..M7 in global routing and take a wider spacing.
 # Width stays at the minimum because the kit's width tables allow no
-# double width on M5 to M7.
+# double width on M5 to M7. M6 keeps the layer's own 32 nm: with 64 nm
+# there the router left the trunk for M4 beside the rail stacks' pads
+# (run 13's route: 169 pieces; 56 with 32 nm on its global route, no
+# router marker). A trunk net is one that drives a clock buffer or
+# inverter, as the rule report has it, also where it clocks a register
+# or a clock gate as well (six such nets had no rule on run 14).
 proc apply_trunk_rule {} {
     set block [ord::get_db_block]
     set ndr [$block findNonDefaultRule CLOCK_TRUNK]
     if {$ndr eq "NULL"} {
-        create_ndr -name CLOCK_TRUNK -spacing {M5 0.048 M6 0.064 M7 0.064}
+        create_ndr -name CLOCK_TRUNK -spacing {M5 0.048 M6 0.032 M7 0.064}
         set ndr [$block findNonDefaultRule CLOCK_TRUNK]
     }
     set trunks 0
     foreach entry [clock_tree_nets [clock_root_net]] {
         lassign $entry net leaf gated
         $net setSigType CLOCK
-        if {$leaf} {
+        if {$leaf && ![drives_clock_buffer $net]} {
             $net setNonDefaultRule NULL
         } else {
             $net setNonDefaultRule $ndr
@@ -244,6 +249,28 @@ proc apply_trunk_rule {} {
         }
     }
     return $trunks
+}
+
+# A net drives a clock buffer or inverter that drives a load
+proc drives_clock_buffer {net} {
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        if {![regexp {^(BUF|HB|INV)} [[$inst getMaster] getName]]} continue
+        foreach output [$inst getITerms] {
+            if {![$output isOutputSignal] || [$output getNet] eq "NULL"} continue
+            set driven [$output getNet]
+            if {[llength [$driven getBTerms]] > 0} {
+                return 1
+            }
+            foreach load [$driven getITerms] {
+                if {[$load isInputSignal]} {
+                    return 1
+                }
+            }
+        }
+    }
+    return 0
 }
 
 # ----------------------------------------------------------------------

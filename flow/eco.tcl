@@ -6,6 +6,8 @@ source $::env(IRT_ROOT)/flow/setup.tcl
 source $::env(IRT_ROOT)/flow/backend.tcl
 source $::env(IRT_ROOT)/flow/scan_enable.tcl
 source $::env(IRT_ROOT)/flow/markers.tcl
+source $::env(IRT_ROOT)/flow/trunk.tcl
+source $::env(IRT_ROOT)/scripts/rules.tcl
 
 # The change order works in rounds. A round starts from a routed
 # database (round 1: 9_route, round 2: the first round's result) and runs
@@ -674,6 +676,22 @@ global_connect
 # markers over level file 2, one of them a short that sign-off's LVS found
 set markers [llength [router_markers $backend_reports/10_eco_drc.rpt]]
 puts $log "router markers left $markers"
+
+# The touched trunk nets are routed with the others, under the trunk rule
+# but not alone: routed alone among the kept wires (trunk nets taken out
+# and routed with the other wires as obstructions, then put back by the
+# wire encoder), the incremental route after it read 50,834 markers on
+# run 14's change order, 50,069 of them minimum area, because the wires
+# put back had lost the router's patches. The log gives the rule report's
+# count after the round's routing.
+set touched_trunks 0
+foreach net [trunk_nets] {
+    if {[dict exists $touched [$net getName]]} {
+        incr touched_trunks
+    }
+}
+set result [rule_clock_trunk clk M5 M7 0.5]
+puts $log "trunk nets routed again $touched_trunks, trunk pieces off M5 to M7 after the round's routing [llength [dict get $result offenders]]"
 lassign [cell_figures] cells area utilization
 puts $log [format "cells %d, area %.1f um2, utilization %.1f %%" $cells $area $utilization]
 close $log

@@ -9,6 +9,8 @@ source $::env(IRT_ROOT)/flow/setup.tcl
 source $::env(IRT_ROOT)/flow/backend.tcl
 source $::env(IRT_ROOT)/flow/markers.tcl
 source $::env(IRT_ROOT)/flow/clock_tree.tcl
+source $::env(IRT_ROOT)/flow/trunk.tcl
+source $::env(IRT_ROOT)/scripts/rules.tcl
 set_thread_count $threads
 
 # The global step ends in single-corner timing sessions, which the
@@ -81,14 +83,24 @@ estimate_parasitics -global_routing -spef_file $build/8_grt.spef
 close $log
 save_stage 8_grt
 
-} else {
+} elseif {$step eq "trunk"} {
 
+# ----------------------------------------------------------------------
+# Clock trunk first (trunk.tcl)
+# ----------------------------------------------------------------------
+
+# The trunk nets are routed alone with M2 to M4 closed but for windows at
+# their pins, and keep those wires as their own when the other nets are
+# routed around them in the next session. The router keeps the design
+# that it read in a session, so the other nets' route runs in a session
+# of its own: in this one it ran over ten times slower (run 14's global
+# route: the first iteration not at 10% after 9 minutes, against 31 s).
 load_stage 8_grt
 set_routing_layers -signal M2-M7 -clock M5-M7
-set log [open $backend_reports/9_route.txt w]
+set log [open $backend_reports/8_trunk.txt w]
 
-# Detailed routing takes an hour here, so it starts only on a design
-# that is close to closing, as judged one corner at a time
+# Detailed routing takes an hour here, so the trunk route and it start
+# only on a design that is close to closing, as judged one corner at a time
 foreach mode {func shift} {
     foreach corner {slow fast} {
         set handle [open $backend_reports/8_grt_${mode}_$corner.txt r]
@@ -108,6 +120,28 @@ foreach mode {func shift} {
     }
 }
 
+set trunks [trunk_nets]
+set ruled 0
+foreach net $trunks {
+    if {[$net getNonDefaultRule] ne "NULL"} {
+        incr ruled
+    }
+}
+puts $log "trunk nets [llength $trunks], with the trunk rule $ruled"
+file delete -force {*}[glob -nocomplain $backend_reports/8_trunk_drc.rpt*]
+lassign [trunk_route $trunks $backend_reports/8_trunk_drc.rpt] count obstructions seconds
+puts $log "trunk route: $count nets, $obstructions obstructions, $seconds s, router markers [llength [router_markers $backend_reports/8_trunk_drc.rpt]]"
+set result [rule_clock_trunk clk M5 M7 0.5]
+puts $log "trunk pieces off M5 to M7 after the trunk route [llength [dict get $result offenders]]"
+close $log
+save_stage 8_trunk
+
+} else {
+
+load_stage 8_trunk
+set_routing_layers -signal M2-M7 -clock M5-M7
+set log [open $backend_reports/9_route.txt w]
+
 # ----------------------------------------------------------------------
 # Detailed route
 # ----------------------------------------------------------------------
@@ -125,6 +159,9 @@ detailed_route \
 # order: it is kept as 9_route_markers.odb and the stage fails.
 set markers [llength [router_markers $backend_reports/9_route_drc.rpt]]
 puts $log "router markers left $markers"
+
+set result [rule_clock_trunk clk M5 M7 0.5]
+puts $log "trunk pieces off M5 to M7 after the route [llength [dict get $result offenders]]"
 if {$markers > 0} {
     close $log
     save_stage 9_route_markers
