@@ -66,18 +66,19 @@ and in ``shift`` at 1.
 The tree builder puts a chain of delay buffers ahead of ``clk_regs``, the
 root of the free branch, to balance it against the branches behind the
 rank's 52 clock gates. It balances on the placement estimate, which
-prices every clock wire at M5 (run 14: free registers 307.1 ps against
-312.7 ps behind gates at SS). Routed, the gated leaves run on M2 to M4
+prices every clock wire at M5 (runs 14 and 15: free registers 307.1 ps
+against 312.7 ps behind gates at SS). Routed, the gated leaves run on M2 to M4
 and come out later: on run 13 the 1,773 free registers, all port
 registers among them, were clocked 45 ps before the 5,008 gated ones,
 and the mean over all registers then lay 50 ps after the earliest port
 registers, at sign-off's bound. The tree stage therefore routes the
 design globally in a session of its own (``flow/balance.tcl``) and adds
 BUFx12 stages to the chain while the free registers' mean at SS lies 12
-ps or more before the mean over all registers. On run 14 two stages took
-that gap from 33.2 ps to 4.5 ps. The change order then measures each
-port register against the mean on its routed extraction and starts a
-second round on any over 47 ps (section 8).
+ps or more before the mean over all registers. On run 15 two stages took
+that gap from 33.9 ps to 4.7 ps (run 14: 33.2 to 4.5 ps). The change
+order then measures each port register against the mean on its routed
+extraction and starts a second round on any over 47 ps (section 8); on
+run 15 the worst port register lay 27.87 ps from the mean at SS.
 
 3 Pipeline and latency
 ======================
@@ -490,6 +491,23 @@ and every clock gate gets one site of padding on each side. One M7 track
 in four, over the whole block, is blocked by routing obstructions, so it
 carries no block wire, via or pin and stays free for the chip's routing.
 An own rule report checks all three on the routed database.
+
+The trunk is every clock net that drives a clock buffer or inverter (279
+nets from run 15 on). Its nets carry a rule of wider spacing (48 nm on
+M5, 32 nm on M6, which is the layer's own, and 64 nm on M7; run 14 had
+64 nm on M6, and the trunk then left M6 for M4 beside the rail stacks'
+pads), and the global router keeps them on M5 to M7. The detailed router
+has no layer range of its own for a net, and a bottom routing layer of
+M5 leaves the cells' M1 pins without a path. The route stage therefore
+routes the trunk first and alone (stage ``8_trunk``, ``flow/trunk.tcl``),
+with M2 to M4 obstructed but for windows of 0.2 um round the trunk's
+pins, and then routes every other net around those wires in a session
+of its own, since in the same session the router runs on the design that
+it read for the trunk and the route slowed over tenfold. The change
+order routes its touched trunk nets with its other nets, under the same
+spacing rule. What stays below M5 is pin access just over the report's
+0.5 um allowance inside the windows, and the trunk wires that the full
+route ripped up and routed again.
 
 11 RTL freeze
 =============

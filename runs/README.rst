@@ -37,6 +37,7 @@ Run   RTL       Stage    WNS ps   Hold ps    Overflow  DRC             Area um2 
 12    47a561e   final    pass     -10.3      0         pass            7,017.0    `run12_closure.rst`
 13    47a561e   final    +5.7     +0.7       0         one M8.S.5      7,014.7    `run13_release.rst`
 14    47a561e   final    +16.0    +3.0       0         pass            7,005.4    `run14_release.rst`
+15    47a561e   final    +14.3    +3.4       0         pass            6,999.9    `run15_release.rst`
 ===== ========= ======== ======== ========== ========= =============== ========== =========================
 
 RTL "a" is the first complete RTL at ``RANK_DEPTH`` 48 (42,314 cells and
@@ -54,24 +55,27 @@ is the kit's deck on the windows that sign-off draws.
 2 Stage times
 =============
 
-The stage times of run 14 on 8 threads are given below (run record,
+The stage times of run 15 on 8 threads are given below (run record,
 section 1).
 
 =========== ======== ============================================
 Stage       Time     Content
 =========== ======== ============================================
-synth       66 s     ORFS Yosys and the ORFS synthesis database
-floorplan   13 s     outline, macros on the M6 track rule, pins
-pdn         248 s    grid, pad, patch and tie end check, IR estimate
-scan        16 s     scan flop swap
-gplace      36 s     timing-driven placement, chain stitching
-place       97 s     port buffers, repair at both corners
-cts         459 s    tree, free branch balance on a global route,
+synth       59 s     ORFS Yosys and the ORFS synthesis database
+floorplan   12 s     outline, macros on the M6 track rule, pins
+pdn         218 s    grid, pad, patch, tie end and strap end checks,
+                     IR estimate
+scan        12 s     scan flop swap
+gplace      29 s     timing-driven placement, chain stitching
+place       89 s     port buffers, repair at both corners
+cts         437 s    tree, free branch balance on a global route,
                      then hold and setup one corner each
-grt         144 s    global route and repair
-route       3,283 s  detailed route, stops on any marker
-eco         1,615 s  clock and port leaves, four scenarios, routing,
+grt         138 s    global route and repair
+trunk       524 s    clock trunk routed alone, M2 to M4 obstructed
+route       2,915 s  detailed route of the other nets in a new
+                     session, stops on any marker
+eco         1,203 s  clock and port leaves, four scenarios, routing,
                      port register skew
-final       119 s    filler, checks, extraction, timing
-gds         10 s     stream-out with the platform's KLayout layers
+final       96 s     filler, checks, extraction, timing
+gds         9 s      stream-out with the platform's KLayout layers
 =========== ======== ============================================
