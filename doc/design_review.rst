@@ -296,3 +296,43 @@ routing, setup +16.0 ps at SS. RV-21 stays open: the rule report finds
 13's route against 553) is not yet in the flow. RV-23 stays open until a
 full run uses the changed grid; sign-off's own draw and three further
 draws pass on run 14.
+
+6 Findings from the review of release 1.1
+=========================================
+
+Release 1.1 (run 14) was read against its rule report and further draws
+of sign-off's deck. Run 15's record (``runs/run15_release.rst``) holds
+the trials and the before-and-after tables.
+
+===== ======== ============================================================ ============================================ ==================================
+Item  Verdict  Case                                                         Change                                       Covered by
+===== ======== ============================================================ ============================================ ==================================
+RV-24 serious  632 pieces of clock trunk below M5 on run 14: 235 in a pin's The trunk rule keeps the layer's own 32 nm   Trials on run 14's route and
+               gcell, 203 beside a rail stack, 194 other; the change        on M6 and covers every net that drives a     global route; run 15: rule report
+               order's routing added 45. Trunk-first routing had been       clock buffer (279 nets); the trunk is routed (159 pieces, 64 after the route)
+               stopped twice because the route around the held trunk ran    first and alone with M2 to M4 obstructed but
+               about 24 times slower.                                       for pin windows (stage ``8_trunk``), and the
+                                                                            other nets route in a new session; the
+                                                                            slowness came from the router's state within
+                                                                            a session. A bottom routing layer of M5 and
+                                                                            a reroute of the trunk among the kept wires
+                                                                            failed (no pin path; lost patches)
+RV-25 serious  M9 pads past a strap end (RV-23): three rail stacks of the   Grid of ``94717dc`` through a full run       Run 15: pdn stage (644 stacks, 3
+               topmost VSS tie left 31 nm M9 stubs (M9.L.1), found by a                                                  short of strap ends, 0 pads past
+               further drc draw; sign-off's draw covers 56 of the 276                                                    one); sign-off ``drc`` and further
+               windows                                                                                                   draws on run 15's GDS
+===== ======== ============================================================ ============================================ ==================================
+
+On run 15, RV-24 stays open: the rule report finds 159 pieces (632 on
+run 14), 64 of them left by the route, mostly pin access just over the
+report's 0.5 um allowance inside the trunk pins' windows, and 95 added
+by the change order's routing of its touched trunk nets, 49 of them on
+``net6843``, which the global router keeps below M5 because it also
+clocks a scan flop. The trunk change costs 1.7 ps of setup at SS, 2.7
+ps of port register skew and 7 ps of clock pin slew at TT, all inside
+their bars. RV-25 is closed at its cause: the grid has no pad past a
+strap end and its stage fails on one, sign-off's ``drc`` passes and so
+do 25 further draws, which checked 196 of the 276 windows
+(71.0%); the 90% coverage aimed at was not reached, because the draws
+favour windows with standard cells, and that stays open
+(``drc_window_coverage`` in ``signoff/pending``).
