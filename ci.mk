@@ -57,3 +57,4 @@ ci-faults: $(BUILD)/6_place.odb
 	bash tests/cases/grid_pads_fill_removed.sh $(BUILD)/3_pdn.odb
 	bash tests/cases/flow_guards.sh
 	bash tests/cases/drc_windows_bad_draws.sh
+	bash tests/cases/rule_report_trunk_jog.sh $(BUILD)/6_place.odb

@@ -111,10 +111,11 @@ proc iterm_center {iterm} {
     list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
 }
 
-# Hang each memory clock pin on the nearest ungated leaf net of the tree.
-# Where that leaf buffer stands far off, the pin gets a buffer of its own
-# beside the memory, fed from the leaf buffer's input, so that the memory
-# keeps the leaf latency without a long leaf wire.
+# Each memory gets a clock buffer of its own beside it, a copy of the
+# nearest ungated leaf buffer fed from that buffer's input, so that the
+# memory keeps the leaf latency without a long leaf wire. Memories hung
+# on a leaf net directly (within 10 um up to run 15) had their pins moved
+# to such a buffer by the change order, which routed four trunk nets again.
 proc hang_memory_clocks {pins} {
     set block [ord::get_db_block]
     set leaves {}
@@ -128,39 +129,41 @@ proc hang_memory_clocks {pins} {
     if {![llength $leaves]} {
         error "backend: the tree has no ungated leaf net"
     }
-    set reach [dbu 10.0]
+    set buffered [dict create]
     set hung {}
     foreach iterm $pins {
         lassign [iterm_center $iterm] x y
-        set best ""
-        set best_distance 0
-        foreach leaf $leaves {
-            lassign $leaf net leaf_x leaf_y
-            set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
-            if {$best eq "" || $distance < $best_distance} {
-                set best $net
-                set best_distance $distance
+        set memory [$iterm getInst]
+        if {![dict exists $buffered $memory]} {
+            set best ""
+            set best_distance 0
+            foreach leaf $leaves {
+                lassign $leaf net leaf_x leaf_y
+                set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+                if {$best eq "" || $distance < $best_distance} {
+                    set best $net
+                    set best_distance $distance
+                }
             }
-        }
-        if {$best_distance > $reach} {
             set leaf_buffer [[$best getFirstOutput] getInst]
             set parent [[$leaf_buffer findITerm A] getNet]
-            set name "clkbuf_memory_[llength $hung]"
-            set buffer [odb::dbInst_create $block [$leaf_buffer getMaster] $name]
-            set memory [[$iterm getInst] getBBox]
+            set index [dict size $buffered]
+            set buffer [odb::dbInst_create $block [$leaf_buffer getMaster] "clkbuf_memory_$index"]
+            set box [$memory getBBox]
             set offset [dbu 2.5]
-            set buffer_x [expr {abs($x - [$memory xMin]) < abs($x - [$memory xMax]) ?
-                                [$memory xMin] - $offset : [$memory xMax] + $offset}]
+            set buffer_x [expr {abs($x - [$box xMin]) < abs($x - [$box xMax]) ?
+                                [$box xMin] - $offset : [$box xMax] + $offset}]
             $buffer setLocation $buffer_x [expr {$y - [dbu 0.135]}]
             $buffer setPlacementStatus PLACED
-            set best [odb::dbNet_create $block "clknet_memory_[llength $hung]"]
-            $best setSigType CLOCK
+            set net [odb::dbNet_create $block "clknet_memory_$index"]
+            $net setSigType CLOCK
             [$buffer findITerm A] connect $parent
-            [$buffer findITerm Y] connect $best
-            set best_distance [expr {abs($buffer_x - $x)}]
+            [$buffer findITerm Y] connect $net
+            dict set buffered $memory [list $net $buffer_x]
         }
-        $iterm connect $best
-        lappend hung [list [$iterm getName] [$best getName] [microns $best_distance]]
+        lassign [dict get $buffered $memory] net buffer_x
+        $iterm connect $net
+        lappend hung [list [$iterm getName] [$net getName] [microns [expr {abs($buffer_x - $x)}]]]
     }
     return $hung
 }

@@ -292,3 +292,121 @@ proc add_free_branch_stage {index} {
     $buffer setPlacementStatus PLACED
     return [$master getName]
 }
+
+# ----------------------------------------------------------------------
+# Trunk nets with other sinks
+# ----------------------------------------------------------------------
+
+proc clock_buffer_drives_load {inst} {
+    foreach output [$inst getITerms] {
+        if {![$output isOutputSignal] || [$output getNet] eq "NULL"} continue
+        set net [$output getNet]
+        if {[llength [$net getBTerms]]} {
+            return 1
+        }
+        foreach load [$net getITerms] {
+            if {[$load isInputSignal]} {
+                return 1
+            }
+        }
+    }
+    return 0
+}
+
+# Sinks other than clock buffers or inverters on nets that drive a clock
+# buffer, as {net iterm}. The global router takes a net that clocks a
+# register for a leaf net and keeps it off M5 to M7 (run 15: net6843 with
+# one scan flop left 49 pieces of trunk below M5).
+proc trunk_stray_sinks {} {
+    set found {}
+    foreach entry [clock_tree_nets [clock_root_net]] {
+        set net [lindex $entry 0]
+        if {![drives_clock_buffer $net]} continue
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            if {[regexp {^(BUF|HB|INV)} [[$inst getMaster] getName]] && [clock_buffer_drives_load $inst]} continue
+            lappend found [list $net $iterm]
+        }
+    }
+    return $found
+}
+
+# Each net's stray sinks move to a twin of the net's driving buffer, fed
+# from the driver's input, one for every group within max_span um (half
+# perimeter), so that they keep their number of stages. A net driven by
+# a gate or a port has its stray sinks moved to a BUFx4 fed from the net,
+# a stage later. Run 15's tree stage left seven such nets: six leaf nets
+# that clock rank gates and drive one of the builder's delay buffers, and
+# net6843 with one scan flop.
+proc buffer_stray_sinks {max_span} {
+    set block [ord::get_db_block]
+    set by_net [dict create]
+    foreach entry [trunk_stray_sinks] {
+        lassign $entry net iterm
+        dict lappend by_net $net [list $iterm {*}[iterm_center $iterm]]
+    }
+    set moved {}
+    set index 0
+    dict for {net sinks} $by_net {
+        set driver [$net getFirstOutput]
+        set source $net
+        set master [[ord::get_db] findMaster BUFx4_ASAP7_75t_SL]
+        set kind "stage"
+        if {$driver ne "NULL" && [regexp {^BUF} [[[$driver getInst] getMaster] getName]]} {
+            set master [[$driver getInst] getMaster]
+            set source [[[$driver getInst] findITerm A] getNet]
+            set kind "twin"
+        }
+        foreach group [sink_groups $sinks [dbu $max_span]] {
+            while {[$block findInst "clkbuf_stray_$index"] ne "NULL"} {
+                incr index
+            }
+            set buffer [odb::dbInst_create $block $master "clkbuf_stray_$index"]
+            set leaf_net [odb::dbNet_create $block "clknet_stray_$index"]
+            $leaf_net setSigType CLOCK
+            [$buffer findITerm A] connect $source
+            [$buffer findITerm Y] connect $leaf_net
+            foreach sink $group {
+                set iterm [lindex $sink 0]
+                $iterm disconnect
+                $iterm connect $leaf_net
+                lappend moved [list [$iterm getName] [$net getName] "clkbuf_stray_$index" $kind]
+            }
+            place_at_centre $buffer $group
+        }
+    }
+    return $moved
+}
+
+# Clock buffers (BUFx4, BUFx8) whose sinks span more than max_span um
+# (half perimeter) take the next size. A leaf over 37 um gave 62 ps of
+# clock slew at TT against the 60 ps limit. The change order did this on
+# the routed database up to run 15 and so routed 17 trunk nets again
+# without the trunk's obstructions.
+proc upsize_wide_clock_buffers {max_span} {
+    set block [ord::get_db_block]
+    set upsized {}
+    foreach net [$block getNets] {
+        if {[$net getSigType] ne "CLOCK"} continue
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} continue
+        set inst [$driver getInst]
+        if {![regexp {^BUFx(4|8)_ASAP7_75t_(\w+)$} [[$inst getMaster] getName] -> size vt]} continue
+        set xs {}
+        set ys {}
+        foreach iterm [$net getITerms] {
+            lassign [[$iterm getInst] getLocation] x y
+            lappend xs $x
+            lappend ys $y
+        }
+        set span [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] +
+                        [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+        set larger [[ord::get_db] findMaster BUFx[dict get {4 8 8 12} $size]_ASAP7_75t_$vt]
+        if {$span > [dbu $max_span] && $larger ne "NULL"} {
+            $inst swapMaster $larger
+            lappend upsized [$inst getName]
+        }
+    }
+    return $upsized
+}

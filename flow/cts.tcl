@@ -61,6 +61,17 @@ foreach hung [hang_memory_clocks $memory_pins] {
 }
 
 # ----------------------------------------------------------------------
+# Trunk nets
+# ----------------------------------------------------------------------
+
+# Trunk nets drive clock buffers only
+set stray [trunk_stray_sinks]
+set stray_nets [lsort -unique [lmap entry $stray {[lindex $entry 0] getName}]]
+puts $log "trunk nets with other sinks [llength $stray_nets], sinks [llength $stray]"
+foreach moved [buffer_stray_sinks 20.0] {
+    puts $log [format "stray sink %-48s of %-28s on %s (%s)" {*}$moved]
+}
+# ----------------------------------------------------------------------
 # Divider and trunk
 # ----------------------------------------------------------------------
 
@@ -96,6 +107,23 @@ check_placement -verbose
 estimate_parasitics -placement
 repair_clock_nets -max_wire_length 40
 repair_design
+
+# Sinks that the gate copies and the clock net repair left on trunk nets
+foreach moved [buffer_stray_sinks 20.0] {
+    puts $log [format "stray sink %-48s of %-28s on %s (%s)" {*}$moved]
+}
+
+# The clock net repair can put a buffer ahead of the divider's chain
+# (max_length6849 on the tree with the stray sinks moved, 21 ps on clk_ctrl
+# at SS), so the chain is trimmed again
+lassign [trim_divider_delay] removed offset
+puts $log [format "divider delay buffers removed after the clock net repair %d, clk_ctrl %.1f ps after clk_core" $removed $offset]
+
+# Wide clock buffers are upsized last, as the change order did up to run
+# 15. Upsized ahead of the divider trim, they left clk_ctrl 18 ps after
+# clk_core at SS once the clock nets were repaired, against 0.4 ps before.
+set upsized [upsize_wide_clock_buffers 20.0]
+puts $log "clock buffers with sinks over 20 um upsized [llength $upsized]"
 pad_cells
 detailed_placement
 check_placement -verbose
@@ -107,6 +135,11 @@ foreach clock {clk_core clk_ctrl} {
 }
 lassign [cell_figures] cells area utilization
 puts $log [format "cells %d, area %.1f um2, utilization %.1f %%" $cells $area $utilization]
+set stray [trunk_stray_sinks]
+puts $log "trunk nets with other sinks left [llength $stray]"
 close $log
+if {[llength $stray]} {
+    error "cts: [llength $stray] sinks other than clock buffers on trunk nets, first [[lindex $stray 0 1] getName]"
+}
 
 save_stage 7_cts

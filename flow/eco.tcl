@@ -232,33 +232,8 @@ if {$round == 1} {
     close $scan_enable_log
     puts $log "scan enable drivers upsized [llength $slow_upsized] slow, [llength $fast_upsized] fast"
 
-    # A leaf buffer whose sinks spread over 37 um gave 62 ps of clock slew
-    # at the typical corner, against 60 ps, and upsizing only leaves over
-    # 30 um left 61.6 ps. Every BUFx4 or BUFx8 leaf whose sinks span more
-    # than 20 um (half perimeter) takes the next larger buffer.
-    set upsized 0
-    foreach net [$block getNets] {
-        if {[$net getSigType] ne "CLOCK"} continue
-        set driver [$net getFirstOutput]
-        if {$driver eq "NULL"} continue
-        set inst [$driver getInst]
-        if {![regexp {^BUFx(4|8)_ASAP7_75t_(\w+)$} [[$inst getMaster] getName] -> size vt]} continue
-        set xs {}
-        set ys {}
-        foreach iterm [$net getITerms] {
-            lassign [[$iterm getInst] getLocation] x y
-            lappend xs $x
-            lappend ys $y
-        }
-        set span [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] +
-                        [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-        set larger [[ord::get_db] findMaster BUFx[dict get {4 8 8 12} $size]_ASAP7_75t_$vt]
-        if {$span > [dbu 20.0] && $larger ne "NULL"} {
-            $inst swapMaster $larger
-            incr upsized
-        }
-    }
-    puts $log "clock leaf buffers upsized $upsized"
+    # Clock buffers over 20 um of sinks are upsized at the tree stage
+    # (clock_tree.tcl), ahead of the trunk route
 }
 close $log
 save_stage 10_eco_edit
@@ -577,6 +552,7 @@ check_placement -verbose
 # a repair changed there. Each touched net is therefore made again, with
 # the same name, type, non-default rule and pins, inside the incremental
 # step.
+set pieces_before [llength [dict get [rule_clock_trunk clk M5 M7] offenders]]
 set touched {}
 set changed_cells 0
 foreach inst [$block getInsts] {
@@ -646,6 +622,17 @@ if {[llength $unguided]} {
 # an unchanged flop beside the new cells, so that error falls back to
 # routing the whole block again from its guides.
 set_routing_layers -signal M2-M7 -clock M5-M7
+set untouched {}
+set touched_trunks 0
+foreach net [trunk_nets] {
+    if {[dict exists $touched [$net getName]]} {
+        incr touched_trunks
+    } else {
+        lappend untouched $net
+    }
+}
+set held [trunk_hold $untouched]
+puts $log "trunk nets routed again $touched_trunks, held [llength $held]"
 file delete -force {*}[glob -nocomplain $backend_reports/10_eco_drc.rpt*]
 if {[catch {
     detailed_route \
@@ -659,7 +646,7 @@ if {[catch {
     }
     puts $log "incremental route stopped ($message), whole block routed again"
     foreach net [$block getNets] {
-        if {[$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} continue
+        if {[$net getSigType] in {POWER GROUND} || [$net isSpecial] || [$net getWire] eq "NULL"} continue
         odb::dbWire_destroy [$net getWire]
     }
     detailed_route \
@@ -670,6 +657,7 @@ if {[catch {
 } else {
     puts $log "incremental route of the touched nets"
 }
+trunk_release $held
 global_connect
 
 # No database with a router marker goes on: run 12's change order left 16
@@ -677,21 +665,14 @@ global_connect
 set markers [llength [router_markers $backend_reports/10_eco_drc.rpt]]
 puts $log "router markers left $markers"
 
-# The touched trunk nets are routed with the others, under the trunk rule
-# but not alone: routed alone among the kept wires (trunk nets taken out
-# and routed with the other wires as obstructions, then put back by the
-# wire encoder), the incremental route after it read 50,834 markers on
-# run 14's change order, 50,069 of them minimum area, because the wires
-# put back had lost the router's patches. The log gives the rule report's
-# count after the round's routing.
-set touched_trunks 0
-foreach net [trunk_nets] {
-    if {[dict exists $touched [$net getName]]} {
-        incr touched_trunks
-    }
-}
-set result [rule_clock_trunk clk M5 M7 0.5]
-puts $log "trunk nets routed again $touched_trunks, trunk pieces off M5 to M7 after the round's routing [llength [dict get $result offenders]]"
+# Untouched trunk nets are held through the route (trunk.tcl). Touched
+# ones are routed with the others, under the trunk rule but without the
+# trunk stage's obstructions: routed alone among the kept wires (run 14's
+# change order, wires put back by the wire encoder), the route after it
+# read 50,834 markers, 50,069 of them minimum area, because the wires put
+# back had lost the router's patches.
+set result [rule_clock_trunk clk M5 M7]
+puts $log "trunk pieces off M5 to M7 before the round's routing $pieces_before, after [llength [dict get $result offenders]]"
 lassign [cell_figures] cells area utilization
 puts $log [format "cells %d, area %.1f um2, utilization %.1f %%" $cells $area $utilization]
 close $log

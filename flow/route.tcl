@@ -120,6 +120,11 @@ foreach mode {func shift} {
     }
 }
 
+set stray [trunk_stray_sinks]
+if {[llength $stray]} {
+    close $log
+    error "route: [llength $stray] sinks other than clock buffers on trunk nets, first [[lindex $stray 0 1] getName]"
+}
 set trunks [trunk_nets]
 set ruled 0
 foreach net $trunks {
@@ -131,7 +136,7 @@ puts $log "trunk nets [llength $trunks], with the trunk rule $ruled"
 file delete -force {*}[glob -nocomplain $backend_reports/8_trunk_drc.rpt*]
 lassign [trunk_route $trunks $backend_reports/8_trunk_drc.rpt] count obstructions seconds
 puts $log "trunk route: $count nets, $obstructions obstructions, $seconds s, router markers [llength [router_markers $backend_reports/8_trunk_drc.rpt]]"
-set result [rule_clock_trunk clk M5 M7 0.5]
+set result [rule_clock_trunk clk M5 M7]
 puts $log "trunk pieces off M5 to M7 after the trunk route [llength [dict get $result offenders]]"
 close $log
 save_stage 8_trunk
@@ -146,12 +151,30 @@ set log [open $backend_reports/9_route.txt w]
 # Detailed route
 # ----------------------------------------------------------------------
 
+# Trunk nets that the trunk route left clean are held as fixed shapes
+# (trunk.tcl), so that the route of the other nets cannot move them off
+# M5 to M7; nets with a trunk route marker stay free for the router
+set marked [dict create]
+foreach marker [router_markers $backend_reports/8_trunk_drc.rpt] {
+    foreach name [lindex $marker 5] {
+        dict set marked [string map {\\ {}} $name] 1
+    }
+}
+set free {}
+foreach net [trunk_nets] {
+    if {![dict exists $marked [string map {\\ {}} [$net getName]]]} {
+        lappend free $net
+    }
+}
+set held [trunk_hold $free]
+puts $log "trunk nets held [llength $held], left free with trunk route markers [expr {[llength [trunk_nets]] - [llength $held]}]"
 file delete -force {*}[glob -nocomplain $backend_reports/9_route_drc.rpt*]
 detailed_route \
     -output_drc $backend_reports/9_route_drc.rpt \
     -drc_report_iter_step 5 \
     -droute_end_iter $route_iterations \
     -verbose 1
+trunk_release $held
 
 # Runs 10 to 12 left router markers on M6 over level file 2, where the
 # memory stacks' pads stood half-way between two tracks (the floorplan now
@@ -160,7 +183,7 @@ detailed_route \
 set markers [llength [router_markers $backend_reports/9_route_drc.rpt]]
 puts $log "router markers left $markers"
 
-set result [rule_clock_trunk clk M5 M7 0.5]
+set result [rule_clock_trunk clk M5 M7]
 puts $log "trunk pieces off M5 to M7 after the route [llength [dict get $result offenders]]"
 if {$markers > 0} {
     close $log

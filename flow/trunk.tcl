@@ -10,21 +10,24 @@
 # and in the full route the trunk takes M2 to M4 jogs in its pins'
 # gcells, beside rail stacks and between M5 tracks. So the trunk nets are
 # routed first and alone, with M2 to M4 obstructed apart from small
-# windows at their pins, and keep those wires as their own when the other
-# nets are routed around them. The router keeps the design that it read
+# windows at their pins' access points, and are held as fixed shapes
+# while the other nets are routed around them. The router keeps the design that it read
 # for the rest of a session, so the next route must run in a new session:
 # in the same one, the route of the other nets around run 14's trunk had
 # its first iteration short of 10% after 9 minutes, against 2 min 15 s
 # to 30% in a new session. That, not the special wiring, was also what
 # slowed run 13's trial with the trunk held as special wiring.
 
-# Lower layers, closed apart from windows this far round each trunk pin.
-# On run 14's global route the trunk alone was clean after four
-# iterations (605 s on 8 threads); markers left after six are the full
-# route's to mend.
+# Lower layers, closed apart from a window round each trunk pin's access
+# point, wide enough for its via stack to reach the next layer's track
+# and the spacing round it. On run 15's global route, windows round the
+# whole pin shape (0.2 um) left 1,399 pieces below M5 after the trunk
+# route, and windows of 0.10, 0.10 and 0.16 um on M2, M3 and M4 left 481
+# with 84 router markers after four iterations; windows of half that
+# size or less did not converge (over 2,000 markers after two).
 set trunk_low_layers {M2 M3 M4}
-set trunk_pin_reach  0.2
-set trunk_iterations 6
+set trunk_windows    {M2 0.100 M3 0.100 M4 0.160}
+set trunk_iterations 10
 
 # ----------------------------------------------------------------------
 # Trunk nets, as the rule report walks them
@@ -119,14 +122,31 @@ proc trunk_restore_guides {saved} {
 # Lower metal obstructions
 # ----------------------------------------------------------------------
 
-# Pin windows, as {x0 y0 x1 y1}
+# A pin's preferred access point in die coordinates. The point is kept
+# relative to the cell's origin, in its placed orientation.
+proc trunk_access_point {iterm} {
+    set points [$iterm getPrefAccessPoints]
+    if {![llength $points]} {
+        error "trunk: [$iterm getName] has no preferred access point (pin_access)"
+    }
+    lassign [[lindex $points 0] getPoint] px py
+    lassign [[$iterm getInst] getLocation] x y
+    list [expr {$x + $px}] [expr {$y + $py}]
+}
+
+# Windows of one layer, as {x0 y0 x1 y1}; a point outside its pin shape
+# stops the stage
 proc trunk_pin_windows {nets reach} {
     set windows {}
     foreach net $nets {
         foreach term [$net getITerms] {
+            lassign [trunk_access_point $term] x y
             set box [$term getBBox]
-            lappend windows [list [expr {[$box xMin] - $reach}] [expr {[$box yMin] - $reach}] \
-                                  [expr {[$box xMax] + $reach}] [expr {[$box yMax] + $reach}]]
+            if {$x < [$box xMin] || $x > [$box xMax] || $y < [$box yMin] || $y > [$box yMax]} {
+                error "trunk: access point $x $y of [$term getName] lies outside its pin"
+            }
+            lappend windows [list [expr {$x - $reach}] [expr {$y - $reach}] \
+                                  [expr {$x + $reach}] [expr {$y + $reach}]]
         }
     }
     return $windows
@@ -187,16 +207,16 @@ proc trunk_free_rects {die windows} {
 }
 
 proc trunk_obstruct {nets} {
-    global trunk_low_layers trunk_pin_reach
+    global trunk_low_layers trunk_windows
     set block [ord::get_db_block]
     set tech  [ord::get_db_tech]
     set die   [$block getDieArea]
-    set reach [expr {round($trunk_pin_reach * [$block getDbUnitsPerMicron])}]
-    set rects [trunk_free_rects [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]] \
-                   [trunk_pin_windows $nets $reach]]
     set obstructions {}
     foreach name $trunk_low_layers {
         set layer [$tech findLayer $name]
+        set reach [expr {round([dict get $trunk_windows $name] * [$block getDbUnitsPerMicron])}]
+        set rects [trunk_free_rects [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]] \
+                       [trunk_pin_windows $nets $reach]]
         foreach rect $rects {
             lassign $rect x0 y0 x1 y1
             lappend obstructions [odb::dbObstruction_create $block $layer $x0 $y0 $x1 $y1]
@@ -270,4 +290,44 @@ proc trunk_route {trunks drc_report} {
         error "trunk: $unrouted trunk nets without a wire after the trunk route"
     }
     return [list [llength $trunks] [llength $obstructions] $elapsed]
+}
+
+# ----------------------------------------------------------------------
+# Trunk held through later routes
+# ----------------------------------------------------------------------
+
+# The router rips up and reroutes any net in its way, the trunk too (run
+# 15's full route: 10 detours below M5), and a FIXED wire type changes
+# nothing. A held trunk net is made special, with its shapes copied into
+# special wires, so that the router takes them for fixed shapes and
+# leaves the net alone; its own wire stays untouched underneath, with
+# the router's patches. Released, the copies go and the net is a plain
+# clock net again. Needs rules.tcl (rule_wire_shapes).
+proc trunk_hold {nets} {
+    set held {}
+    foreach net $nets {
+        if {[$net getWire] eq "NULL" || [$net isSpecial]} continue
+        set swire [odb::dbSWire_create $net ROUTED]
+        foreach {kind shape} [rule_wire_shapes $net] {
+            if {$kind eq "via"} {
+                lassign $shape via x y
+                odb::dbSBox_create $swire $via $x $y NONE
+            } else {
+                lassign $shape layer x0 y0 x1 y1
+                odb::dbSBox_create $swire $layer $x0 $y0 $x1 $y1 NONE
+            }
+        }
+        $net setSpecial
+        lappend held $net
+    }
+    return $held
+}
+
+proc trunk_release {nets} {
+    foreach net $nets {
+        foreach swire [$net getSWires] {
+            odb::dbSWire_destroy $swire
+        }
+        $net clearSpecial
+    }
 }

@@ -11,7 +11,6 @@ set reserved_layer  M7
 set reserved_period 4
 set trunk_low       M5
 set trunk_high      M7
-set pin_access_um   0.5
 
 source [file join [file dirname [info script]] rules.tcl]
 read_db $database
@@ -22,7 +21,7 @@ set results [list \
   reserved_track "one $reserved_layer track in $reserved_period free of block wires, vias and pins" \
                  [rule_reserved_tracks $reserved_layer $reserved_period] \
   clock_trunk    "clock nets above the leaf buffers on $trunk_low to $trunk_high, apart from pin vias" \
-                 [rule_clock_trunk clk $trunk_low $trunk_high $pin_access_um]]
+                 [rule_clock_trunk clk $trunk_low $trunk_high]]
 
 set handle [open $output w]
 puts $handle "Rule report of $database"
@@ -34,6 +33,9 @@ foreach {name rule result} $results {
   puts $handle ""
   puts $handle "$name: $rule"
   puts $handle "  $verdict: [dict get $result summary]"
+  if {[dict exists $result limits]} {
+    puts $handle "  [dict get $result limits]"
+  }
   set offenders [dict get $result offenders]
   foreach offender [lrange $offenders 0 49] {
     puts $handle "    $offender"

@@ -160,7 +160,48 @@ proc rule_wire_shapes {net} {
       }
     }
   }
+  foreach patch [rule_wire_patches $net] {
+    lappend result wire $patch
+  }
   return $result
+}
+
+# The router's patches, as {layer x0 y0 x1 y1}. The path iterator skips
+# them, and the decoder gives no rectangle to Tcl, so each patch's layer
+# and point come from the decoder and its offsets from the wire's own
+# operands (an opcode of 14 and the three operands after it).
+proc rule_wire_patches {net} {
+  set wire [$net getWire]
+  set offsets {}
+  for {set index 0} {$index < [$wire length]} {incr index} {
+    if {([$wire getOpcode $index] & 31) == 14} {
+      lappend offsets [list [$wire getData $index] [$wire getData [expr {$index + 1}]] \
+                            [$wire getData [expr {$index + 2}]] [$wire getData [expr {$index + 3}]]]
+    }
+  }
+  set patches {}
+  set decoder [odb::dbWireDecoder]
+  $decoder begin $wire
+  set point {0 0}
+  while {1} {
+    set opcode [$decoder next]
+    if {$opcode == 12} break
+    if {$opcode == 4 || $opcode == 5} {
+      set point [lrange [$decoder getPoint] 0 1]
+    } elseif {$opcode == 8} {
+      if {[llength $patches] >= [llength $offsets]} {
+        error "rules: [$net getName] has more patches than patch operands"
+      }
+      lassign [lindex $offsets [llength $patches]] dx0 dy0 dx1 dy1
+      lassign $point x y
+      lappend patches [list [$decoder getLayer] [expr {$x + min($dx0, $dx1)}] [expr {$y + min($dy0, $dy1)}] \
+                                                [expr {$x + max($dx0, $dx1)}] [expr {$y + max($dy0, $dy1)}]]
+    }
+  }
+  if {[llength $patches] != [llength $offsets]} {
+    error "rules: [$net getName] has [llength $offsets] patch operands and [llength $patches] patches"
+  }
+  return $patches
 }
 
 # One track in every period must be free of block shapes. A shape blocks
@@ -279,20 +320,61 @@ proc rule_drives_load {inst} {
   return 0
 }
 
+# Landing shapes of a placed via on the metal layers below a routing
+# level, as {layer x0 y0 x1 y1 enclosure}. The enclosure is half of what
+# the landing shape's longer side adds to the cut along the same axis.
+proc rule_via_landings {via x y below} {
+  set cut {}
+  foreach box [$via getBoxes] {
+    if {[[$box getTechLayer] getType] eq "CUT"} {
+      if {$cut eq ""} {
+        set cut [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      } else {
+        lassign $cut cx0 cy0 cx1 cy1
+        set cut [list [expr {min($cx0, [$box xMin])}] [expr {min($cy0, [$box yMin])}] \
+                      [expr {max($cx1, [$box xMax])}] [expr {max($cy1, [$box yMax])}]]
+      }
+    }
+  }
+  set landings {}
+  foreach box [$via getBoxes] {
+    set layer [$box getTechLayer]
+    if {[$layer getType] ne "ROUTING" || [$layer getRoutingLevel] >= $below} {
+      continue
+    }
+    set width  [expr {[$box xMax] - [$box xMin]}]
+    set height [expr {[$box yMax] - [$box yMin]}]
+    set enclosure 0
+    if {$cut ne ""} {
+      lassign $cut cx0 cy0 cx1 cy1
+      if {$width >= $height} {
+        set enclosure [expr {($width - ($cx1 - $cx0)) / 2.0}]
+      } else {
+        set enclosure [expr {($height - ($cy1 - $cy0)) / 2.0}]
+      }
+    }
+    lappend landings [list $layer [expr {$x + [$box xMin]}] [expr {$y + [$box yMin]}] \
+                        [expr {$x + [$box xMax]}] [expr {$y + [$box yMax]}] $enclosure]
+  }
+  return $landings
+}
+
 # A clock net that drives a clock buffer or inverter lies above the leaf
-# buffers, and its wire must stay within the given layers. Vias, and
-# pieces of lower metal no longer than the access length and no farther
-# than that from one of the net's pins, are pin access.
-proc rule_clock_trunk {clock_port low_name high_name access_um} {
+# buffers, and its wire must stay within the given layers. Below them
+# only a pin's via stack is allowed: the vias, and lower metal that
+# overlaps a via of the net and is no longer than the layer's landing
+# pad. The pad is the minimum area over the width plus twice the largest
+# enclosure of the net's vias on that layer.
+proc rule_clock_trunk {clock_port low_name high_name} {
   set block [ord::get_db_block]
   set tech  [ord::get_db_tech]
   set low   [[$tech findLayer $low_name] getRoutingLevel]
   set high  [[$tech findLayer $high_name] getRoutingLevel]
-  set access [expr {round($access_um * [$block getDbUnitsPerMicron])}]
+  set units [$block getDbUnitsPerMicron]
 
   set port [$block findBTerm $clock_port]
   if {$port eq "NULL" || [$port getNet] eq "NULL"} {
-    return [dict create passed 0 summary "clock port $clock_port is not connected" offenders {}]
+    return [dict create passed 0 summary "clock port $clock_port is not connected" offenders {} admitted 0 longest 0]
   }
 
   # Walk the tree through buffers, inverters and clock gates
@@ -329,10 +411,15 @@ proc rule_clock_trunk {clock_port low_name high_name access_um} {
       lappend trunk $net
     }
   }
+  if {[llength $trunk] == 0} {
+    return [dict create passed 0 summary "no clock buffer found below $clock_port" offenders {} admitted 0 longest 0]
+  }
 
   set offenders {}
   set routed 0
-  set access_pieces 0
+  set admitted 0
+  set longest 0
+  set pad_limits [dict create]
   foreach net $trunk {
     set shapes [rule_wire_shapes $net]
     if {[llength $shapes] == 0} {
@@ -340,13 +427,29 @@ proc rule_clock_trunk {clock_port low_name high_name access_um} {
       continue
     }
     incr routed
-    set pins {}
-    foreach iterm [$net getITerms] {
-      lappend pins [$iterm getBBox]
+
+    # Via landings and the largest enclosure on each lower layer
+    set landings [dict create]
+    set enclosures [dict create]
+    foreach {kind shape} $shapes {
+      if {$kind ne "via"} {
+        continue
+      }
+      foreach landing [rule_via_landings {*}$shape $low] {
+        set layer [lindex $landing 0]
+        dict lappend landings $layer [lrange $landing 1 4]
+        if {![dict exists $enclosures $layer] || [lindex $landing 5] > [dict get $enclosures $layer]} {
+          dict set enclosures $layer [lindex $landing 5]
+        }
+      }
     }
-    foreach bterm [$net getBTerms] {
-      lappend pins [$bterm getBBox]
+    set limits [dict create]
+    dict for {layer enclosure} $enclosures {
+      set pad [expr {[$layer getArea] * $units * $units / [$layer getWidth] + 2 * $enclosure}]
+      dict set limits $layer $pad
+      dict lappend pad_limits [$layer getName] [format %.3f [expr {$pad / $units}]]
     }
+
     foreach {kind shape} $shapes {
       if {$kind ne "wire"} {
         continue
@@ -357,29 +460,46 @@ proc rule_clock_trunk {clock_port low_name high_name access_um} {
         continue
       }
       set length [expr {max($x1 - $x0, $y1 - $y0)}]
-      set touches 0
-      foreach pin $pins {
-        if {$x0 <= [$pin xMax] + $access && $x1 >= [$pin xMin] - $access
-            && $y0 <= [$pin yMax] + $access && $y1 >= [$pin yMin] - $access} {
-          set touches 1
-          break
+      if {$level < $low && [dict exists $limits $layer] && $length <= [dict get $limits $layer]} {
+        set on_via 0
+        foreach box [dict get $landings $layer] {
+          lassign $box bx0 by0 bx1 by1
+          if {$x0 < $bx1 && $x1 > $bx0 && $y0 < $by1 && $y1 > $by0} {
+            set on_via 1
+            break
+          }
         }
-      }
-      if {$level < $low && $touches && $length <= $access} {
-        incr access_pieces
-        continue
+        if {$on_via} {
+          incr admitted
+          set longest [expr {max($longest, $length)}]
+          continue
+        }
       }
       lappend offenders "[$net getName] [$layer getName] [rule_microns $length] um at [rule_microns $x0] [rule_microns $y0]"
     }
   }
 
-  if {[llength $trunk] == 0} {
-    return [dict create passed 0 summary "no clock buffer found below $clock_port" offenders {}]
+  set pads {}
+  foreach layer [lsort [dict keys $pad_limits]] {
+    set values [lsort -real -unique [dict get $pad_limits $layer]]
+    if {[llength $values] == 1} {
+      lappend pads "$layer [lindex $values 0]"
+    } else {
+      lappend pads "$layer [lindex $values 0] to [lindex $values end]"
+    }
   }
-  if {[llength $offenders] > 0} {
-    set summary "[llength $offenders] pieces of trunk off $low_name to $high_name, first [lindex $offenders 0]"
+  if {[llength $pads] > 0} {
+    set pads "landing pad limits [join $pads {, }] um"
   } else {
-    set summary "$routed trunk nets on $low_name to $high_name, $access_pieces pin access pieces below"
+    set pads "no vias below $low_name"
   }
-  dict create passed [expr {[llength $offenders] == 0}] summary $summary offenders $offenders
+
+  set longest [rule_microns $longest]
+  if {[llength $offenders] > 0} {
+    set summary "[llength $offenders] pieces of trunk off $low_name to $high_name, first [lindex $offenders 0], $admitted pin via pieces admitted, longest $longest um"
+  } else {
+    set summary "$routed trunk nets on $low_name to $high_name, $admitted pin via pieces admitted below, longest $longest um"
+  }
+  dict create passed [expr {[llength $offenders] == 0}] summary $summary offenders $offenders \
+    admitted $admitted longest $longest limits $pads
 }
