@@ -622,17 +622,13 @@ if {[llength $unguided]} {
 # an unchanged flop beside the new cells, so that error falls back to
 # routing the whole block again from its guides.
 set_routing_layers -signal M2-M7 -clock M5-M7
-set untouched {}
 set touched_trunks 0
 foreach net [trunk_nets] {
     if {[dict exists $touched [$net getName]]} {
         incr touched_trunks
-    } else {
-        lappend untouched $net
     }
 }
-set held [trunk_hold $untouched]
-puts $log "trunk nets routed again $touched_trunks, held [llength $held]"
+puts $log "trunk nets routed again $touched_trunks"
 file delete -force {*}[glob -nocomplain $backend_reports/10_eco_drc.rpt*]
 if {[catch {
     detailed_route \
@@ -646,7 +642,7 @@ if {[catch {
     }
     puts $log "incremental route stopped ($message), whole block routed again"
     foreach net [$block getNets] {
-        if {[$net getSigType] in {POWER GROUND} || [$net isSpecial] || [$net getWire] eq "NULL"} continue
+        if {[$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} continue
         odb::dbWire_destroy [$net getWire]
     }
     detailed_route \
@@ -657,7 +653,6 @@ if {[catch {
 } else {
     puts $log "incremental route of the touched nets"
 }
-trunk_release $held
 global_connect
 
 # No database with a router marker goes on: run 12's change order left 16
@@ -665,12 +660,12 @@ global_connect
 set markers [llength [router_markers $backend_reports/10_eco_drc.rpt]]
 puts $log "router markers left $markers"
 
-# Untouched trunk nets are held through the route (trunk.tcl). Touched
-# ones are routed with the others, under the trunk rule but without the
-# trunk stage's obstructions: routed alone among the kept wires (run 14's
-# change order, wires put back by the wire encoder), the route after it
-# read 50,834 markers, 50,069 of them minimum area, because the wires put
-# back had lost the router's patches.
+# Touched trunk nets are routed with the others, under the trunk rule but
+# without the trunk stage's obstructions: routed alone among the kept
+# wires (run 14's change order, wires put back by the wire encoder), the
+# route after it read 50,834 markers, 50,069 of them minimum area,
+# because the wires put back had lost the router's patches. The tree
+# stage now makes the edits that touched them on run 15.
 set result [rule_clock_trunk clk M5 M7]
 puts $log "trunk pieces off M5 to M7 before the round's routing $pieces_before, after [llength [dict get $result offenders]]"
 lassign [cell_figures] cells area utilization

@@ -151,30 +151,12 @@ set log [open $backend_reports/9_route.txt w]
 # Detailed route
 # ----------------------------------------------------------------------
 
-# Trunk nets that the trunk route left clean are held as fixed shapes
-# (trunk.tcl), so that the route of the other nets cannot move them off
-# M5 to M7; nets with a trunk route marker stay free for the router
-set marked [dict create]
-foreach marker [router_markers $backend_reports/8_trunk_drc.rpt] {
-    foreach name [lindex $marker 5] {
-        dict set marked [string map {\\ {}} $name] 1
-    }
-}
-set free {}
-foreach net [trunk_nets] {
-    if {![dict exists $marked [string map {\\ {}} [$net getName]]]} {
-        lappend free $net
-    }
-}
-set held [trunk_hold $free]
-puts $log "trunk nets held [llength $held], left free with trunk route markers [expr {[llength [trunk_nets]] - [llength $held]}]"
 file delete -force {*}[glob -nocomplain $backend_reports/9_route_drc.rpt*]
 detailed_route \
     -output_drc $backend_reports/9_route_drc.rpt \
     -drc_report_iter_step 5 \
     -droute_end_iter $route_iterations \
     -verbose 1
-trunk_release $held
 
 # Runs 10 to 12 left router markers on M6 over level file 2, where the
 # memory stacks' pads stood half-way between two tracks (the floorplan now

@@ -10,9 +10,13 @@
 # and in the full route the trunk takes M2 to M4 jogs in its pins'
 # gcells, beside rail stacks and between M5 tracks. So the trunk nets are
 # routed first and alone, with M2 to M4 obstructed apart from small
-# windows at their pins' access points, and are held as fixed shapes
-# while the other nets are routed around them. The router keeps the design that it read
-# for the rest of a session, so the next route must run in a new session:
+# windows at their pins' access points, and keep those wires as their
+# own when the other nets are routed around them. Held as special wiring
+# through that route, they stopped the router on DRT-0218 (guide not
+# connected) for the nets that the held nets' cells drive: 43 with the
+# 248 clean trunk nets held on the trunk route of flow 8722333, 261 with
+# all 280. The router keeps the design that it read for the rest of a
+# session, so the next route must run in a new session:
 # in the same one, the route of the other nets around run 14's trunk had
 # its first iteration short of 10% after 9 minutes, against 2 min 15 s
 # to 30% in a new session. That, not the special wiring, was also what
@@ -24,10 +28,13 @@
 # whole pin shape (0.2 um) left 1,399 pieces below M5 after the trunk
 # route, and windows of 0.10, 0.10 and 0.16 um on M2, M3 and M4 left 481
 # with 84 router markers after four iterations; windows of half that
-# size or less did not converge (over 2,000 markers after two).
+# size or less did not converge (over 2,000 markers after two). Markers
+# left after six iterations are the full route's to mend: the stubborn
+# tiles iterations after them took 12 minutes each on flow 8722333 and
+# took 73 markers only to 48.
 set trunk_low_layers {M2 M3 M4}
 set trunk_windows    {M2 0.100 M3 0.100 M4 0.160}
-set trunk_iterations 10
+set trunk_iterations 5
 
 # ----------------------------------------------------------------------
 # Trunk nets, as the rule report walks them
@@ -290,44 +297,4 @@ proc trunk_route {trunks drc_report} {
         error "trunk: $unrouted trunk nets without a wire after the trunk route"
     }
     return [list [llength $trunks] [llength $obstructions] $elapsed]
-}
-
-# ----------------------------------------------------------------------
-# Trunk held through later routes
-# ----------------------------------------------------------------------
-
-# The router rips up and reroutes any net in its way, the trunk too (run
-# 15's full route: 10 detours below M5), and a FIXED wire type changes
-# nothing. A held trunk net is made special, with its shapes copied into
-# special wires, so that the router takes them for fixed shapes and
-# leaves the net alone; its own wire stays untouched underneath, with
-# the router's patches. Released, the copies go and the net is a plain
-# clock net again. Needs rules.tcl (rule_wire_shapes).
-proc trunk_hold {nets} {
-    set held {}
-    foreach net $nets {
-        if {[$net getWire] eq "NULL" || [$net isSpecial]} continue
-        set swire [odb::dbSWire_create $net ROUTED]
-        foreach {kind shape} [rule_wire_shapes $net] {
-            if {$kind eq "via"} {
-                lassign $shape via x y
-                odb::dbSBox_create $swire $via $x $y NONE
-            } else {
-                lassign $shape layer x0 y0 x1 y1
-                odb::dbSBox_create $swire $layer $x0 $y0 $x1 $y1 NONE
-            }
-        }
-        $net setSpecial
-        lappend held $net
-    }
-    return $held
-}
-
-proc trunk_release {nets} {
-    foreach net $nets {
-        foreach swire [$net getSWires] {
-            odb::dbSWire_destroy $swire
-        }
-        $net clearSpecial
-    }
 }
