@@ -33,7 +33,7 @@
 # tiles iterations after them took 12 minutes each on flow 8722333 and
 # took 73 markers only to 48.
 set trunk_low_layers {M2 M3 M4}
-set trunk_windows    {M2 0.100 M3 0.100 M4 0.160}
+set trunk_windows    {M2 0.200 M3 0.200 M4 0.200}
 set trunk_iterations 5
 
 # ----------------------------------------------------------------------
@@ -147,13 +147,9 @@ proc trunk_pin_windows {nets reach} {
     set windows {}
     foreach net $nets {
         foreach term [$net getITerms] {
-            lassign [trunk_access_point $term] x y
             set box [$term getBBox]
-            if {$x < [$box xMin] || $x > [$box xMax] || $y < [$box yMin] || $y > [$box yMax]} {
-                error "trunk: access point $x $y of [$term getName] lies outside its pin"
-            }
-            lappend windows [list [expr {$x - $reach}] [expr {$y - $reach}] \
-                                  [expr {$x + $reach}] [expr {$y + $reach}]]
+            lappend windows [list [expr {[$box xMin] - $reach}] [expr {[$box yMin] - $reach}] \
+                                  [expr {[$box xMax] + $reach}] [expr {[$box yMax] + $reach}]]
         }
     }
     return $windows
