@@ -10,7 +10,7 @@
 # and in the full route the trunk takes M2 to M4 jogs in its pins'
 # gcells, beside rail stacks and between M5 tracks. So the trunk nets are
 # routed first and alone, with M2 to M4 obstructed apart from small
-# windows at their pins' access points, and keep those wires as their
+# windows at their pins, and keep those wires as their
 # own when the other nets are routed around them. Held as special wiring
 # through that route, they stopped the router on DRT-0218 (guide not
 # connected) for the nets that the held nets' cells drive: 43 with the
@@ -22,18 +22,17 @@
 # to 30% in a new session. That, not the special wiring, was also what
 # slowed run 13's trial with the trunk held as special wiring.
 
-# Lower layers, closed apart from a window round each trunk pin's access
-# point, wide enough for its via stack to reach the next layer's track
-# and the spacing round it. On run 15's global route, windows round the
-# whole pin shape (0.2 um) left 1,399 pieces below M5 after the trunk
-# route, and windows of 0.10, 0.10 and 0.16 um on M2, M3 and M4 left 481
-# with 84 router markers after four iterations; windows of half that
-# size or less did not converge (over 2,000 markers after two). Markers
-# left after six iterations are the full route's to mend: the stubborn
-# tiles iterations after them took 12 minutes each on flow 8722333 and
-# took 73 markers only to 48.
+# Lower layers, closed apart from windows 0.2 um round each trunk pin's
+# shape. Windows round the pin's access point only (0.10, 0.10 and 0.16
+# um on M2, M3 and M4) cut the pieces after the trunk route from 1,399
+# to 469 under the rule report's reading, but left 73 router markers
+# (48 after ten iterations), and the full route then stopped on DRT-0206
+# with the connectivity of net clk broken at its first buffer (run 16 and
+# a trial on flow 8722333). Smaller windows did not converge (over 2,000
+# markers after two iterations). Markers left after six iterations are
+# the full route's to mend.
 set trunk_low_layers {M2 M3 M4}
-set trunk_windows    {M2 0.200 M3 0.200 M4 0.200}
+set trunk_windows    {M2 0.2 M3 0.2 M4 0.2}
 set trunk_iterations 5
 
 # ----------------------------------------------------------------------
@@ -129,20 +128,7 @@ proc trunk_restore_guides {saved} {
 # Lower metal obstructions
 # ----------------------------------------------------------------------
 
-# A pin's preferred access point in die coordinates. The point is kept
-# relative to the cell's origin, in its placed orientation.
-proc trunk_access_point {iterm} {
-    set points [$iterm getPrefAccessPoints]
-    if {![llength $points]} {
-        error "trunk: [$iterm getName] has no preferred access point (pin_access)"
-    }
-    lassign [[lindex $points 0] getPoint] px py
-    lassign [[$iterm getInst] getLocation] x y
-    list [expr {$x + $px}] [expr {$y + $py}]
-}
-
-# Windows of one layer, as {x0 y0 x1 y1}; a point outside its pin shape
-# stops the stage
+# Windows of one layer, as {x0 y0 x1 y1}
 proc trunk_pin_windows {nets reach} {
     set windows {}
     foreach net $nets {
