@@ -7,6 +7,9 @@ SHELL       := /bin/bash
 
 ROOT      := $(CURDIR)
 BUILD     := $(ROOT)/build/flow
+# Synthesis runs in a folder of its own, so a build folder given relative
+# on the command line is made absolute
+override BUILD := $(abspath $(BUILD))
 LOGS      := $(BUILD)/logs
 FLOW_HOME ?= /opt/orfs/flow
 THREADS   := 8

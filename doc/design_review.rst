@@ -336,3 +336,47 @@ do 25 further draws, which checked 196 of the 276 windows
 (71.0%); the 90% coverage aimed at was not reached, because the draws
 favour windows with standard cells, and that stays open
 (``drc_window_coverage`` in ``signoff/pending``).
+
+7 Findings from the review of release 1.2
+=========================================
+
+Release 1.2 (run 15) was read against the requirements' wording of the
+clock trunk rule, which excepts only pin vias, and against the causes of
+run 15's remaining pieces. The record of runs 16 and 17
+(``runs/run16_trunk.rst``) holds the trials and the before-and-after
+tables.
+
+===== ======== ============================================================ ============================================ ==================================
+Item  Verdict  Case                                                         Change                                       Covered by
+===== ======== ============================================================ ============================================ ==================================
+RV-26 serious  The rule report admitted any wire of M1 to M4 up to 0.5 um   Below M5 only a pin's via stack is admitted: Run 15's databases under both
+               within 0.5 um of a pin of the net, so a 0.45 um jog beside a the vias, and lower metal on a via no longer readings (final: 159 and 1,546
+               pin passed, no run gave the admitted count, and the router's than the layer's minimum-area pad (0.041 to  pieces); failure case
+               patches were not read.                                       0.105 um); patches are read; every run       ``rule_report_trunk_jog.sh``
+                                                                            prints the admitted count and the longest
+RV-27 serious  Stage ``8_trunk`` opened M2 to M4 0.2 um round the whole pin Windows round each pin's access point (0.10, Trials on run 15's global route;
+               shape, and the trunk ran along the pins.                     0.10, 0.16 um): 1,399 to 469 pieces after    run 16 (stopped on DRT-0206);
+                                                                            the trunk route, but markers left on ``clk`` back to whole-pin windows from
+                                                                            that the full route could not mend           ``9b27d68``
+RV-28 serious  Trunk nets that also clock a register or a gate; the global  The tree stage moves each such sink to a     Runs 16 and 17, tree stage (7
+               router takes such a net for a leaf net (``net6843``, one     twin of the net's driving buffer, again      nets, 15 sinks moved, 0 left)
+               scan flop, 49 pieces on run 15).                             after the clock net repair, and fails on any
+                                                                            left
+RV-29 serious  The change order routed 17 trunk nets again without the      Wide clock buffers are upsized and every     Change order log of the trial
+               trunk's obstructions (95 pieces), and the full route ripped  memory gets a clock buffer of its own at the  build and of run 17
+               up trunk wires (10 detours).                                 tree stage; holding the trunk as special
+                                                                            wiring through the full route stopped the
+                                                                            router (DRT-0218) and is not used
+===== ======== ============================================================ ============================================ ==================================
+
+RV-26 is closed: the report reads the rule as worded, and its failure
+case fails the jog that the old reading passed. RV-28 is closed: the
+tree stage of runs 16 and 17 moved 15 sinks off seven trunk nets and
+left none, and the stage fails on any. RV-29 is closed for the change
+order, which touched no trunk net on the trial build, and stays open
+for the full route, which added about 20 pieces away from the pins;
+holding the trunk through it stopped the router. RV-27 stays open:
+windows round the access points cut the trunk stage's pieces from 1,399
+to 469, but run 16's full route stopped on DRT-0206, and the flow is
+back to whole-pin windows. The rule stays in ``signoff/pending`` with
+the trial build's 1,424 pieces under the new reading.

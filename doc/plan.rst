@@ -80,6 +80,15 @@ order then measures each port register against the mean on its routed
 extraction and starts a second round on any over 47 ps (section 8); on
 run 15 the worst port register lay 27.87 ps from the mean at SS.
 
+Each memory's clock pins hang on a clock buffer of their own beside the
+memory, a copy of the nearest ungated leaf buffer fed from that buffer's
+input, so that the memory keeps the leaf latency without a long leaf
+wire. Clock buffers whose sinks span more than 20 um take the next size
+at the end of the tree stage, and the divider's delay chain is trimmed
+again after the clock net repair, which can put a buffer ahead of it
+(run 16: one buffer removed, ``clk_ctrl`` 3.2 ps after ``clk_core`` at
+SS on the placement estimate).
+
 3 Pipeline and latency
 ======================
 
@@ -492,22 +501,29 @@ in four, over the whole block, is blocked by routing obstructions, so it
 carries no block wire, via or pin and stays free for the chip's routing.
 An own rule report checks all three on the routed database.
 
-The trunk is every clock net that drives a clock buffer or inverter (279
-nets from run 15 on). Its nets carry a rule of wider spacing (48 nm on
-M5, 32 nm on M6, which is the layer's own, and 64 nm on M7; run 14 had
-64 nm on M6, and the trunk then left M6 for M4 beside the rail stacks'
-pads), and the global router keeps them on M5 to M7. The detailed router
-has no layer range of its own for a net, and a bottom routing layer of
-M5 leaves the cells' M1 pins without a path. The route stage therefore
-routes the trunk first and alone (stage ``8_trunk``, ``flow/trunk.tcl``),
-with M2 to M4 obstructed but for windows of 0.2 um round the trunk's
-pins, and then routes every other net around those wires in a session
-of its own, since in the same session the router runs on the design that
-it read for the trunk and the route slowed over tenfold. The change
-order routes its touched trunk nets with its other nets, under the same
-spacing rule. What stays below M5 is pin access just over the report's
-0.5 um allowance inside the windows, and the trunk wires that the full
-route ripped up and routed again.
+The trunk is every clock net that drives a clock buffer or inverter (280
+nets on run 16), and it drives nothing else: the tree stage moves any
+register, clock gate or memory pin on a trunk net to a twin of the net's
+driving buffer and fails on any left, because the global router takes a
+net that clocks a register for a leaf net and keeps it below M5. Trunk
+nets carry a rule of wider spacing (48 nm on M5, 32 nm on M6, which is
+the layer's own, and 64 nm on M7), and the global router keeps them on
+M5 to M7. The detailed router has no layer range of its own for a net,
+and a bottom routing layer of M5 leaves the cells' M1 pins without a
+path. The route stage therefore routes the trunk first and alone (stage
+``8_trunk``, ``flow/trunk.tcl``), with M2 to M4 obstructed but for
+windows of 0.2 um round the trunk's pins (windows round the access
+points alone left router markers that stopped the full route on run
+16), and then routes every other net around those wires in a
+session of its own, since in the same session the router runs on the
+design that it read for the trunk and the route slowed over tenfold.
+The edits that touched trunk nets in the change order up to run 15 (wide
+clock buffers upsized, memory pins moved off leaf nets) are made at the
+tree stage. The rule report admits below M5 only a pin's via stack: the
+vias, and lower metal on a via no longer than the layer's minimum-area
+pad (0.041 to 0.105 um). What stays below M5 is the links between the
+vias of a pin's stack where the tracks of M2 to M5 do not line up, and
+trunk wires that the full route ripped up and routed again.
 
 11 RTL freeze
 =============

@@ -38,6 +38,8 @@ Run   RTL       Stage    WNS ps   Hold ps    Overflow  DRC             Area um2 
 13    47a561e   final    +5.7     +0.7       0         one M8.S.5      7,014.7    `run13_release.rst`
 14    47a561e   final    +16.0    +3.0       0         pass            7,005.4    `run14_release.rst`
 15    47a561e   final    +14.3    +3.4       0         pass            6,999.9    `run15_release.rst`
+16    47a561e   route    n/a      n/a        0         DRT-0206 stop   n/a        `run16_trunk.rst`
+16t   47a561e   final    +6.4     +8.1       0         pass            7,020.2    `run16_trunk.rst`
 ===== ========= ======== ======== ========== ========= =============== ========== =========================
 
 RTL "a" is the first complete RTL at ``RANK_DEPTH`` 48 (42,314 cells and
@@ -51,6 +53,9 @@ hold change order, which the stage ``10_eco`` has done since. Run 08,
 which carried the final grid on RTL ``0f594c9``, stopped in its change
 order and is described in the run 09 record. The DRC of runs 07 and 09
 is the kit's deck on the windows that sign-off draws.
+Run 16 stopped in its full route. Row 16t is the trial build of the
+flow of ``f1fdae3`` on run 16's stages up to the global route, signed
+off as a trial and not as a release run.
 
 2 Stage times
 =============

@@ -12,20 +12,35 @@ returns alerts to the decoder. It is a hard macro in the ASAP7 kit at
 
 ## Status
 
-The RTL is frozen at commit `47a561e`. Release 1.2 is made from run 15.
-Sign-off of run 15 on the release commit reads **SIGNOFF PASS**, from
-`signoff run` (28 checks passed) and from `signoff run --release` (29
-passed), so the block is signed off. Not all three manufacturability
-rules are met: cell padding and the reserved M7 tracks pass, and the
-clock trunk rule of the own rule report fails on 159 pieces of trunk wire
-below M5 (632 on run 14), an open item in `signoff/pending`. The further
-DRC draws on run 15's GDS found no rule broken, but they checked 196
-of the die's 276 windows, short of the 90% aimed at (open item below).
+The RTL is frozen at commit `47a561e`. Release 1.2, made from run 15, is
+the current release. Sign-off of run 15 on the release commit reads
+**SIGNOFF PASS**, from `signoff run` (28 checks passed) and from `signoff
+run --release` (29 passed), so the block is signed off. Not all three
+manufacturability rules are met: cell padding and the reserved M7
+tracks pass, and the clock trunk rule fails. From `8722333` on, the own
+rule report reads that rule as the requirements word it, admitting
+below M5 only the via stacks at the trunk's pins; under that reading
+run 15's final database holds 1,546 pieces of trunk wire below M5 (159
+under the old 0.5 um allowance). The further DRC draws on run 15's GDS
+found no rule broken, but they checked 196 of the die's 276 windows,
+short of the 90% aimed at.
+
+Release 1.3 is not made. Run 16 (`make signoff` from a clean clone of
+`f1f7e83`, empty build folder, 8 threads) stopped in its full route on
+the router's connectivity check (DRT-0206), after a trunk route with
+windows round each pin's access point; the flow has the windows round
+the whole pin shape again from `9b27d68`. Run 17, the clean run of
+`f1fdae3`, was stopped at its trunk stage to give the machine to a trial
+build of the same flow. The trial build, run 16's stages up to the global route and the
+current flow from there, read SIGNOFF FAIL with 28 checks passed, its
+one failure being the committed views of release 1.2 (`rebuilt`): setup
++6.42 ps at SS, hold +8.07 ps at FF, port register skew 27.23 ps, clock
+pin slew 21.2 ps at TT. The record is `runs/run16_trunk.rst`.
 
 Run 15 was built from a clean clone of `157021c` with an empty build
 folder on 8 threads by `make signoff`. Its record is
 `runs/run15_release.rst`. Figures below come from run 15 and flow
-`157021c` (release commit `4e9250f`).
+`157021c` (release commit `4e9250f`) unless the row says otherwise.
 
 | Target                        | Limit                  | Measured                          | Run, commit         |
 |-------------------------------|------------------------|-----------------------------------|---------------------|
@@ -46,7 +61,7 @@ folder on 8 threads by `make signoff`. Its record is
 | Mutants caught                | 85% and 70%            | 100%: 30 of 30, 20 of 20 (control) | 15, `157021c`       |
 | Rule: cell padding            | every listed cell      | pass, 12,593 cells                | 15, `157021c`       |
 | Rule: reserved M7 tracks      | one in four free       | pass, 869 tracks                  | 15, `157021c`       |
-| Rule: clock trunk on M5 to M7 | no piece below M5      | 159 pieces (open)                 | 15, `157021c`       |
+| Rule: clock trunk on M5 to M7 | only pin vias below M5 | 1,546 pieces (open); 159 under the old allowance | 15, `157021c`; report of `8722333` |
 
 Figures that involve the memories rest on their typical-only timing
 views and their budgeted power, and are estimates. The specification's
@@ -59,18 +74,20 @@ and sign-off reads 6,999.9 um2 of cell area and 427,924 um of wire.
 
 Each open item stands in `signoff/pending`.
 
-- The clock trunk rule of the own rule report: 159 pieces of trunk wire
-  below M5 (run 14: 632). From run 15 on, the trunk is routed first and
-  alone with M2 to M4 obstructed but for windows at its pins (stage
-  `8_trunk`), and the other nets are routed around it in a new session;
-  after the route 64 pieces were left, 53 of them pin access inside the
-  windows just over the report's 0.5 um allowance. The change order
-  added 95 when it routed its 17 touched trunk nets again without the
-  obstructions, 49 of them on `net6843`, a trunk net that also clocks a
-  scan flop, so that the global router keeps it below M5. Routing the
-  change order's trunk nets alone among the kept wires lost the router's
-  patches (50,834 markers), and a bottom routing layer of M5 left the
-  pins without a path. Every attempt is in run 15's record.
+- The clock trunk rule of the own rule report. The report admits below
+  M5 only a pin's via stack: the vias, and lower metal on a via no
+  longer than the layer's minimum-area pad (0.041 um on M1, 0.047 um on
+  M2 and M3, 0.105 um on M4), with the router's patches read. Run 15's
+  final database holds 1,546 pieces under that reading, 1,298 of them
+  within 0.3 um of a trunk pin, mostly links between the vias of a pin's
+  stack where the tracks of M2 to M5 do not line up. Windows round each
+  pin's access point cut the trunk stage's pieces from 1,399 to 469 but
+  left router markers that the full route could not mend (run 16,
+  DRT-0206), so the windows are round the whole pin shape again. The
+  tree stage now leaves no trunk net with a register or gate on it
+  (seven nets, 15 sinks moved on runs 16 and 17), and the change
+  order's edits that touched the trunk on run 15 are made at the tree
+  stage. On the trial build 1,424 pieces remain, 1,297 of them at the pins, and the change order touched no trunk net. Every attempt is in the records of runs 15 and 16.
 - DRC window coverage: sign-off's deck checks 56 of the die's 276
   windows a draw. Sign-off's own draw and 25 further draws
   (`--seed`) on run 15's GDS pass, and together they checked 196
@@ -80,6 +97,10 @@ Each open item stands in `signoff/pending`.
   three places of run 14's M9.L.1 lie in windows that the draws
   checked; the grid stage now fails on any via pad past a strap end,
   and run 15's grid has none.
+- Release 1.3: run 16 stopped in its full route (DRT-0206), and the
+  clean run of the current flow (run 17) was stopped at its trunk stage,
+  so no run of the current flow has passed sign-off from an empty build
+  folder.
 - The block was analyzed alone. The four copies at the top and their
   shared bump map were not.
 
