@@ -111,11 +111,14 @@ proc iterm_center {iterm} {
     list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
 }
 
-# Each memory gets a clock buffer of its own beside it, a copy of the
-# nearest ungated leaf buffer fed from that buffer's input, so that the
-# memory keeps the leaf latency without a long leaf wire. Memories hung
-# on a leaf net directly (within 10 um up to run 15) had their pins moved
-# to such a buffer by the change order, which routed four trunk nets again.
+# Each memory clock pin gets a clock buffer of its own beside the memory,
+# a copy of the nearest ungated leaf buffer fed from that buffer's input,
+# so that the memory keeps the leaf latency without a long leaf wire.
+# Memories hung on a leaf net directly (within 10 um up to run 15) had
+# their pins moved to such a buffer by the change order, which routed four
+# trunk nets again. One buffer for both pins of a register file (flow
+# f1fdae3) drove 50 fF and launched level file 0 10 ps later at SS than a
+# buffer for each pin (run 15), on the block's worst setup path.
 proc hang_memory_clocks {pins} {
     set block [ord::get_db_block]
     set leaves {}
@@ -134,7 +137,7 @@ proc hang_memory_clocks {pins} {
     foreach iterm $pins {
         lassign [iterm_center $iterm] x y
         set memory [$iterm getInst]
-        if {![dict exists $buffered $memory]} {
+        if {![dict exists $buffered $iterm]} {
             set best ""
             set best_distance 0
             foreach leaf $leaves {
@@ -159,9 +162,9 @@ proc hang_memory_clocks {pins} {
             $net setSigType CLOCK
             [$buffer findITerm A] connect $parent
             [$buffer findITerm Y] connect $net
-            dict set buffered $memory [list $net $buffer_x]
+            dict set buffered $iterm [list $net $buffer_x]
         }
-        lassign [dict get $buffered $memory] net buffer_x
+        lassign [dict get $buffered $iterm] net buffer_x
         $iterm connect $net
         lappend hung [list [$iterm getName] [$net getName] [microns [expr {abs($buffer_x - $x)}]]]
     }

@@ -379,6 +379,43 @@ proc buffer_stray_sinks {max_span} {
     return $moved
 }
 
+# Buffers that the clock net repair put between a memory's clock buffer
+# and the tree (wire*, max_length*) take at least BUFx6f in SLVT, as the
+# tree's own buffers are SLVT. A BUFx4f in LVT there launched level file 0
+# and order files 0 and 1 about 10 ps later at SS than run 15's BUFx6f in
+# SLVT, on the block's worst setup paths (memory read into the update
+# unit). The walk goes up from each memory's own buffer and stops at the
+# first buffer of BUFx8 or more, so the tree's shared buffers are left.
+proc size_memory_clock_paths {pins} {
+    set db [ord::get_db]
+    set target [$db findMaster BUFx6f_ASAP7_75t_SL]
+    if {$target eq "NULL"} {
+        error "clock_tree: no BUFx6f_ASAP7_75t_SL master"
+    }
+    set swapped [dict create]
+    foreach iterm $pins {
+        set net [$iterm getNet]
+        for {set depth 0} {$depth < 8 && $net ne "NULL"} {incr depth} {
+            set driver [$net getFirstOutput]
+            if {$driver eq "NULL"} break
+            set inst [$driver getInst]
+            set master [[$inst getMaster] getName]
+            if {![regexp {^BUFx(\d+)f?_ASAP7_75t_(\w+)$} $master -> size vt]} break
+            if {$depth > 0 && $size >= 8} break
+            if {$size < 6 || $vt ne "SL"} {
+                if {![dict exists $swapped [$inst getName]]} {
+                    dict set swapped [$inst getName] $master
+                    $inst swapMaster $target
+                }
+            }
+            set input [$inst findITerm A]
+            if {$input eq "NULL"} break
+            set net [$input getNet]
+        }
+    }
+    return [dict get $swapped]
+}
+
 # Clock buffers (BUFx4, BUFx8) whose sinks span more than max_span um
 # (half perimeter) take the next size. A leaf over 37 um gave 62 ps of
 # clock slew at TT against the 60 ps limit. The change order did this on

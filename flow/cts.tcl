@@ -124,6 +124,9 @@ puts $log [format "divider delay buffers removed after the clock net repair %d, 
 # clk_core at SS once the clock nets were repaired, against 0.4 ps before.
 set upsized [upsize_wide_clock_buffers 20.0]
 puts $log "clock buffers with sinks over 20 um upsized [llength $upsized]"
+foreach {name master} [size_memory_clock_paths $memory_pins] {
+    puts $log [format "memory clock path buffer %-28s %s -> BUFx6f_ASAP7_75t_SL" $name $master]
+}
 pad_cells
 detailed_placement
 check_placement -verbose
