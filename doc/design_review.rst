@@ -380,3 +380,39 @@ windows round the access points cut the trunk stage's pieces from 1,399
 to 469, but run 16's full route stopped on DRT-0206, and the flow is
 back to whole-pin windows. The rule stays in ``signoff/pending`` with
 the trial build's 1,424 pieces under the new reading.
+
+8 Findings from the review of what landed through run 17
+========================================================
+
+The flow that ran runs 16 and 17 was read against the requirement that
+the head signs off from a clean build, against the setup slack it lost
+since run 15, and against the README's wording of the block's status.
+The record of runs 17 and 18 (``runs/run18_release.rst``) holds the
+runs, the path table and the trunk figures.
+
+===== ======== ============================================================ ============================================ ==================================
+Item  Verdict  Case                                                         Change                                       Covered by
+===== ======== ============================================================ ============================================ ==================================
+RV-30 serious  The head's flow had never run to sign-off from an empty      Runs 17 (``566a28a``) and 18 (``d17ca23``)    Runs 17 and 18, ``make signoff``
+               build folder; its only evidence was a trial build that held  each built by ``make signoff`` from a clean  from clean clones, 8 threads
+               another run's stages.                                        clone with an empty build folder
+RV-31 serious  Setup at func SS fell from +14.29 ps (run 15) to +6.42 ps    Each memory clock pin gets its own buffer    Path table of runs 15, 17 and 18
+               with no cause named.                                         again, and the clock net repair's buffers on (record, section 2); run 18's
+                                                                            the memory clock paths take BUFx6f in SLVT   sign-off
+RV-32 moderate The README called the block signed off while the             The README gives sign-off's verdict and says README status and open items;
+               requirements count the job done only with all three rules    plainly that the job is not done while the   ``rule_clock_trunk`` row in
+               met.                                                         trunk rule misses; the rule's row gives run  ``signoff/pending``
+                                                                            18's pieces by place, layer and length
+===== ======== ============================================================ ============================================ ==================================
+
+RV-30 is closed: run 17 (``566a28a``) and run 18 (``d17ca23``) each ran
+from a clean clone and an empty build folder through ``make signoff``,
+and both read SIGNOFF FAIL only on the committed views, which release
+1.3 then renewed from run 18. RV-31 is closed: the lost setup was level
+file 0's clock, 20.2 ps late on a shared buffer behind an LVT repair
+buffer; with a buffer for each pin and the repair buffers in SLVT, run
+18 reads +11.41 ps at func SS, with clock pin slew at TT (21.6 ps) and
+port register skew at SS (25.94 ps) better than run 15's. RV-32 is
+closed: the README gives sign-off's verdict and says that the job is not
+done while the trunk rule misses, and the rule's row gives run 18's
+1,469 pieces by place, layer and length, with the attempts on record.

@@ -15,18 +15,19 @@ accelerator places four times. It runs at 1.0 GHz at the slow corner
 (SS, 0.63 V, 100 C), takes events from the feed decoder on its south edge
 and is controlled over an AXI4-Lite port on its west edge. Its behaviour
 at the ports is given in the interface manual. Every figure here comes
-from run 15, the run of release 1.2, unless its table names another
-source. Sign-off of run 15 on the release commit reads SIGNOFF PASS; the
-clock trunk rule of the own rule report stays open (README, open
+from run 18, the run of release 1.3, unless its table names another
+source. Sign-off of run 18 on the release commit reads SIGNOFF PASS
+(28 checks passed), and SIGNOFF PASS (29 passed) with ``--release``.
+The clock trunk rule of the own rule report stays open (README, open
 items).
 
 The views handed over for each run are listed below. The abstract and the
 three timing models are also kept in the repository's ``views/`` folder,
 and sign-off checks that they equal the ones rebuilt from the run.
 
-============================ ==================================================
+============================ ====================================================
 View                         Content
-============================ ==================================================
+============================ ====================================================
 ``huanuco_irt.gds``          Layout, with the memories as empty cells
 ``huanuco_irt.lef``          Abstract: outline, pins, supply straps, obstructions
 ``huanuco_irt.v``            Final netlist without supply pins
@@ -38,14 +39,16 @@ View                         Content
 ``huanuco_irt_func.sdc``     Functional mode as sign-off reads it
 ``huanuco_irt_shift.sdc``    Scan shift mode as sign-off reads it
 ``rule_report.txt``          Manufacturability rules measured on the database
-============================ ==================================================
+============================ ====================================================
 
 The SDC views are the project's constraints with every search resolved.
 Their port delays refer to the clock pin of the register nearest the mean
 clock arrival at both corners, so they apply to this layout only. The rule
-report of run 15 passes the padding and reserved-track rules and fails the
-clock trunk rule on 159 short pieces of trunk wire below M5 (632 on run
-14), an open item.
+report of run 18 passes the padding and reserved-track rules and fails the
+clock trunk rule on 1,469 pieces of trunk wire below M5, an open item.
+The report reads the rule as the requirements word it and admits below
+M5 only the via stack of a pin. Read that way, the final database of run
+15 holds 1,546 pieces (159 under the older reading).
 
 2 Outline and orientation
 =========================
@@ -90,11 +93,11 @@ lanes 7 and 8. The west edge carries, from north to south, the control
 port, ``ctrl_phase``, the clock at mid-height, the resets and the scan
 pins.
 
-The pin groups of run 15 (the same as run 14's) are listed below, with
-the centre of the first and last pin of each group along its edge (x from the west die edge on the
-south edge, y from the south die edge on the west edge). The table is
-generated from the database by the abstract step of the views flow
-(``flow/views.tcl``, report ``pins.rst``).
+The pin groups of run 18 (the same as runs 14 and 15) are listed below,
+with the centre of the first and last pin of each group along its edge (x
+from the west die edge on the south edge, y from the south die edge on the
+west edge). The table is generated from the database by the abstract step
+of the views flow (``flow/views.tcl``, report ``pins.rst``).
 
 ======================= ========= ===== ===== ========== ========= =====
 Pins                    Direction Edge  Layer First (um) Last (um) Count
@@ -197,22 +200,22 @@ VSS     50, 100, 150, 200    50, 100        8       160
 ======= ==================== ============== ======= ============
 
 The block's share of the chip's static drop limit and the drop measured
-on run 15 are given below. Drop and power are measured at TT (0.70 V) on
+on run 18 are given below. Drop and power are measured at TT (0.70 V) on
 the workload, with each order bank at its budgeted 3 mW and each level
 file at 2 mW, so both are estimates. The drop is sign-off's analysis with
 ideal sources at the feed points above, read per pin by the own drop map
 (``scripts/ir_map``); the chip's own grid and bumps come on top.
 
-=================================== ============ ==============================
-Figure                              Limit        Run 15
-=================================== ============ ==============================
-Static drop on VDD                  2.5%         1.57% (11.0 mV), level file 3
-Static drop on VSS                  2.5%         1.21% (8.5 mV), north centre
-Power on the workload at TT         none         63.1 mW
-=================================== ============ ==============================
+=================================== ============ ==========================================
+Figure                              Limit        Run 18
+=================================== ============ ==========================================
+Static drop on VDD                  2.5%         1.68% (11.8 mV), level file 1 clock buffer
+Static drop on VSS                  2.5%         1.10% (7.7 mV), level file 3
+Power on the workload at TT         none         63.2 mW
+=================================== ============ ==========================================
 
-Sign-off's ``ir`` check passes on run 15, so the block takes about 1.6
-points of the chip's 2.5% and leaves about 0.9 points to the chip's grid.
+Sign-off's ``ir`` check passes on run 18, so the block takes about 1.7
+points of the chip's 2.5% and leaves about 0.8 points to the chip's grid.
 
 6 Clocks
 ========
@@ -228,25 +231,25 @@ chip clocks the decoder's registers and the AXI master's registers at the
 time of the block's port registers, that is, later than the ``clk`` pin by
 the insertion delays below.
 
-The insertion delay at the port registers of run 15, midway between the
+The insertion delay at the port registers of run 18, midway between the
 early and late arrival with the sign-off derates, is given below (own
 port skew report).
 
 ====== ============ ========= ========== ======= ======= ======= =======
 Corner Registers    Clock     Count      Min ps  Mean ps Max ps  Spread
 ====== ============ ========= ========== ======= ======= ======= =======
-SS     event input  clk_core  102        314.2   331.0   358.5   44.4
-SS     alert output clk_core  573        309.9   324.0   341.1   31.2
-SS     AXI          clk_ctrl  96         348.2   381.7   387.6   39.4
-FF     event input  clk_core  102        204.4   214.8   232.1   27.8
-FF     alert output clk_core  573        201.4   210.9   222.4   21.0
-FF     AXI          clk_ctrl  96         214.5   235.8   239.8   25.4
+SS     event input  clk_core  102        314.6   333.2   359.8   45.3
+SS     alert output clk_core  573        310.6   324.4   340.5   29.9
+SS     AXI          clk_ctrl  96         345.8   379.7   386.2   40.4
+FF     event input  clk_core  102        204.6   216.6   236.3   31.7
+FF     alert output clk_core  573        200.9   210.7   221.6   20.7
+FF     AXI          clk_ctrl  96         211.1   232.9   237.7   26.6
 ====== ============ ========= ========== ======= ======= ======= =======
 
 Sign-off measures each port register against the mean arrival over all
-registers of its clock (337.8 ps for ``clk_core`` at SS) and bounds the
-difference at 50 ps. On run 15 the worst of its 702 port registers lies
-27.87 ps before that mean (``u_counters/alerts_count[23]``); the tree stage
+registers of its clock (333.9 ps for ``clk_core`` at SS) and bounds the
+difference at 50 ps. On run 18 the worst of its 702 port registers lies
+25.94 ps after that mean (``u_ingress/ingress_level[0]``); the tree stage
 balances the free clock branch, on which every port register sits,
 against the gated ones (implementation plan, section 2).
 
@@ -312,7 +315,7 @@ shift      1             1           scan clock, 10 ns, 2.0 ns outside on every 
 ========== ============= =========== =================================================
 
 The kit's scan flip-flops have only an inverted output, so each stage
-inverts. The chains of run 15 are listed below.
+inverts. The chains of run 18 are listed below.
 
 =========== ======= ================================
 Chains      Length  Data at ``scan_out``
@@ -322,7 +325,7 @@ Chains      Length  Data at ``scan_out``
 =========== ======= ================================
 
 In shift mode the control clock runs at the full scan rate. The flush
-through every chain of the final netlist of run 15 passed (6,998
+through every chain of the final netlist of run 18 passed (6,998
 flip-flops, 984 shift cycles).
 
 9 Timing models
@@ -332,14 +335,14 @@ The timing models describe the functional mode of the routed block as a
 single cell ``huanuco_irt`` with arcs at its ports. Each was written by
 ``write_timing_model`` in a session of its own, with one corner loaded
 and the parasitics of the SPEF view. The corners and the insertion delay
-from ``clk`` to the registers of run 15 are given below (rising edge).
+from ``clk`` to the registers of run 18 are given below (rising edge).
 
 ====== ====================== ============ ==================== ====================
 Corner File                   Conditions   Min clock tree path  Max clock tree path
 ====== ====================== ============ ==================== ====================
-SS     ``huanuco_irt_ss.lib`` 0.63 V 100 C 300.0 ps             390.4 ps
-TT     ``huanuco_irt_tt.lib`` 0.70 V 25 C  226.8 ps             301.7 ps
-FF     ``huanuco_irt_ff.lib`` 0.77 V 0 C   185.6 ps             252.8 ps
+SS     ``huanuco_irt_ss.lib`` 0.63 V 100 C 275.5 ps             389.7 ps
+TT     ``huanuco_irt_tt.lib`` 0.70 V 25 C  209.7 ps             297.7 ps
+FF     ``huanuco_irt_ff.lib`` 0.77 V 0 C   171.9 ps             250.2 ps
 ====== ====================== ============ ==================== ====================
 
 Every input has setup and hold arcs to the rising edge of ``clk``, and
@@ -351,25 +354,25 @@ block's own sign-off applied 5% on cells and nets and 30 ps (setup) and
 divider gate, and the models have no arc to ``clk_ctrl``. Scan shift mode
 has no model.
 
-A few arcs of run 15 are given below, outputs at 10 fF. They agree with
+A few arcs of run 18 are given below, outputs at 10 fF. They agree with
 the block's own timing under the same conditions within 0.6 ps at every
-corner (views flow's arc reports of run 15, model conditions).
+corner (views flow's arc reports of run 18, model conditions).
 
 ================================= ======== ======== ========
 Arc                               SS ps    TT ps    FF ps
 ================================= ======== ======== ========
-``event_valid`` setup             102.0    50.4     23.5
-``event_valid`` hold              211.3    164.5    144.4
-``alert_valid`` clock to output   648.4    480.7    391.5
-``s_axi_wvalid`` setup            14.3     -3.3     -9.2
-``s_axi_wvalid`` hold             123.4    102.6    94.6
-``s_axi_awready`` clock to output 683.5    505.9    408.2
-``ctrl_phase`` clock to output    560.5    427.1    352.9
+``event_valid`` setup             114.6    61.4     33.6
+``event_valid`` hold              196.5    150.5    131.9
+``alert_valid`` clock to output   662.9    492.4    401.7
+``s_axi_wvalid`` setup            19.9     3.2      -2.0
+``s_axi_wvalid`` hold             119.9    98.6     90.0
+``s_axi_awready`` clock to output 670.6    494.1    397.1
+``ctrl_phase`` clock to output    574.7    446.0    371.9
 ================================= ======== ======== ========
 
 A model holds one clock-to-output table for each edge, the latest, which
 the chip also uses for the earliest change. The earliest change of an
-output comes sooner than the table by the amounts below (run 15, same
+output comes sooner than the table by the amounts below (run 18, same
 nominal conditions), which the chip must keep as hold margin at the
 registers that capture the block's outputs. The other outputs were not
 measured.
@@ -377,15 +380,16 @@ measured.
 ================= ======== ======== ========
 Output            SS ps    TT ps    FF ps
 ================= ======== ======== ========
-``alert_valid``   39.8     19.3     19.3
-``s_axi_awready`` 35.7     18.3     17.5
-``ctrl_phase``    22.6     15.4     15.0
+``alert_valid``   40.0     19.7     20.4
+``s_axi_awready`` 35.8     18.0     16.8
+``ctrl_phase``    18.6     18.9     18.6
 ================= ======== ======== ========
 
 No path from an input or to an output passes through a memory at any
 corner, so no figure of the timing models rests on the memories'
 typical-only views. The block's internal timing does, and its sign-off
-slack of +14.3 ps (setup) and +3.4 ps (hold) on run 15 is an estimate. The kit's
+slack on run 18 of +11.2 ps for setup (shift mode at SS, +11.4 ps in the
+functional mode) and +8.0 ps for hold (FF) is an estimate. The kit's
 extraction rules hold a single model, so the three corners share one
 SPEF and the split into maximum and minimum RC of the implementation
 plan, section 8, does not exist in the views.

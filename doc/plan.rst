@@ -77,17 +77,22 @@ BUFx12 stages to the chain while the free registers' mean at SS lies 12
 ps or more before the mean over all registers. On run 15 two stages took
 that gap from 33.9 ps to 4.7 ps (run 14: 33.2 to 4.5 ps). The change
 order then measures each port register against the mean on its routed
-extraction and starts a second round on any over 47 ps (section 8); on
-run 15 the worst port register lay 27.87 ps from the mean at SS.
+extraction and starts a second round on any over 47 ps (section 8).
 
-Each memory's clock pins hang on a clock buffer of their own beside the
+Each memory clock pin hangs on a clock buffer of its own beside the
 memory, a copy of the nearest ungated leaf buffer fed from that buffer's
 input, so that the memory keeps the leaf latency without a long leaf
-wire. Clock buffers whose sinks span more than 20 um take the next size
-at the end of the tree stage, and the divider's delay chain is trimmed
-again after the clock net repair, which can put a buffer ahead of it
-(run 16: one buffer removed, ``clk_ctrl`` 3.2 ps after ``clk_core`` at
-SS on the placement estimate).
+wire. A register file's two clock pins take one buffer each: on one
+buffer (50 fF) level file 0 launched 20 ps late at SS, on the block's
+worst setup path (run 17). The clock net repair's buffers between a
+memory's buffer and the tree take at least BUFx6f in SLVT, as the
+tree's own buffers do. Clock buffers whose sinks span more than 20 um
+take the next size at the end of the tree stage, and the divider's delay
+chain is trimmed again after the clock net repair, which can put a
+buffer ahead of it (run 18: one buffer removed, ``clk_ctrl`` 2.3 ps
+after ``clk_core`` at SS on the placement estimate). On run 18 the worst
+port register lay 25.94 ps from the mean at SS, and the clock pin slew
+at TT was 21.6 ps.
 
 3 Pipeline and latency
 ======================
@@ -519,11 +524,14 @@ session of its own, since in the same session the router runs on the
 design that it read for the trunk and the route slowed over tenfold.
 The edits that touched trunk nets in the change order up to run 15 (wide
 clock buffers upsized, memory pins moved off leaf nets) are made at the
-tree stage. The rule report admits below M5 only a pin's via stack: the
-vias, and lower metal on a via no longer than the layer's minimum-area
-pad (0.041 to 0.105 um). What stays below M5 is the links between the
-vias of a pin's stack where the tracks of M2 to M5 do not line up, and
-trunk wires that the full route ripped up and routed again.
+tree stage, and the change order of run 18 routed no trunk net again.
+The rule report admits below M5 only a pin's via stack: the vias, and
+lower metal on a via no longer than the layer's minimum-area pad (0.041
+to 0.105 um). On run 18 the trunk stage left 1,435 pieces, all at the
+pins, where the tracks of M2 to M5 do not line up and the stack's links
+and landings run below M5, and the full route added 34, of them 18 away
+from the pins on seven trunk nets that it ripped up and routed again.
+The rule is not met (1,469 pieces on run 18).
 
 11 RTL freeze
 =============

@@ -40,6 +40,8 @@ Run   RTL       Stage    WNS ps   Hold ps    Overflow  DRC             Area um2 
 15    47a561e   final    +14.3    +3.4       0         pass            6,999.9    `run15_release.rst`
 16    47a561e   route    n/a      n/a        0         DRT-0206 stop   n/a        `run16_trunk.rst`
 16t   47a561e   final    +6.4     +8.1       0         pass            7,020.2    `run16_trunk.rst`
+17    47a561e   final    +6.4     +8.1       0         pass            7,020.2    `run18_release.rst`
+18    47a561e   final    +11.2    +8.0       0         pass            7,015.4    `run18_release.rst`
 ===== ========= ======== ======== ========== ========= =============== ========== =========================
 
 RTL "a" is the first complete RTL at ``RANK_DEPTH`` 48 (42,314 cells and
@@ -55,32 +57,34 @@ order and is described in the run 09 record. The DRC of runs 07 and 09
 is the kit's deck on the windows that sign-off draws.
 Run 16 stopped in its full route. Row 16t is the trial build of the
 flow of ``f1fdae3`` on run 16's stages up to the global route, signed
-off as a trial and not as a release run.
+off as a trial and not as a release run. Runs 17 (``566a28a``) and 18
+(``d17ca23``) are clean runs of the head to sign-off; run 18 is release
+1.3, and its worst setup is in the shift mode (func +11.4 ps).
 
 2 Stage times
 =============
 
-The stage times of run 15 on 8 threads are given below (run record,
+The stage times of run 18 on 8 threads are given below (run record,
 section 1).
 
 =========== ======== ============================================
 Stage       Time     Content
 =========== ======== ============================================
-synth       59 s     ORFS Yosys and the ORFS synthesis database
+synth       58 s     ORFS Yosys and the ORFS synthesis database
 floorplan   12 s     outline, macros on the M6 track rule, pins
-pdn         218 s    grid, pad, patch, tie end and strap end checks,
+pdn         234 s    grid, pad, patch, tie end and strap end checks,
                      IR estimate
 scan        12 s     scan flop swap
-gplace      29 s     timing-driven placement, chain stitching
-place       89 s     port buffers, repair at both corners
-cts         437 s    tree, free branch balance on a global route,
+gplace      37 s     timing-driven placement, chain stitching
+place       98 s     port buffers, repair at both corners
+cts         438 s    tree, free branch balance on a global route,
                      then hold and setup one corner each
-grt         138 s    global route and repair
-trunk       524 s    clock trunk routed alone, M2 to M4 obstructed
-route       2,915 s  detailed route of the other nets in a new
+grt         133 s    global route and repair
+trunk       485 s    clock trunk routed alone, M2 to M4 obstructed
+route       2,663 s  detailed route of the other nets in a new
                      session, stops on any marker
-eco         1,203 s  clock and port leaves, four scenarios, routing,
+eco         1,256 s  clock and port leaves, four scenarios, routing,
                      port register skew
-final       96 s     filler, checks, extraction, timing
-gds         9 s      stream-out with the platform's KLayout layers
+final       103 s    filler, checks, extraction, timing
+gds         11 s     stream-out with the platform's KLayout layers
 =========== ======== ============================================

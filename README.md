@@ -8,101 +8,103 @@ infers each order's hidden quantity, ranks the 48 largest reserves and
 returns alerts to the decoder. It is a hard macro in the ASAP7 kit at
 1.0 GHz (SS, 0.63 V, 100 C), placed four times in the accelerator.
 
-![Run 15: outline, the eight macros (blue), placed cells (grey) and the M9 straps (VDD red, VSS green)](runs/run15_layout.png)
+![Run 18: outline, the eight macros (blue), placed cells (grey) and the M9 straps (VDD red, VSS green)](runs/run18_layout.png)
 
 ## Status
 
-The RTL is frozen at commit `47a561e`. Release 1.2, made from run 15, is
-the current release. Sign-off of run 15 on the release commit reads
-**SIGNOFF PASS**, from `signoff run` (28 checks passed) and from `signoff
-run --release` (29 passed), so the block is signed off. Not all three
-manufacturability rules are met: cell padding and the reserved M7
-tracks pass, and the clock trunk rule fails. From `8722333` on, the own
-rule report reads that rule as the requirements word it, admitting
-below M5 only the via stacks at the trunk's pins; under that reading
-run 15's final database holds 1,546 pieces of trunk wire below M5 (159
-under the old 0.5 um allowance). The further DRC draws on run 15's GDS
-found no rule broken, but they checked 196 of the die's 276 windows,
-short of the 90% aimed at.
+The RTL is frozen at commit `47a561e`. Release 1.3, made from run 18
+(flow `d17ca23`, release commit `e7acaab`), is the current release.
+Sign-off of run 18 on the release commit reads **SIGNOFF PASS** from
+`signoff run` (28 checks passed) and from `signoff run --release` (29
+passed). By the requirements' measure the job is not done: they count
+it done only when the block signs off with all three manufacturability
+rules met, and the clock trunk rule is not met. Cell padding and the
+reserved M7 tracks pass; the own rule report, reading the trunk rule as
+the requirements word it, finds 1,469 pieces of trunk wire below M5 on
+run 18's final database. The further DRC draws on run 18's GDS found no
+rule broken, but the windows that all draws have checked are short of
+the 90% aimed at.
 
-Release 1.3 is not made. Run 16 (`make signoff` from a clean clone of
-`f1f7e83`, empty build folder, 8 threads) stopped in its full route on
-the router's connectivity check (DRT-0206), after a trunk route with
-windows round each pin's access point; the flow has the windows round
-the whole pin shape again from `9b27d68`. Run 17, the clean run of
-`f1fdae3`, was stopped at its trunk stage to give the machine to a trial
-build of the same flow. The trial build, run 16's stages up to the global route and the
-current flow from there, read SIGNOFF FAIL with 28 checks passed, its
-one failure being the committed views of release 1.2 (`rebuilt`): setup
-+6.42 ps at SS, hold +8.07 ps at FF, port register skew 27.23 ps, clock
-pin slew 21.2 ps at TT. The record is `runs/run16_trunk.rst`.
-
-Run 15 was built from a clean clone of `157021c` with an empty build
-folder on 8 threads by `make signoff`. Its record is
-`runs/run15_release.rst`. Figures below come from run 15 and flow
-`157021c` (release commit `4e9250f`) unless the row says otherwise.
+Run 18 was built from a clean clone of `d17ca23` with an empty build
+folder on 8 threads by `make signoff`, as was run 17 from `566a28a`,
+which read SIGNOFF FAIL only because the committed views were release
+1.2's. Run 18 adds a tree stage fix for the memory clocks that brings
+setup at func SS from +6.42 ps (run 17) to +11.41 ps. The record is
+`runs/run18_release.rst`. Figures below come from run 18 and flow
+`d17ca23` (release commit `e7acaab`) unless the row says otherwise.
 
 | Target                        | Limit                  | Measured                          | Run, commit         |
 |-------------------------------|------------------------|-----------------------------------|---------------------|
-| Sustained event rate          | 500 per 1,000 cycles   | 500                               | 15, `157021c`       |
-| Latency, accepted to alert    | at most 11 cycles      | 8                                 | 15, `157021c`       |
-| Setup, every mode and corner  | slack >= 0             | +14.3 ps (func, SS)               | 15, `157021c`       |
-| Hold, every mode and corner   | slack >= 0             | +3.4 ps (func and shift, FF)      | 15, `157021c`       |
-| Clock-pin slew at TT          | at most 60 ps          | 30.9 ps                           | 15, `157021c`       |
-| Port register skew            | within 50 ps of mean   | 27.87 ps at SS, 0 of 702 over     | 15, `157021c`       |
-| Slew at cell pins             | Liberty's 320 ps       | pass, worst 273.6 ps              | 15, `157021c`       |
-| Static IR drop                | at most 2.5% a rail    | 1.57% VDD, 1.21% VSS (estimate)   | 15, `157021c`       |
-| Power on the workload at TT   | none                   | 63.1 mW (estimate)                | 15, `157021c`       |
-| Routing, LVS                  | clean                  | pass                              | 15, `157021c`       |
-| DRC                           | clean                  | pass; 25 further draws pass (196 windows) | 15, `157021c`       |
-| Final netlist against RTL     | equal                  | pass                              | 15, `157021c`       |
-| Outline                       | 24,748.0 to 24,749.4 um2, 2:1 | 24,749 um2, 2.000          | 15, `157021c`       |
-| Coverage, lines and branches  | 90%                    | 100%: 455 of 455, 196 of 196      | 15, `157021c`       |
-| Mutants caught                | 85% and 70%            | 100%: 30 of 30, 20 of 20 (control) | 15, `157021c`       |
-| Rule: cell padding            | every listed cell      | pass, 12,593 cells                | 15, `157021c`       |
-| Rule: reserved M7 tracks      | one in four free       | pass, 869 tracks                  | 15, `157021c`       |
-| Rule: clock trunk on M5 to M7 | only pin vias below M5 | 1,546 pieces (open); 159 under the old allowance | 15, `157021c`; report of `8722333` |
+| Sustained event rate          | 500 per 1,000 cycles   | 500                               | 18, `d17ca23`       |
+| Latency, accepted to alert    | at most 11 cycles      | 8                                 | 18, `d17ca23`       |
+| Setup, every mode and corner  | slack >= 0             | +11.2 ps (shift, SS); func SS +11.4 ps | 18, `d17ca23`  |
+| Hold, every mode and corner   | slack >= 0             | +8.0 ps (func and shift, FF)      | 18, `d17ca23`       |
+| Clock-pin slew at TT          | at most 60 ps          | 21.6 ps                           | 18, `d17ca23`       |
+| Port register skew            | within 50 ps of mean   | 25.94 ps at SS, 0 of 702 over     | 18, `d17ca23`       |
+| Slew at cell pins             | Liberty's 320 ps       | pass, worst 282 ps                | 18, `d17ca23`       |
+| Static IR drop                | at most 2.5% a rail    | 1.68% VDD, 1.10% VSS (estimate)   | 18, `d17ca23`       |
+| Power on the workload at TT   | none                   | 63.2 mW (estimate)                | 18, `d17ca23`       |
+| Routing, LVS                  | clean                  | pass                              | 18, `d17ca23`       |
+| DRC                           | clean                  | pass; 5 further draws pass (135 windows) | 18, `d17ca23` |
+| Final netlist against RTL     | equal                  | pass                              | 18, `d17ca23`       |
+| Outline                       | 24,748.0 to 24,749.4 um2, 2:1 | 24,749 um2, 2.000          | 18, `d17ca23`       |
+| Coverage, lines and branches  | 90%                    | 100%: 455 of 455, 196 of 196      | 18, `d17ca23`       |
+| Mutants caught                | 85% and 70%            | 100%: 30 of 30, 20 of 20 (control) | 18, `d17ca23`      |
+| Rule: cell padding            | every listed cell      | pass                              | 18, `d17ca23`       |
+| Rule: reserved M7 tracks      | one in four free       | pass                              | 18, `d17ca23`       |
+| Rule: clock trunk on M5 to M7 | only pin vias below M5 | 1,469 pieces (open)               | 18, `d17ca23`       |
 
 Figures that involve the memories rest on their typical-only timing
 views and their budgeted power, and are estimates. The specification's
 `cells = 100000` is a ceiling at twice the planned 50,000 instances;
 `make ci` holds the synthesized netlist to a tighter bar of 75,000.
-Run 15 has 54,244 cells at 58.9% of the core (finish stage's report),
-and sign-off reads 6,999.9 um2 of cell area and 427,924 um of wire.
+Sign-off reads 54,682 placed cells on run 18 at 59.5% of the core,
+7,015.4 um2 of cell area and 428,112 um of wire.
 
 ## Open items
 
 Each open item stands in `signoff/pending`.
 
-- The clock trunk rule of the own rule report. The report admits below
-  M5 only a pin's via stack: the vias, and lower metal on a via no
-  longer than the layer's minimum-area pad (0.041 um on M1, 0.047 um on
-  M2 and M3, 0.105 um on M4), with the router's patches read. Run 15's
-  final database holds 1,546 pieces under that reading, 1,298 of them
-  within 0.3 um of a trunk pin, mostly links between the vias of a pin's
-  stack where the tracks of M2 to M5 do not line up. Windows round each
-  pin's access point cut the trunk stage's pieces from 1,399 to 469 but
-  left router markers that the full route could not mend (run 16,
-  DRT-0206), so the windows are round the whole pin shape again. The
-  tree stage now leaves no trunk net with a register or gate on it
-  (seven nets, 15 sinks moved on runs 16 and 17), and the change
-  order's edits that touched the trunk on run 15 are made at the tree
-  stage. On the trial build 1,424 pieces remain, 1,297 of them at the pins, and the change order touched no trunk net. Every attempt is in the records of runs 15 and 16.
+- The clock trunk rule of the own rule report, which admits below M5
+  only a pin's via stack: the vias, and lower metal on a via no longer
+  than the layer's minimum-area pad (0.041 um on M1, 0.047 um on M2 and
+  M3, 0.105 um on M4), with the router's patches read. Run 18's final
+  database holds 1,469 pieces under that reading. 1,451 lie within 0.3
+  um of a trunk pin (M2 408, M3 657, M4 386): links and landings of a
+  pin's via stack where the tracks of M2 to M5 do not line up, which
+  the trunk stage leaves. The other 18 (M2 2, M3 7, M4 9) are wires of
+  seven trunk nets that the full route ripped up and routed again
+  below M5. The change order routed no trunk net. Nine attempts and
+  the best figure of each are listed in the record of run 18, section
+  3. Until this rule is met the job is not done by the requirements'
+  measure, whatever sign-off reads.
 - DRC window coverage: sign-off's deck checks 56 of the die's 276
-  windows a draw. Sign-off's own draw and 25 further draws
-  (`--seed`) on run 15's GDS pass, and together they checked 196
-  distinct windows (71.0%), short of the 90% aimed at: the draws
-  favour windows with standard cells, and those over the memories and
-  along the east and west edges came up rarely or never. Two of the
-  three places of run 14's M9.L.1 lie in windows that the draws
-  checked; the grid stage now fails on any via pad past a strap end,
-  and run 15's grid has none.
-- Release 1.3: run 16 stopped in its full route (DRT-0206), and the
-  clean run of the current flow (run 17) was stopped at its trunk stage,
-  so no run of the current flow has passed sign-off from an empty build
-  folder.
+  windows a draw. Sign-off's draw and five further draws (`--seed`)
+  on run 18's GDS pass and checked 135 distinct windows (48.9%);
+  together with the 26 draws on run 15's GDS, 199 windows (72.1%) have
+  been checked on one layout or the other, short of the 90% aimed at.
+  The draws favour windows with standard cells, and those over the
+  memories and along the east and west edges come up rarely or never.
 - The block was analyzed alone. The four copies at the top and their
   shared bump map were not.
+
+## Release 1.3
+
+Release 1.3 is commit `e7acaab`. It commits the three timing models
+that run 18 built (the abstract is unchanged from 1.1) and changes no
+input of any stage. `make signoff SIGNOFF_FLAGS=--record` on that commit
+with run 18's build folder rebuilt no stage, found the committed views
+equal to the rebuilt ones and read SIGNOFF PASS (28 checks passed); `signoff run
+signoff/huanuco_irt.toml --release` on it read SIGNOFF PASS (29 passed). Of the
+three manufacturability rules two are met and the clock trunk rule is
+not (1,469 pieces). The own checks pass but for that rule.
+
+| Release | Commit    | Run | `signoff run`                         | `signoff run --release`           |
+|---------|-----------|-----|---------------------------------------|-----------------------------------|
+| 1.0     | `0871315` | 13  | SIGNOFF OPEN, 26 passed; drc, clocks open | SIGNOFF FAIL, 27 passed; drc, clocks |
+| 1.1     | `640ccaf` | 14  | SIGNOFF PASS, 28 passed               | SIGNOFF PASS, 29 passed           |
+| 1.2     | `4e9250f` | 15  | SIGNOFF PASS, 28 passed               | SIGNOFF PASS, 29 passed           |
+| 1.3     | `e7acaab` | 18  | SIGNOFF PASS, 28 passed               | SIGNOFF PASS, 29 passed           |
 
 ## Release 1.2
 
@@ -112,15 +114,11 @@ of any stage. `make signoff SIGNOFF_FLAGS=--record` on that commit with
 run 15's build folder rebuilt no stage, found the committed views equal
 to the rebuilt ones and read SIGNOFF PASS (28 checks passed); `signoff
 run signoff/huanuco_irt.toml --release` on it read SIGNOFF PASS (29
-passed). The block is signed off. Of the three manufacturability rules
-two are met and the clock trunk rule is not (159 pieces). The own
-checks pass but for that rule. The record is `runs/run15_release.rst`.
-
-| Release | Commit    | Run | `signoff run`                         | `signoff run --release`           |
-|---------|-----------|-----|---------------------------------------|-----------------------------------|
-| 1.0     | `0871315` | 13  | SIGNOFF OPEN, 26 passed; drc, clocks open | SIGNOFF FAIL, 27 passed; drc, clocks |
-| 1.1     | `640ccaf` | 14  | SIGNOFF PASS, 28 passed               | SIGNOFF PASS, 29 passed           |
-| 1.2     | `4e9250f` | 15  | SIGNOFF PASS, 28 passed               | SIGNOFF PASS, 29 passed           |
+passed). Of the three manufacturability rules two are met and the
+clock trunk rule is not (159 pieces under the old reading, 1,546 as
+worded), so the job was not done by the requirements' measure. The
+own checks pass but for that rule. The record is
+`runs/run15_release.rst`.
 
 ## Release 1.1
 
@@ -150,7 +148,7 @@ spacing, both closed in 1.1, and the clock trunk rule.
 and without supply pins, SPEF, Liberty timing models at SS, TT and FF,
 the SDC of each mode and the rule report of the same database. `make
 signoff` builds them first. The abstract LEF and the three Liberty files
-are committed in `views/` (generated by `flow/views.tcl`, from run 15),
+are committed in `views/` (generated by `flow/views.tcl`, from run 18),
 and sign-off checks that they equal the rebuilt ones.
 `doc/integration.rst` is the datasheet for placing the block.
 
@@ -199,9 +197,9 @@ routed database (stage `10_eco`: clock leaves, port register leaves,
 then slew and hold in each of sign-off's four scenarios, one session
 each, and the port register skew on its routed result), filler and GDS.
 The route stage routes the clock trunk alone first (stage `8_trunk`) and
-the other nets in a new session. On run 15 the whole run took 97 minutes
-to GDS on 8 threads (trunk 9 minutes, detailed route 49, change order
-20). The route and change order stages stop on
+the other nets in a new session. On run 18 the whole run took 92 minutes
+to GDS on 8 threads (trunk 8 minutes, detailed route 44, change order
+21). The route and change order stages stop on
 any router marker. `make signoff` then builds the views and runs the full
 sign-off and the own checks on the result: the scan flush on the final
 netlist, the four-state reset check, the rule report, the grid pad
