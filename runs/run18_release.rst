@@ -293,3 +293,10 @@ change order's router ran beside it, and it was started again):
 Of the three manufacturability rules two are met and the clock trunk
 rule is not (section 3), so by the requirements' measure the job is not
 done, although sign-off passes.
+
+7 Continuous integration
+========================
+
+``.ci/run`` on a clean clone of the release commit ``e7acaab``, with an
+empty HOME and an empty build folder, passed in 781 s (``rc=0``), beside
+a routing job on 4 threads.

@@ -187,8 +187,8 @@ constraints, illegal placement, open supplies), the floorplan and scan
 targets, the bump feed points against the grid, the Vt mix, the scan
 flush through every chain, the failure cases of the own checks, and
 `signoff run --early` on the placed database. `.ci/run` passed on a clean
-clone of the release commit `4e9250f` in 1,152 s with an empty HOME
-(run beside other jobs at a lower priority).
+clone of the release commit `e7acaab` in 781 s with an empty HOME (run
+beside the change order's routing on 4 threads).
 
 `make backend` continues from the placed database through the clock
 tree (with the free branch balanced against the gated ones on a global
