@@ -151,3 +151,4 @@ include flow/backend.mk
 include flow/views.mk
 
 include signoff.mk
+include eco/eco1.mk

@@ -10,12 +10,15 @@ OWN_REPORTS := $(BUILD)/reports/own
 
 # Every part runs even when an earlier one finds misses, and the target
 # fails if any did. The views come first, because sign-off compares the
-# committed ones with them.
+# committed ones with them. The alert reason change order (eco/eco1.mk)
+# follows on the finished block, with its own configuration.
 signoff: $(BUILD)/final.gds
 	@status=0; \
 	$(MAKE) --no-print-directory views || status=1; \
 	$(MAKE) --no-print-directory signoff-run || status=1; \
 	$(MAKE) --no-print-directory signoff-own || status=1; \
+	$(MAKE) --no-print-directory eco1 || status=1; \
+	$(MAKE) --no-print-directory eco1-signoff || status=1; \
 	exit $$status
 
 # The feed points must be those of the grid that was routed. The run
