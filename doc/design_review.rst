@@ -416,3 +416,41 @@ port register skew at SS (25.94 ps) better than run 15's. RV-32 is
 closed: the README gives sign-off's verdict and says that the job is not
 done while the trunk rule misses, and the rule's row gives run 18's
 1,469 pieces by place, layer and length, with the attempts on record.
+
+9 Findings from the review of the change order plan
+===================================================
+
+The plan for alert reason bit 3 as a change order on release 1.3's
+routed database was read against the requirements' form for a change
+asked for as an ECO. The record of the change order
+(``runs/eco1_release.rst``) holds the runs.
+
+===== ======== ============================================================ ============================================ ==================================
+Item  Verdict  Case                                                         Change                                       Covered by
+===== ======== ============================================================ ============================================ ==================================
+RV-33 serious  The change order's configuration cannot include the block's: The change order's configuration includes    ECO sign-off: bench log names the
+               ``design`` and ``[files]`` would be set twice, and left out, only the locked limits and the feed points,  files under ``build/eco1/src``;
+               bench, coverage, mutants and ``rtl`` would read the frozen   with a design file of its own for the        ``rtl`` against the patched copy
+               RTL, where bit 3 is 0.                                       patched copy and files in ``build/eco1``
+RV-34 serious  A start cell resized by a repair round is left free and      Every start cell is locked around            ``3_physical`` log (start cells
+               moves at legalization, failing ``placement`` and             legalization; a start cell may only change   moved 0); ECO sign-off
+               ``cells_moved``.                                             Vt at the same width, and more drive comes   ``cells_moved``
+                                                                            from new buffers on free sites
+RV-35 moderate A trunk wire moved by the change order's router is not seen  ``scripts/trunk_wires`` compares every trunk ``trunk_wires`` on the change
+               by a before-and-after count, and clearing every wire on      net's wires with the start; only the nets    order's database; failure case
+               DRT-1231 reroutes the whole block.                           named by DRT-1231 are cleared                ``trunk_wires_moved.sh``
+RV-36 moderate A new bench run would pass the bench's limit of twelve runs. Bit 3 is checked inside the refill,           Failing lines of the three runs on
+                                                                            backpressure and random runs                 the frozen RTL; ECO sign-off bench
+RV-37 moderate A committed netlist; the requirements keep netlists out of   Only the abstract and the three timing       ``[[rebuilt]]`` of the change
+               the repository.                                              models of the change order are committed     order's configuration
+===== ======== ============================================================ ============================================ ==================================
+
+RV-33, RV-34, RV-36 and RV-37 are closed on the change order's run on
+release 1.3's database (run 18): its sign-off read the patched copy
+(bench logs under ``build/eco1/src``, ``rtl`` 7,001 of 7,001 registers),
+no start cell moved (``cells_moved`` 0), the three runs fail on the
+frozen RTL and pass on the patched copy, and only the abstract and the
+models are committed. RV-35 is closed for the trunk (``trunk_wires``
+passes, its failure case fails a shifted ``clk``; DRT-1231 did not
+occur), while the router moved 8 neighbouring signal nets, so the
+goal ``nets_rerouted`` reads 34 against 26 and stays open.

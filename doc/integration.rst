@@ -50,6 +50,18 @@ The report reads the rule as the requirements word it and admits below
 M5 only the via stack of a pin. Read that way, the final database of run
 15 holds 1,546 pieces (159 under the older reading).
 
+Release 1.4 is the same layout with one change order, which defines
+alert reason bit 3 (``alert_data[3]``). The bit is set in the alert of
+an add that is a refill by a same-size add, and clear in every other
+alert. Bit 0 still marks a refill of either kind, so a refill by an
+execute reads bit 0 set and bit 3 clear, and an error alert keeps bits
+3 to 0 clear. Up to release 1.3 the bit reads 0. The outline, pins,
+ports, latency and throughput are unchanged. Its abstract and timing
+models are kept in ``views/eco1/``. The abstract equals release 1.3's,
+and the models differ from release 1.3's by small amounts. Its other
+figures are within 0.2 ps and 0.1% of those below (change order record
+in ``runs/eco1_release.rst``).
+
 2 Outline and orientation
 =========================
 

@@ -42,6 +42,7 @@ Run   RTL       Stage    WNS ps   Hold ps    Overflow  DRC             Area um2 
 16t   47a561e   final    +6.4     +8.1       0         pass            7,020.2    `run16_trunk.rst`
 17    47a561e   final    +6.4     +8.1       0         pass            7,020.2    `run18_release.rst`
 18    47a561e   final    +11.2    +8.0       0         pass            7,015.4    `run18_release.rst`
+e1    patched   final    +11.2    +8.0       0         pass            7,016.7    `eco1_release.rst`
 ===== ========= ======== ======== ========== ========= =============== ========== =========================
 
 RTL "a" is the first complete RTL at ``RANK_DEPTH`` 48 (42,314 cells and
@@ -59,7 +60,10 @@ Run 16 stopped in its full route. Row 16t is the trial build of the
 flow of ``f1fdae3`` on run 16's stages up to the global route, signed
 off as a trial and not as a release run. Runs 17 (``566a28a``) and 18
 (``d17ca23``) are clean runs of the head to sign-off; run 18 is release
-1.3, and its worst setup is in the shift mode (func +11.4 ps).
+1.3, and its worst setup is in the shift mode (func +11.4 ps). Row e1
+is the alert reason change order on run 18's final database (release
+1.4), with the patch ``eco/alert_refill_add.patch`` applied to a copy
+of the RTL.
 
 2 Stage times
 =============
