@@ -115,10 +115,11 @@ its own configuration `signoff/huanuco_irt_eco1.toml` and its own
 checks. The record is `runs/eco1_release.rst`.
 
 On run 18 the change order added 8 cells (5 gates and 3 scan
-registers), removed 3 (the old constant of bit 3), resized and moved
-none, and routed 23 nets again; the router moved 8 neighbouring nets
-as well, so sign-off counts 34 nets rerouted against the goal of 26
-(twice the 13 nets of the copied cones), an open item. No trunk wire
+registers), removed 3 (the old input logic of the queue's bit 3),
+resized and moved none, and routed 23 nets again. With the 3 nets of
+the removed cells and 8 neighbouring nets that the router moved as
+well, sign-off counts 34 nets rerouted against the goal of 26 (twice
+the 13 nets of the copied cones), an open item. No trunk wire
 moved. It took 30 minutes on 4 threads (routing 25), against 92 for
 the whole run on 8. Setup reads +11.2 ps and hold +8.0 ps, as on release
 1.3, and every other bar holds at every corner. Release 1.4 is commit
