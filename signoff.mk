@@ -35,6 +35,8 @@ OWN_CHECKS := \
     "python3 tests/scan/scan_flush.py $(BUILD)/final.odb $(BUILD)/scan_chains.txt --work build/scan/final" \
     "bash tests/reset_xcheck/run.sh" \
     "scripts/rule_report $(BUILD)/final.odb $(OWN_REPORTS)/rule_report.txt" \
+    "scripts/trunk_wires $(BUILD)/8_trunk.odb $(BUILD)/final.odb --report $(OWN_REPORTS)/trunk_wires.txt" \
+    "bash tests/cases/trunk_hold_missing.sh $(BUILD)/8_trunk.odb" \
     "scripts/grid_pads $(BUILD)/final.odb" \
     "scripts/vt_mix $(BUILD)/final.odb" \
     "scripts/utilization $(BUILD)/final.odb" \

@@ -16,6 +16,16 @@ define run_backend
 	echo "$(1) $$(( $$(date +%s) - start )) s" >> $(LOGS)/runtimes.txt
 endef
 
+# Run an openroad Python script with arguments, log it and record its
+# runtime
+define run_python
+	@echo "stage $(1): running, log in $(LOGS)/$(1).log"
+	@start=$$(date +%s); \
+	openroad -python -no_splash -exit $(ROOT)/flow/$(2) $(3) \
+	    > $(LOGS)/$(1).log 2>&1 || { tail -30 $(LOGS)/$(1).log; exit 1; }; \
+	echo "$(1) $$(( $$(date +%s) - start )) s" >> $(LOGS)/runtimes.txt
+endef
+
 # Both modes at both corners, one session each, four at a time
 define report_timing
 	@for mode in func shift; do for corner in slow fast; do \
@@ -33,7 +43,7 @@ define report_timing
 endef
 
 $(eval $(call stage_hash,7_cts,$(BUILD)/6_place.odb $(ROOT)/flow/cts.tcl $(ROOT)/flow/balance.tcl $(ROOT)/flow/clock_tree.tcl $(ROOT)/flow/repair.tcl $(BACKEND) $(ROOT)/flow/timing.tcl $(SETUP) $(CONSTRAINTS)))
-$(eval $(call stage_hash,9_route,$(BUILD)/7_cts.odb $(ROOT)/flow/route.tcl $(ROOT)/flow/markers.tcl $(ROOT)/flow/clock_tree.tcl $(ROOT)/flow/trunk.tcl $(ROOT)/scripts/rules.tcl $(BACKEND) $(ROOT)/flow/timing.tcl $(SETUP) $(CONSTRAINTS)))
+$(eval $(call stage_hash,9_route,$(BUILD)/7_cts.odb $(ROOT)/flow/route.tcl $(ROOT)/flow/markers.tcl $(ROOT)/flow/clock_tree.tcl $(ROOT)/flow/trunk.tcl $(ROOT)/flow/hold_wires.py $(ROOT)/scripts/rules.tcl $(BACKEND) $(ROOT)/flow/timing.tcl $(SETUP) $(CONSTRAINTS)))
 $(eval $(call stage_hash,10_eco,$(BUILD)/9_route.odb $(ROOT)/flow/eco.tcl $(ROOT)/flow/timing.tcl $(ROOT)/flow/markers.tcl $(ROOT)/flow/scan_enable.tcl $(ROOT)/flow/trunk.tcl $(ROOT)/scripts/rules.tcl $(BACKEND) $(SETUP) $(CONSTRAINTS)))
 $(eval $(call stage_hash,final,$(BUILD)/10_eco.odb $(ROOT)/flow/finish.tcl $(BACKEND) $(ROOT)/flow/timing.tcl $(SETUP) $(CONSTRAINTS)))
 
@@ -66,6 +76,7 @@ $(BUILD)/9_route.odb: $(BUILD)/9_route.hash
 	$(call run_backend,8_grt,route.tcl,IRT_ROUTE_STEP=global)
 	$(call report_timing,8_grt)
 	$(call run_backend,8_trunk,route.tcl,IRT_ROUTE_STEP=trunk)
+	$(call run_python,8_trunk_hold,hold_wires.py,$(BUILD)/8_trunk.odb $(BUILD)/8_trunk_held.odb FIXED)
 	$(call run_backend,9_route,route.tcl,IRT_ROUTE_STEP=detail)
 
 # Hold left after routing is repaired on the routed database, in each of

@@ -143,9 +143,19 @@ save_stage 8_trunk
 
 } else {
 
-load_stage 8_trunk
+# The trunk nets come FIXED from the hold step, so the router keeps them
+# as the trunk route left them. Held as ROUTED, run 18's full route ripped
+# up seven of them and routed them again below M5.
+load_stage 8_trunk_held
 set_routing_layers -signal M2-M7 -clock M5-M7
 set log [open $backend_reports/9_route.txt w]
+set trunks [trunk_nets]
+set held [trunk_fixed_count $trunks]
+puts $log "trunk nets [llength $trunks], held FIXED $held"
+if {$held != [llength $trunks]} {
+    close $log
+    error "route: [expr {[llength $trunks] - $held}] trunk nets are not held FIXED"
+}
 
 # ----------------------------------------------------------------------
 # Detailed route
@@ -167,6 +177,7 @@ puts $log "router markers left $markers"
 
 set result [rule_clock_trunk clk M5 M7]
 puts $log "trunk pieces off M5 to M7 after the route [llength [dict get $result offenders]]"
+puts $log "trunk nets held FIXED after the route [trunk_fixed_count $trunks]"
 if {$markers > 0} {
     close $log
     save_stage 9_route_markers

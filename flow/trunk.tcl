@@ -15,7 +15,9 @@
 # through that route, they stopped the router on DRT-0218 (guide not
 # connected) for the nets that the held nets' cells drive: 43 with the
 # 248 clean trunk nets held on the trunk route of flow 8722333, 261 with
-# all 280. The router keeps the design that it read for the rest of a
+# all 280; given the FIXED wire type instead (flow/hold_wires.py), which
+# keeps the nets' pins, they hold through the full route with no such
+# stop. The router keeps the design that it read for the rest of a
 # session, so the next route must run in a new session:
 # in the same one, the route of the other nets around run 14's trunk had
 # its first iteration short of 10% after 9 minutes, against 2 min 15 s
@@ -89,6 +91,27 @@ proc trunk_nets {} {
         }
     }
     return $trunks
+}
+
+# Trunk nets whose every wire path is FIXED. The type sits in the top
+# three bits of a path's opcode (0x40 FIXED, 0x60 ROUTED): path, short,
+# junction (0 to 2) and virtual wire (13).
+proc trunk_fixed_count {nets} {
+    set count 0
+    foreach net $nets {
+        set wire [$net getWire]
+        if {$wire eq "NULL"} continue
+        set fixed 1
+        for {set index 0} {$index < [$wire length]} {incr index} {
+            set opcode [$wire getOpcode $index]
+            if {(($opcode & 31) <= 2 || ($opcode & 31) == 13) && ($opcode & 224) != 64} {
+                set fixed 0
+                break
+            }
+        }
+        incr count $fixed
+    }
+    return $count
 }
 
 # ----------------------------------------------------------------------
