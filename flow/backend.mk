@@ -159,3 +159,24 @@ $(BUILD)/final.gds: $(BUILD)/final.odb
 	@if grep -n -i 'error\|not found\|could not\|no such' $(LOGS)/gds.log; then \
 	    echo "gds: the stream-out reported problems"; exit 1; fi
 	mv $(BUILD)/final.tmp.gds $@
+
+# ----------------------------------------------------------------------
+# Trial: scripted via stacks at the trunk pins
+# ----------------------------------------------------------------------
+
+# The trunk stage's database with each trunk pin's router wiring below M5
+# replaced by a scripted stack (flow/stacks.py), judged by the rule
+# report. The flow does not use it: the stacks left 151 pieces on run
+# 18's trunk database, short of the bar for the full route.
+STACKS_TRIAL := $(BUILD)/trial_stacks
+
+.PHONY: trunk-stacks-trial
+trunk-stacks-trial:
+	@test -f $(BUILD)/8_trunk.odb || { echo "trunk-stacks-trial: $(BUILD)/8_trunk.odb not found"; exit 1; }
+	@mkdir -p $(STACKS_TRIAL)
+	openroad -python -no_splash -exit $(ROOT)/flow/stacks.py join $(BUILD)/8_trunk.odb \
+	    $(STACKS_TRIAL)/8_trunk_stacks.odb > $(STACKS_TRIAL)/stacks.log 2>&1 || { tail -20 $(STACKS_TRIAL)/stacks.log; exit 1; }
+	grep '^stacks: ' $(STACKS_TRIAL)/stacks.log | grep -v ' left with the router' | head -12
+	scripts/rule_report $(STACKS_TRIAL)/8_trunk_stacks.odb $(STACKS_TRIAL)/rule_report.txt > $(STACKS_TRIAL)/rule_report.log 2>&1 || true
+	@grep -q '^clock_trunk' $(STACKS_TRIAL)/rule_report.txt || { cat $(STACKS_TRIAL)/rule_report.log; echo "trunk-stacks-trial: no clock_trunk line in the rule report"; exit 1; }
+	@grep -A1 '^clock_trunk' $(STACKS_TRIAL)/rule_report.txt

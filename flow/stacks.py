@@ -1,0 +1,959 @@
+# ----------------------------------------------------------------------
+# stacks.py : scripted via stacks at the clock trunk pins
+# ----------------------------------------------------------------------
+#
+#   openroad -python -exit flow/stacks.py join|place IN.odb OUT.odb
+#   openroad -python -exit flow/stacks.py check IN.odb
+#
+# join replaces the trunk route's M1 to M4 wiring at each trunk pin by a
+# stack that lands on the net's own M5, or on an M6 bridge to it. A
+# router group is kept where a pin has no clear stack. place writes the
+# stacks before the trunk route, with M5 landings of their own; the
+# trunk route stopped on DRT-1231 (no access point) with those. The flow
+# uses neither: make trunk-stacks-trial runs join on a trunk stage
+# database. join and check exit with status 1 on an open trunk pin.
+
+import bisect
+import math
+import re
+import sys
+
+import odb
+
+# ----------------------------------------------------------------------
+# Kit geometry in dbu
+# ----------------------------------------------------------------------
+
+LOW_LAYERS = ("M1", "M2", "M3", "M4")
+VIAS = {}
+TRUNK_RULE = "CLOCK_TRUNK"
+
+# Pad per layer as the rule report counts it: min area over width plus
+# twice the larger via enclosure (VIA12 to VIA45)
+PAD = {"M2": 47, "M3": 47, "M4": 105}
+MIN_LENGTH = {"M2": 37, "M3": 37, "M4": 84, "M5": 84}
+HALF_WIDTH = {"M1": 9, "M2": 9, "M3": 9, "M4": 12, "M5": 12, "M6": 16, "M7": 16}
+
+# Clearance per layer: side spacing, end-of-line reach across the run,
+# end-to-end spacing and corner spacing. M5 takes the trunk rule's 48,
+# and M4 and M6 a side spacing just over the end-of-line keepout's.
+CLEARANCE = {
+    "M2": ("H", 18, 20, 31, 20),
+    "M3": ("V", 18, 13, 31, 20),
+    "M4": ("H", 25, 40, 48, 40),
+    "M5": ("V", 48, 40, 48, 48),
+    "M6": ("H", 33, 40, 48, 48),
+}
+WIDE = {"M4": 24, "M5": 24, "M6": 32}
+CUT_SPACING = {"V1": 18, "V2": 18, "V3": 34, "V4": 34, "V5": 34}
+BIN = 1000
+
+
+# ----------------------------------------------------------------------
+# Trunk nets, as the rule report walks them
+# ----------------------------------------------------------------------
+
+def drives_load(inst):
+    for iterm in inst.getITerms():
+        net = iterm.getNet()
+        if not iterm.isOutputSignal() or net is None:
+            continue
+        if len(net.getBTerms()) > 0:
+            return True
+        if any(load.isInputSignal() for load in net.getITerms()):
+            return True
+    return False
+
+
+def trunk_nets(block):
+    queue = [block.findBTerm("clk").getNet()]
+    seen = set()
+    trunks = []
+    while queue:
+        net = queue.pop(0)
+        if net.getId() in seen:
+            continue
+        seen.add(net.getId())
+        drives_buffer = False
+        for iterm in net.getITerms():
+            if not iterm.isInputSignal():
+                continue
+            inst = iterm.getInst()
+            master = inst.getMaster().getName()
+            buffer = re.match(r"(BUF|HB|INV)", master) is not None and drives_load(inst)
+            gate = master.startswith("ICG") and iterm.getMTerm().getName() == "CLK"
+            drives_buffer = drives_buffer or buffer
+            if buffer or gate:
+                for output in inst.getITerms():
+                    if output.isOutputSignal() and output.getNet() is not None:
+                        queue.append(output.getNet())
+        if drives_buffer:
+            trunks.append(net)
+    return trunks
+
+
+# ----------------------------------------------------------------------
+# Shapes
+# ----------------------------------------------------------------------
+
+def transform(inst, box):
+    """A master box placed by the instance's orientation and location."""
+    x0, y0, x1, y1 = box
+    width = inst.getMaster().getWidth()
+    height = inst.getMaster().getHeight()
+    ox, oy = inst.getLocation()
+    orient = inst.getOrient()
+    if orient in ("MX", "R180"):
+        y0, y1 = height - y1, height - y0
+    if orient in ("MY", "R180"):
+        x0, x1 = width - x1, width - x0
+    if orient not in ("R0", "MX", "MY", "R180"):
+        raise SystemExit(f"stacks: {inst.getName()} has orientation {orient}")
+    return (x0 + ox, y0 + oy, x1 + ox, y1 + oy)
+
+
+def overlaps(a, b):
+    return a[0] <= b[2] and b[0] <= a[2] and a[1] <= b[3] and b[1] <= a[3]
+
+
+def via_boxes(via, x, y):
+    """Metal boxes of a placed via, as {layer name: rect}."""
+    boxes = {}
+    for box in via.getBoxes():
+        layer = box.getTechLayer()
+        if layer.getType() == "ROUTING":
+            boxes[layer.getName()] = (x + box.xMin(), y + box.yMin(), x + box.xMax(), y + box.yMax())
+    return boxes
+
+
+def via_cuts(via, x, y):
+    """Cut boxes of a placed via, as (layer name, rect)."""
+    return [(box.getTechLayer().getName(), (x + box.xMin(), y + box.yMin(), x + box.xMax(), y + box.yMax()))
+            for box in via.getBoxes() if box.getTechLayer().getType() == "CUT"]
+
+
+def segment_rect(layer, a, b, ext_a=None, ext_b=None):
+    half = HALF_WIDTH.get(layer, 0)
+    ext_a = half if ext_a is None else ext_a
+    ext_b = half if ext_b is None else ext_b
+    if a[0] == b[0]:
+        (p, ep), (q, eq) = sorted([(a, ext_a), (b, ext_b)], key=lambda item: item[0][1])
+        return (p[0] - half, p[1] - ep, p[0] + half, q[1] + eq)
+    (p, ep), (q, eq) = sorted([(a, ext_a), (b, ext_b)], key=lambda item: item[0][0])
+    return (p[0] - ep, p[1] - half, q[0] + eq, p[1] + half)
+
+
+class Index:
+    """Shapes of one layer in square bins, each with an owner."""
+
+    def __init__(self):
+        self.bins = {}
+
+    def add(self, rect, owner):
+        for column in range(rect[0] // BIN, rect[2] // BIN + 1):
+            for row in range(rect[1] // BIN, rect[3] // BIN + 1):
+                self.bins.setdefault((column, row), []).append((rect, owner))
+
+    def near(self, rect, reach):
+        found = []
+        for column in range((rect[0] - reach) // BIN, (rect[2] + reach) // BIN + 1):
+            for row in range((rect[1] - reach) // BIN, (rect[3] + reach) // BIN + 1):
+                found.extend(self.bins.get((column, row), ()))
+        return found
+
+
+def too_close(layer, a, b):
+    direction, side, within, end_to_end, corner = CLEARANCE[layer]
+    gap_x = max(b[0] - a[2], a[0] - b[2])
+    gap_y = max(b[1] - a[3], a[1] - b[3])
+
+    # Spacing table: a shape wider than the layer's width needs 0.072 um
+    if layer in WIDE and max(min(r[2] - r[0], r[3] - r[1]) for r in (a, b)) > WIDE[layer]:
+        if gap_x < 0 or gap_y < 0:
+            return max(gap_x, gap_y) < 72
+        return math.hypot(gap_x, gap_y) < 72
+    run, across = (gap_x, gap_y) if direction == "H" else (gap_y, gap_x)
+    if run < 0:
+        return across < side
+    if across < within:
+        return run < end_to_end
+    return math.hypot(run, across) < corner
+
+
+class Clearance:
+    """Shapes of every net by layer. Shapes of one net that touch merge,
+    and those that do not must keep the spacing too. A cut may sit
+    exactly on a cut of its own net, which is then not written again."""
+
+    def __init__(self):
+        self.layers = {name: Index() for name in list(CLEARANCE) + list(CUT_SPACING)}
+
+    def add(self, layer, rect, owner):
+        if layer in self.layers:
+            self.layers[layer].add(rect, owner)
+
+    def blocked(self, layer, rect, owner):
+        if layer not in self.layers:
+            return None
+        for other, other_owner in self.layers[layer].near(rect, 150):
+            if layer in CUT_SPACING:
+                if other == rect and other_owner == owner:
+                    continue
+                spacing = CUT_SPACING[layer]
+                if max(other[0] - rect[2], rect[0] - other[2]) < spacing and \
+                   max(other[1] - rect[3], rect[1] - other[3]) < spacing:
+                    return other_owner
+            elif other_owner != owner or not overlaps(rect, other):
+                if too_close(layer, rect, other):
+                    return other_owner
+        return None
+
+    def has(self, layer, rect, owner):
+        return any(other == rect and other_owner == owner for other, other_owner in self.layers[layer].near(rect, 0))
+
+
+# ----------------------------------------------------------------------
+# Wiring as elements
+# ----------------------------------------------------------------------
+
+def patch_offsets(wire):
+    rects = []
+    index = 0
+    while index < wire.length():
+        if (wire.getOpcode(index) & 31) == 14:
+            rects.append(tuple(wire.getData(index + k) for k in range(4)))
+            index += 4
+        else:
+            index += 1
+    return rects
+
+
+def decode_paths(net):
+    """The wiring as paths, each a list of (operation, value)."""
+    wire = net.getWire()
+    if wire is None:
+        return []
+    rects = patch_offsets(wire)
+    code = odb.dbWireDecoder
+    decoder = odb.dbWireDecoder()
+    decoder.begin(wire)
+    paths = []
+    op = decoder.next()
+    while op != code.END_DECODE:
+        if op == code.PATH:
+            paths.append([("path", (decoder.getLayer(), decoder.getWireType()))])
+        elif op in (code.JUNCTION, code.SHORT, code.VWIRE):
+            raise SystemExit(f"stacks: {net.getName()} has a path form that is not copied ({op})")
+        elif op == code.POINT:
+            paths[-1].append(("point", tuple(decoder.getPoint())))
+        elif op == code.POINT_EXT:
+            paths[-1].append(("point", tuple(decoder.getPoint_ext())))
+        elif op == code.VIA:
+            paths[-1].append(("via", decoder.getVia()))
+        elif op == code.TECH_VIA:
+            paths[-1].append(("techvia", decoder.getTechVia()))
+        elif op == code.RECT:
+            paths[-1].append(("rect", rects.pop(0)))
+        elif op == code.RULE:
+            paths[-1].append(("rule", decoder.getRule()))
+        elif op in (code.ITERM, code.BTERM):
+            paths[-1].append(("iterm" if op == code.ITERM else "bterm",
+                              decoder.getITerm() if op == code.ITERM else decoder.getBTerm()))
+        op = decoder.next()
+    return paths
+
+
+def path_elements(path):
+    """Segments, vias and patches of a path, as (kind, layer, data)."""
+    layer = path[0][1][0]
+    last = None
+    elements = []
+    for kind, value in path[1:]:
+        if kind == "point":
+            point = value[:2]
+            ext = value[2] if len(value) > 2 else None
+            if last is not None and last[0] != point:
+                elements.append(("wire", layer.getName(),
+                                 segment_rect(layer.getName(), last[0], point, last[1], ext)))
+            last = (point, ext)
+        elif kind in ("via", "techvia"):
+            x, y = last[0]
+            lower, upper = value.getBottomLayer(), value.getTopLayer()
+            elements.append(("via", lower.getName(), (value, x, y)))
+            layer = upper if layer == lower else lower
+            last = ((x, y), None)
+        elif kind == "rect":
+            x, y = last[0]
+            dx0, dy0, dx1, dy1 = value
+            elements.append(("rect", layer.getName(), (x + min(dx0, dx1), y + min(dy0, dy1),
+                                                       x + max(dx0, dx1), y + max(dy0, dy1))))
+    return elements
+
+
+def element_boxes(element):
+    """Metal boxes of an element, as (layer name, rect)."""
+    kind, layer, data = element
+    if kind == "via":
+        via, x, y = data
+        return list(via_boxes(via, x, y).items())
+    return [(layer, data)]
+
+
+def element_cuts(element):
+    kind, layer, data = element
+    return via_cuts(*data) if kind == "via" else []
+
+
+def is_low(element):
+    kind, layer, data = element
+    if kind == "via":
+        return data[0].getBottomLayer().getName() in LOW_LAYERS
+    return layer in LOW_LAYERS
+
+
+# ----------------------------------------------------------------------
+# Pins
+# ----------------------------------------------------------------------
+
+def pin_bar(iterm):
+    """The pin's tallest M1 box, placed."""
+    best = None
+    for mpin in iterm.getMTerm().getMPins():
+        for box in mpin.getGeometry():
+            if box.getTechLayer() is None or box.getTechLayer().getName() != "M1":
+                continue
+            rect = (box.xMin(), box.yMin(), box.xMax(), box.yMax())
+            if best is None or rect[3] - rect[1] > best[3] - best[1]:
+                best = rect
+    return transform(iterm.getInst(), best) if best else None
+
+
+def pin_boxes(iterm):
+    boxes = []
+    for mpin in iterm.getMTerm().getMPins():
+        for box in mpin.getGeometry():
+            if box.getTechLayer() is not None:
+                boxes.append((box.getTechLayer().getName(),
+                              transform(iterm.getInst(), (box.xMin(), box.yMin(), box.xMax(), box.yMax()))))
+    return boxes
+
+
+# ----------------------------------------------------------------------
+# Connectivity walk
+# ----------------------------------------------------------------------
+
+def wiring_boxes(net):
+    return [element_boxes(element) for path in decode_paths(net) for element in path_elements(path)]
+
+
+def open_terms(net, nodes):
+    """Terminals that the wiring boxes (a list of box lists, one a
+    conductor) do not join to the net's first terminal."""
+    nodes = list(nodes)
+    terms = list(net.getITerms())
+    for iterm in terms:
+        nodes.append(pin_boxes(iterm))
+    for bterm in net.getBTerms():
+        nodes.append([(box.getTechLayer().getName(), (box.xMin(), box.yMin(), box.xMax(), box.yMax()))
+                      for bpin in bterm.getBPins() for box in bpin.getBoxes()])
+        terms.append(bterm)
+    parent = list(range(len(nodes)))
+
+    def find(i):
+        while parent[i] != i:
+            parent[i] = parent[parent[i]]
+            i = parent[i]
+        return i
+
+    by_layer = {}
+    for index, boxes in enumerate(nodes):
+        for layer, rect in boxes:
+            by_layer.setdefault(layer, Index()).add(rect, index)
+    for index_of_layer in by_layer.values():
+        for cell in index_of_layer.bins.values():
+            for i in range(len(cell)):
+                for j in range(i + 1, len(cell)):
+                    if overlaps(cell[i][0], cell[j][0]):
+                        parent[find(cell[i][1])] = find(cell[j][1])
+    first = len(nodes) - len(terms)
+    main = find(first)
+    return [term for k, term in enumerate(terms) if find(first + k) != main]
+
+
+# ----------------------------------------------------------------------
+# Stack candidates
+# ----------------------------------------------------------------------
+
+class Grid:
+    def __init__(self, block, tech):
+        self.m2 = set()
+        for grid in block.getTrackGrids():
+            name = grid.getTechLayer().getName()
+            if name == "M2":
+                for index in range(grid.getNumGridPatternsY()):
+                    start, count, step = grid.getGridPatternY(index)
+                    self.m2.update(start + k * step for k in range(count))
+            elif name == "M3":
+                self.m3 = grid.getGridPatternX(0)
+            elif name == "M4":
+                self.m4 = grid.getGridPatternY(0)
+            elif name == "M5":
+                self.m5 = grid.getGridPatternX(0)
+            elif name == "M6":
+                self.m6 = grid.getGridPatternY(0)
+        self.m2 = sorted(self.m2)
+
+    @staticmethod
+    def near(pattern, value, reach):
+        start, count, step = pattern
+        first = max(0, -(-(value - reach - start) // step))
+        last = min(count - 1, (value + reach - start) // step)
+        return [start + k * step for k in range(first, last + 1)]
+
+
+def stack_shapes(x1, y2, x2, y4, x5, m5_span, bridge=None):
+    """Wires, patches and vias of one stack, with the boxes to keep clear
+    and the stack's length on M2 to M4."""
+    wires, patches = [], []
+    vias = [("VIA12", x1, y2), ("VIA23", x2, y2), ("VIA34", x2, y4), ("VIA45", x5, y4)]
+    clear = []
+
+    low, high = min(x1, x2), max(x1, x2)
+    if high > low:
+        wires.append(("M2", (low, y2), (high, y2)))
+    extent = (low - 14, y2 - 9, high + 14, y2 + 9)
+    if high - low + 28 < MIN_LENGTH["M2"]:
+        centre = (low + high) // 2
+        patches.append(("M2", (centre, y2), (-19, -9, 19, 9)))
+        extent = (min(extent[0], centre - 19), extent[1], max(extent[2], centre + 19), extent[3])
+    clear.append(("M2", extent))
+    lengths = {"M2": extent[2] - extent[0]}
+
+    if y4 != y2:
+        wires.append(("M3", (x2, y2), (x2, y4)))
+    bottom, top = min(y2 - 14, y4 - 17), max(y2 + 14, y4 + 17)
+    if top - bottom < MIN_LENGTH["M3"]:
+        centre = (bottom + top) // 2
+        patches.append(("M3", (x2, centre), (-9, -19, 9, 19)))
+        bottom, top = min(bottom, centre - 19), max(top, centre + 19)
+    clear.append(("M3", (x2 - 9, bottom, x2 + 9, top)))
+    lengths["M3"] = top - bottom
+
+    if x5 != x2:
+        wires.append(("M4", (x2, y4), (x5, y4)))
+    left, right = min(x2 - 20, x5 - 23), max(x2 + 20, x5 + 23)
+    if right - left < MIN_LENGTH["M4"]:
+        centre = (left + right) // 2
+        patches.append(("M4", (centre, y4), (-42, -12, 42, 12)))
+        left, right = min(left, centre - 42), max(right, centre + 42)
+    clear.append(("M4", (left, y4 - 12, right, y4 + 12)))
+    lengths["M4"] = right - left
+
+    low5, high5 = m5_span
+    if high5 > low5:
+        wires.append(("M5", (x5, low5), (x5, high5)))
+    clear.append(("M5", (x5 - 12, min(low5 - 12, y4 - 23), x5 + 12, max(high5 + 12, y4 + 23))))
+
+    # M6 bridge to another M5 track of the net: y6, target x, its M5 span
+    if bridge is not None:
+        y6, xt, (low_t, high_t) = bridge
+        vias += [("VIA56", x5, y6), ("VIA56", xt, y6)]
+        wires.append(("M6", (min(x5, xt), y6), (max(x5, xt), y6)))
+        clear.append(("M6", (min(x5, xt) - 23, y6 - 16, max(x5, xt) + 23, y6 + 16)))
+        clear.append(("M5", (x5 - 12, min(low5, y6) - 27, x5 + 12, max(high5, y6) + 27)))
+        if high_t > low_t:
+            wires.append(("M5", (xt, low_t), (xt, high_t)))
+        clear.append(("M5", (xt - 12, min(low_t, y6) - 27, xt + 12, max(high_t, y6) + 27)))
+
+        # The M5 between V4 and the bridge's own V5 is a piece of its own
+        bottom, top = min(low5 - 12, y4 - 23, y6 - 27), max(high5 + 12, y4 + 23, y6 + 27)
+        if top - bottom < MIN_LENGTH["M5"]:
+            centre = (bottom + top) // 2
+            patches.append(("M5", (x5, centre), (-12, -42, 12, 42)))
+            clear.append(("M5", (x5 - 12, centre - 42, x5 + 12, centre + 42)))
+    for name, x, y in vias:
+        clear.extend(via_cuts(VIAS[name], x, y))
+    return {"wires": wires, "patches": patches, "vias": vias, "clear": clear, "lengths": lengths}
+
+
+def one_pad(shapes):
+    return all(shapes["lengths"][layer] <= PAD[layer] for layer in PAD)
+
+
+def reach(spans, y):
+    """Shortest M5 from y to one of the spans, as (length, (low, high))."""
+    best = None
+    for low, high in spans:
+        if low <= y <= high:
+            option = (0, (y, y))
+        elif y < low:
+            option = (low - y, (y, low))
+        else:
+            option = (y - high, (high, y))
+        if best is None or option[0] < best[0]:
+            best = option
+    return best
+
+
+def candidates(grid, bar, targets):
+    """Stacks for a pin bar, cheapest first. targets: M5 x to a list of
+    (low, high) spans of the net's M5, or None for a landing of its own."""
+    x1 = (bar[0] + bar[2]) // 2
+    found = []
+    for y2 in grid.m2[bisect.bisect_left(grid.m2, bar[1] + 11):bisect.bisect_right(grid.m2, bar[3] - 11)]:
+        for x2 in Grid.near(grid.m3, x1, 29):
+            for y4 in Grid.near(grid.m4, y2, 29):
+                for x5 in Grid.near(grid.m5, x2, 81):
+                    options = []
+                    if targets is None:
+                        options.append((0, (y4 - 30, y4 + 30), None))
+                    elif x5 in targets:
+                        join, span = reach(targets[x5], y4)
+                        options.append((join, span, None))
+                    else:
+                        for xt, spans in targets.items():
+                            if not 96 <= abs(xt - x5) <= 3000:
+                                continue
+                            for y6 in Grid.near(grid.m6, y4, 64):
+                                join, span = reach(spans, y6)
+                                length = abs(y6 - y4) + abs(xt - x5) + join + 1000
+                                options.append((length, (min(y4, y6), max(y4, y6)), (y6, xt, span)))
+                    for join, span, bridge in options:
+                        shapes = stack_shapes(x1, y2, x2, y4, x5, span, bridge)
+                        cost = (0 if one_pad(shapes) else 10000) + join + abs(x2 - x1) + abs(y4 - y2) + abs(x5 - x2)
+                        found.append((cost, shapes))
+    found.sort(key=lambda item: item[0])
+    return found
+
+
+def bridge_options(grid, xa, ya, targets):
+    """M6 bridges from the M5 point (xa, ya) to another M5 track of the
+    net, cheapest first."""
+    found = []
+    for xt, spans in targets.items():
+        if not 96 <= abs(xt - xa) <= 3000:
+            continue
+        for y6 in Grid.near(grid.m6, ya, 64):
+            join, (low_t, high_t) = reach(spans, y6)
+            low, high = min(ya, y6), max(ya, y6)
+            shapes = {"wires": [], "patches": [], "lengths": {},
+                      "vias": [("VIA56", xa, y6), ("VIA56", xt, y6)],
+                      "clear": [("M6", (min(xa, xt) - 23, y6 - 16, max(xa, xt) + 23, y6 + 16)),
+                                ("M5", (xa - 12, low - 27, xa + 12, high + 27)),
+                                ("M5", (xt - 12, min(low_t, y6) - 27, xt + 12, max(high_t, y6) + 27))]}
+            if high > low:
+                shapes["wires"].append(("M5", (xa, low), (xa, high)))
+            shapes["wires"].append(("M6", (min(xa, xt), y6), (max(xa, xt), y6)))
+            if high_t > low_t:
+                shapes["wires"].append(("M5", (xt, low_t), (xt, high_t)))
+            for name, x, y in shapes["vias"]:
+                shapes["clear"].extend(via_cuts(VIAS[name], x, y))
+            found.append((abs(xt - xa) + high - low + join, shapes))
+    found.sort(key=lambda item: item[0])
+    return found
+
+
+def stack_boxes(shapes):
+    boxes = []
+    for name, a, b in shapes["wires"]:
+        boxes.append((name, segment_rect(name, a, b)))
+    for name, x, y in shapes["vias"]:
+        boxes.extend(via_boxes(VIAS[name], x, y).items())
+    for name, (x, y), (dx0, dy0, dx1, dy1) in shapes["patches"]:
+        boxes.append((name, (x + dx0, y + dy0, x + dx1, y + dy1)))
+    return boxes
+
+
+# ----------------------------------------------------------------------
+# Encoding
+# ----------------------------------------------------------------------
+
+def encode(net, kept_paths, stacks, tech, rule):
+    written = {(data[0].getName(), data[1], data[2]) for path in kept_paths
+               for kind, layer, data in path_elements(path) if kind == "via"}
+    wire = net.getWire() or odb.dbWire.create(net)
+    encoder = odb.dbWireEncoder()
+    encoder.begin(wire)
+    for path in kept_paths:
+        layer, wire_type = path[0][1]
+        index = 1
+        if len(path) > 1 and path[1][0] == "rule":
+            encoder.newPath(layer, str(wire_type), path[1][1])
+            index = 2
+        else:
+            encoder.newPath(layer, str(wire_type))
+        for kind, value in path[index:]:
+            if kind == "point":
+                encoder.addPoint(*value)
+            elif kind == "via":
+                encoder.addVia(value)
+            elif kind == "techvia":
+                encoder.addTechVia(value)
+            elif kind == "rect":
+                encoder.addRect(*value)
+            elif kind == "iterm":
+                encoder.addITerm(value)
+            elif kind == "bterm":
+                encoder.addBTerm(value)
+
+    def new_path(name):
+        layer = tech.findLayer(name)
+        layer_rule = rule.getLayerRule(layer) if rule is not None and name not in ("M1", "M2") else None
+        if layer_rule is not None:
+            encoder.newPath(layer, "ROUTED", layer_rule)
+        else:
+            encoder.newPath(layer, "ROUTED")
+
+    for shapes in stacks:
+        for name, a, b in shapes["wires"]:
+            new_path(name)
+            encoder.addPoint(*a)
+            encoder.addPoint(*b)
+        for name, x, y in shapes["vias"]:
+            if (name, x, y) in written:
+                continue
+            written.add((name, x, y))
+            via = tech.findVia(name)
+            new_path(via.getBottomLayer().getName())
+            encoder.addPoint(x, y)
+            encoder.addTechVia(via)
+        for name, (x, y), offsets in shapes["patches"]:
+            new_path(name)
+            encoder.addPoint(x, y)
+            encoder.addRect(*offsets)
+    encoder.end()
+
+
+# ----------------------------------------------------------------------
+# Main
+# ----------------------------------------------------------------------
+
+def obstacles(block, trunks, clearance):
+    """Supply wiring and cell shapes on M2 to M5."""
+    for net in block.getNets():
+        if not net.isSpecial():
+            continue
+        for swire in net.getSWires():
+            for box in swire.getWires():
+                if box.isVia():
+                    via = box.getTechVia() or box.getBlockVia()
+                    x, y = box.getViaXY()
+                    for layer, rect in via_boxes(via, x, y).items():
+                        clearance.add(layer, rect, net.getName())
+                    for layer, rect in via_cuts(via, x, y):
+                        if layer != "V1":
+                            clearance.add(layer, rect, net.getName())
+                else:
+                    clearance.add(box.getTechLayer().getName(),
+                                  (box.xMin(), box.yMin(), box.xMax(), box.yMax()), net.getName())
+    drawing = {}
+    for inst in block.getInsts():
+        master = inst.getMaster()
+        if master.getName() not in drawing:
+            shapes = []
+            for box in master.getObstructions():
+                if box.getTechLayer() is not None and box.getTechLayer().getName() in CLEARANCE:
+                    shapes.append((box.getTechLayer().getName(), None, (box.xMin(), box.yMin(), box.xMax(), box.yMax())))
+            for mterm in master.getMTerms():
+                for mpin in mterm.getMPins():
+                    for box in mpin.getGeometry():
+                        if box.getTechLayer() is not None and box.getTechLayer().getName() in CLEARANCE:
+                            shapes.append((box.getTechLayer().getName(), mterm.getName(),
+                                           (box.xMin(), box.yMin(), box.xMax(), box.yMax())))
+            drawing[master.getName()] = shapes
+        for layer, mterm, rect in drawing[master.getName()]:
+            owner = inst.getName()
+            if mterm is not None:
+                iterm = inst.findITerm(mterm)
+                owner = iterm.getNet().getName() if iterm.getNet() is not None else owner
+            clearance.add(layer, transform(inst, rect), owner)
+
+
+def main():
+    if len(sys.argv) < 3 or sys.argv[1] not in ("place", "join", "check"):
+        raise SystemExit("usage: stacks.py place|join|check IN.odb [OUT.odb]")
+    mode, source = sys.argv[1], sys.argv[2]
+    db = odb.dbDatabase.create()
+    odb.read_db(db, source)
+    block = db.getChip().getBlock()
+    tech = db.getTech()
+    trunks = trunk_nets(block)
+    for name in ("VIA12", "VIA23", "VIA34", "VIA45", "VIA56"):
+        VIAS[name] = tech.findVia(name)
+
+    if mode == "check":
+        report_opens(trunks)
+        return
+
+    target = sys.argv[3]
+    rule = block.findNonDefaultRule(TRUNK_RULE)
+    # A router group kept in one pass is held from the start of the next,
+    # so that no stack is placed against it
+    held = set()
+    for attempt in range(3):
+        grid = Grid(block, tech)
+        clearance = Clearance()
+        obstacles(block, trunks, clearance)
+
+        # Router wiring split at M5
+        plans = {}
+        for net in trunks:
+            paths = decode_paths(net)
+            if mode == "place" and paths:
+                raise SystemExit(f"stacks: {net.getName()} has wiring already; place runs before the trunk route")
+            kept, low = [], []
+            for path in paths:
+                elements = path_elements(path)
+                if elements and all(is_low(element) for element in elements):
+                    low.append((path, elements))
+                else:
+                    kept.append(path)
+                    for element in elements:
+                        for layer, rect in element_boxes(element) + element_cuts(element):
+                            clearance.add(layer, rect, net.getName())
+            plans[net.getId()] = {"net": net, "kept": kept, "low": low, "stacks": {}, "bridges": []}
+
+        # Low groups by touch, with their pins and V4 points
+        for plan in plans.values():
+            low = plan["low"]
+            parent = list(range(len(low)))
+
+            def find(i):
+                while parent[i] != i:
+                    parent[i] = parent[parent[i]]
+                    i = parent[i]
+                return i
+
+            boxes = [[box for element in elements for box in element_boxes(element)] for path, elements in low]
+            for i in range(len(low)):
+                for j in range(i + 1, len(low)):
+                    if any(layer == other_layer and overlaps(rect, other_rect)
+                           for layer, rect in boxes[i] for other_layer, other_rect in boxes[j]):
+                        parent[find(i)] = find(j)
+            groups = {}
+            for i in range(len(low)):
+                groups.setdefault(find(i), []).append(i)
+            plan["groups"] = []
+            for members in groups.values():
+                pins = set()
+                for iterm in plan["net"].getITerms():
+                    bar_boxes = [rect for layer, rect in pin_boxes(iterm) if layer == "M1"]
+                    if any(layer == "M1" and overlaps(rect, bar) for i in members for layer, rect in boxes[i] for bar in bar_boxes):
+                        pins.add(iterm.getId())
+                anchors = [data[1:] for i in members for kind, layer, data in low[i][1]
+                           if kind == "via" and data[0].getName() == "VIA45"]
+                plan["groups"].append({"members": members, "pins": pins, "anchors": anchors,
+                                       "boxes": [boxes[i] for i in members]})
+                if not pins or pins & held:
+                    for i in members:
+                        for element in low[i][1]:
+                            for layer, rect in element_boxes(element) + element_cuts(element):
+                                clearance.add(layer, rect, plan["net"].getName())
+
+        # M5 of each net by track
+        def m5_targets(plan):
+            targets = {}
+            for path in plan["kept"]:
+                for kind, layer, data in path_elements(path):
+                    for name, rect in element_boxes((kind, layer, data)):
+                        if name == "M5" and rect[2] - rect[0] <= 24:
+                            x = (rect[0] + rect[2]) // 2
+                            targets.setdefault(x, []).append((rect[1] + 12, rect[3] - 12))
+            return targets
+
+        # Stacks, greedy by pin
+        counts = {"pins": 0, "stacked": 0, "no_candidate": 0, "blocked": 0}
+        failures = []
+        for plan in plans.values():
+            net = plan["net"]
+            targets = m5_targets(plan) if mode == "join" else None
+            plan["targets"] = targets
+            for iterm in net.getITerms():
+                counts["pins"] += 1
+                name = f"{iterm.getInst().getName()}/{iterm.getMTerm().getName()}"
+                if iterm.getId() in held:
+                    counts["blocked"] += 1
+                    failures.append(f"{name} left with the router's group")
+                    continue
+                bar = pin_bar(iterm)
+                # A net that the router kept below M5 gets a landing at its first stack
+                options = candidates(grid, bar, targets or None) if bar else []
+                if not options:
+                    counts["no_candidate"] += 1
+                    failures.append(f"{name} no stack position in reach of the net's M5")
+                    continue
+                chosen = None
+                reason = None
+                for cost, shapes in options:
+                    blocker = None
+                    for layer, rect in shapes["clear"]:
+                        blocker = clearance.blocked(layer, rect, net.getName())
+                        if blocker:
+                            reason = f"{layer} {blocker}"
+                            break
+                    if blocker is None:
+                        chosen = shapes
+                        break
+                if chosen is None:
+                    counts["blocked"] += 1
+                    failures.append(f"{name} every position blocked, last by {reason}")
+                    continue
+                for layer, rect in chosen["clear"]:
+                    clearance.add(layer, rect, net.getName())
+                if targets is not None:
+                    for layer, (x0, y0, x1, y1) in chosen["clear"]:
+                        if layer == "M5":
+                            targets.setdefault((x0 + x1) // 2, []).append((y0 + 12, y1 - 12))
+                plan["stacks"][iterm.getId()] = chosen
+                counts["stacked"] += 1
+
+        # A router group goes when every pin it touches has a stack and the
+        # net stays joined without it; otherwise the group and its pins'
+        # stacks stay as the router left them
+        removed = kept_groups = away = reverted = 0
+        for plan in plans.values():
+            net = plan["net"]
+            groups = plan["groups"]
+            used = {}
+            for group in groups:
+                group["keep"] = True
+            for group in groups:
+                if not group["pins"]:
+                    away += 1
+                    continue
+                if not group["pins"] <= set(plan["stacks"]):
+                    continue
+                group["keep"] = False
+                trial = dict(used)
+                for key in group["pins"]:
+                    trial[key] = plan["stacks"][key]
+                nodes = [element_boxes(element) for path in plan["kept"] for element in path_elements(path)]
+                nodes += [boxes for other in groups if other["keep"] for boxes in other["boxes"]]
+                nodes += [stack_boxes(shapes) for shapes in list(trial.values()) + plan["bridges"]]
+                missing = len(open_terms(net, nodes))
+                bridges = []
+                for xa, ya in group["anchors"] if missing else []:
+                    for cost, shapes in bridge_options(grid, xa, ya, plan["targets"])[:40]:
+                        if any(clearance.blocked(layer, rect, net.getName()) for layer, rect in shapes["clear"]):
+                            continue
+                        left = len(open_terms(net, nodes + [stack_boxes(shapes)]))
+                        if left < missing:
+                            nodes.append(stack_boxes(shapes))
+                            bridges.append(shapes)
+                            missing = left
+                            break
+                    if not missing:
+                        break
+                if missing:
+                    group["keep"] = True
+                    reverted += 1
+                else:
+                    used = trial
+                    for shapes in bridges:
+                        for layer, rect in shapes["clear"]:
+                            clearance.add(layer, rect, net.getName())
+                        plan["bridges"].append(shapes)
+            for key, shapes in plan["stacks"].items():
+                if key not in used and not any(key in group["pins"] for group in groups):
+                    used[key] = shapes
+            for group in groups:
+                if group["keep"]:
+                    kept_groups += 1
+                    for i in group["members"]:
+                        plan["kept"].append(plan["low"][i][0])
+                else:
+                    removed += 1
+            plan["used"] = used
+
+        kept_pins = {pin for plan in plans.values() for group in plan["groups"] if group["keep"] for pin in group["pins"]}
+        if kept_pins <= held:
+            break
+        held |= kept_pins
+
+    # M5 pieces under the minimum area get a patch
+    area_patches = 0
+    for plan in plans.values():
+        net = plan["net"]
+        pieces = [rect for path in plan["kept"] for element in path_elements(path)
+                  for layer, rect in element_boxes(element) if layer == "M5"]
+        pieces += [rect for shapes in list(plan["used"].values()) + plan["bridges"]
+                   for layer, rect in stack_boxes(shapes) if layer == "M5"]
+        parent = list(range(len(pieces)))
+
+        def find(i):
+            while parent[i] != i:
+                parent[i] = parent[parent[i]]
+                i = parent[i]
+            return i
+
+        for i in range(len(pieces)):
+            for j in range(i + 1, len(pieces)):
+                if overlaps(pieces[i], pieces[j]):
+                    parent[find(i)] = find(j)
+        merged = {}
+        for i, rect in enumerate(pieces):
+            root = find(i)
+            box = merged.get(root, rect)
+            merged[root] = (min(box[0], rect[0]), min(box[1], rect[1]), max(box[2], rect[2]), max(box[3], rect[3]))
+        for x0, y0, x1, y1 in merged.values():
+            if x1 - x0 != 24 or y1 - y0 >= MIN_LENGTH["M5"]:
+                continue
+            centre_x, centre_y = (x0 + x1) // 2, (y0 + y1) // 2
+            for shift in (0, -21, 21):
+                patch = (x0, centre_y + shift - 42, x1, centre_y + shift + 42)
+                if patch[1] <= y0 and patch[3] >= y1 and not clearance.blocked("M5", patch, net.getName()):
+                    clearance.add("M5", patch, net.getName())
+                    plan["bridges"].append({"wires": [], "vias": [], "clear": [], "lengths": {},
+                                            "patches": [("M5", (centre_x, centre_y + shift), (-12, -42, 12, 42))]})
+                    area_patches += 1
+                    break
+
+    stacked = one_pad_count = bridged = 0
+    for plan in plans.values():
+        stacks = [plan["used"][key] for key in sorted(plan["used"])]
+        stacked += len(stacks)
+        one_pad_count += sum(one_pad(shapes) for shapes in stacks)
+        bridged += sum(any(name == "M6" for name, a, b in shapes["wires"]) for shapes in stacks)
+        bridged += sum(any(name == "M6" for name, a, b in shapes["wires"]) for shapes in plan["bridges"])
+        encode(plan["net"], plan["kept"], stacks + plan["bridges"], tech, rule)
+    longest = {layer: max([shapes["lengths"][layer] for plan in plans.values() for shapes in plan["used"].values()] or [0])
+               for layer in PAD}
+
+    print(f"stacks: mode {mode}, {len(trunks)} trunk nets, {counts['pins']} pins, {counts['stacked']} stacks placed, "
+          f"{stacked} written, {one_pad_count} of them one pad a layer, {bridged} M6 bridges")
+    print(f"stacks: longest " + ", ".join(f"{layer} {longest[layer] / 1000:.3f} um" for layer in PAD)
+          + f", {area_patches} M5 area patches")
+    print(f"stacks: {counts['no_candidate']} pins without a position, {counts['blocked']} with every position blocked")
+    print(f"stacks: router groups below M5 removed {removed}, kept {kept_groups} ({away} away from pins, "
+          f"{reverted} kept to hold the net together)")
+    reasons = {}
+    for line in failures:
+        words = line.split()
+        reason = "held" if "router's group" in line else words[-2] if "blocked" in line else "no position"
+        reasons[reason] = reasons.get(reason, 0) + 1
+    print("stacks: pins without a stack by last blocking layer: "
+          + ", ".join(f"{reason} {count}" for reason, count in sorted(reasons.items())))
+    for line in failures[:20]:
+        print(f"stacks:   {line}")
+    odb.write_db(db, target)
+    if mode == "join":
+        report_opens(trunks)
+
+
+def report_opens(trunks):
+    opens = []
+    for net in trunks:
+        if net.getWire() is None:
+            opens.append(f"{net.getName()} has no wiring")
+            continue
+        for term in open_terms(net, wiring_boxes(net)):
+            name = term.getName() if isinstance(term, odb.dbBTerm) else f"{term.getInst().getName()}/{term.getMTerm().getName()}"
+            opens.append(f"{net.getName()} {name}")
+    print(f"stacks: connectivity walk, {len(trunks)} trunk nets, {len(opens)} open pins")
+    for line in opens[:20]:
+        print(f"stacks:   open {line}")
+    if opens:
+        sys.exit(1)
+
+
+main()
