@@ -6,15 +6,18 @@
 set -euo pipefail
 
 if [ $# -ne 1 ]; then
-  echo "usage: eco/apply.sh BUILD_DIR" >&2
+  echo "usage: eco/apply.sh SOURCE_DIR" >&2
   exit 2
 fi
 
 root=$(cd "$(dirname "${BASH_SOURCE[0]}")/.." && pwd)
 patch_file=$root/eco/alert_refill_add.patch
-src=$1/src
+target=$1
+src=$target.new
 
 # Fresh copy
+# The copy is made beside the target and renamed once patched, so that a
+# failed patch leaves no copy that make takes as up to date.
 rm -rf "$src"
 mkdir -p "$src/doc"
 cp -r "$root/rtl" "$root/tb" "$root/models" "$root/design.json" "$src/"
@@ -40,4 +43,6 @@ if [ -n "$(find "$src" -name '*.rej' -print -quit)" ]; then
   exit 1
 fi
 
-echo "apply.sh: patched sources in $src"
+rm -rf "$target"
+mv "$src" "$target"
+echo "apply.sh: patched sources in $target"

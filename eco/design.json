@@ -1,21 +1,21 @@
 {
   "top": "huanuco_irt",
   "files": [
-    "build/eco1/src/rtl/irt_sync.sv",
-    "build/eco1/src/rtl/irt_clock_gate.sv",
-    "build/eco1/src/rtl/irt_clock_reset.sv",
-    "build/eco1/src/rtl/irt_ingress.sv",
-    "build/eco1/src/rtl/irt_order_ram.sv",
-    "build/eco1/src/rtl/irt_order_store.sv",
-    "build/eco1/src/rtl/irt_level_ram.sv",
-    "build/eco1/src/rtl/irt_level_store.sv",
-    "build/eco1/src/rtl/irt_update.sv",
-    "build/eco1/src/rtl/irt_infer.sv",
-    "build/eco1/src/rtl/irt_rank.sv",
-    "build/eco1/src/rtl/irt_alert_queue.sv",
-    "build/eco1/src/rtl/irt_counters.sv",
-    "build/eco1/src/rtl/irt_control.sv",
-    "build/eco1/src/rtl/huanuco_irt.sv"
+    "build/eco1_src/rtl/irt_sync.sv",
+    "build/eco1_src/rtl/irt_clock_gate.sv",
+    "build/eco1_src/rtl/irt_clock_reset.sv",
+    "build/eco1_src/rtl/irt_ingress.sv",
+    "build/eco1_src/rtl/irt_order_ram.sv",
+    "build/eco1_src/rtl/irt_order_store.sv",
+    "build/eco1_src/rtl/irt_level_ram.sv",
+    "build/eco1_src/rtl/irt_level_store.sv",
+    "build/eco1_src/rtl/irt_update.sv",
+    "build/eco1_src/rtl/irt_infer.sv",
+    "build/eco1_src/rtl/irt_rank.sv",
+    "build/eco1_src/rtl/irt_alert_queue.sv",
+    "build/eco1_src/rtl/irt_counters.sv",
+    "build/eco1_src/rtl/irt_control.sv",
+    "build/eco1_src/rtl/huanuco_irt.sv"
   ],
   "inc": [],
   "clocks": [{"port": "clk", "period_ns": 1.0, "target_ns": 1.0}],
@@ -23,7 +23,7 @@
   "more_resets": [{"port": "ctrl_rst_n", "active": "low"}],
   "bench": {
     "top": "irt_tb",
-    "files": ["build/eco1/src/tb/irt_model.sv", "build/eco1/src/tb/irt_tb.sv"],
+    "files": ["build/eco1_src/tb/irt_model.sv", "build/eco1_src/tb/irt_tb.sv"],
     "inc": [],
     "data": [],
     "seconds": 40,
@@ -42,8 +42,8 @@
       "+test=random"
     ]
   },
-  "spec": "build/eco1/src/doc/interface.rst",
-  "model": "build/eco1/src/tb/irt_model.sv",
+  "spec": "build/eco1_src/doc/interface.rst",
+  "model": "build/eco1_src/tb/irt_model.sv",
   "macros": ["fakeram_256x128", "fakeregfile_128x64"],
   "platform": "asap7",
   "flow": {"config": "flow/config.mk", "sdc": ["constraints/func.sdc", "constraints/shift.sdc"]},

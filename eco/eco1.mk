@@ -3,14 +3,21 @@
 # ----------------------------------------------------------------------
 
 # The change order starts from the release run's final database (BUILD)
-# and writes build/eco1, which its design file names for the patched
-# sources. No stage of the base flow runs again.
-ECO_BUILD   := $(ROOT)/build/eco1
+# and writes its own folder inside it. No stage of the base flow runs
+# again. The patched sources depend on the committed sources alone and
+# are kept once for every build folder, because the committed design
+# file of the change order names them.
+ECO_BUILD   := $(BUILD)/eco1
+ECO_SOURCE  := $(ROOT)/build/eco1_src
 ECO_LOGS    := $(ECO_BUILD)/logs
 ECO_REPORTS := $(ECO_BUILD)/reports/own
 ECO_CONFIG  := signoff/huanuco_irt_eco1.toml
 ECO_OUT     := build/signoff/$(notdir $(BUILD))_eco1
-ECO_THREADS := 4
+ECO_THREADS := 8
+
+# Held nets to clear from the first route attempt, as an earlier run's
+# markers named them
+ECO_CLEAR   ?=
 
 ECO_PATCH   := $(ROOT)/eco/alert_refill_add.patch $(ROOT)/eco/apply.sh
 ECO_SOURCES := $(ECO_PATCH) $(ROOT)/eco/synth.sh $(RTL) $(sort $(wildcard $(ROOT)/tb/*.sv)) \
@@ -37,19 +44,23 @@ endef
 
 $(eval $(call eco_hash,1_synth,$(ECO_SOURCES)))
 $(eval $(call eco_hash,2_patch,$(ECO_BUILD)/1_synth.v $(ECO_START) $(ROOT)/eco/netlist_patch.tcl $(ROOT)/eco/netlist_patch.py $(BACKEND) $(SETUP)))
-$(eval $(call eco_hash,3_physical,$(ECO_BUILD)/2_patch.odb $(ECO_BUILD)/2_patch.nets.txt $(BUILD)/final.odb \
-    $(ROOT)/eco/physical.tcl $(BACKEND) $(ROOT)/flow/finish.tcl $(ROOT)/flow/markers.tcl $(ROOT)/flow/trunk.tcl \
+$(eval $(call eco_hash,3_physical,$(ECO_BUILD)/2_patch.odb $(ECO_BUILD)/2_patch.nets.txt $(ECO_BUILD)/2_patch.estimate.txt \
+    $(BUILD)/final.odb $(ROOT)/eco/physical.tcl $(ROOT)/eco/wire_changes.py $(ROOT)/flow/hold_wires.py $(BACKEND) \
+    $(ROOT)/flow/finish.tcl $(ROOT)/flow/markers.tcl $(ROOT)/flow/trunk.tcl \
     $(ROOT)/scripts/rules.tcl $(ROOT)/flow/timing.tcl $(SETUP) $(CONSTRAINTS)))
 
 eco1: $(ECO_BUILD)/final.gds
 
 # Patched sources and their synthesis with the base settings
-$(ECO_BUILD)/1_synth.v: $(ECO_BUILD)/1_synth.hash
-	@rm -rf $(ECO_BUILD)/src
-	$(call eco_step,1_synth,$(ROOT)/eco/synth.sh $(ECO_BUILD))
+$(ECO_SOURCE)/design.json: $(ECO_PATCH) $(RTL) $(sort $(wildcard $(ROOT)/tb/*.sv)) $(sort $(wildcard $(ROOT)/models/*.sv)) \
+    $(ROOT)/doc/interface.rst $(ROOT)/design.json
+	$(ROOT)/eco/apply.sh $(ECO_SOURCE)
+
+$(ECO_BUILD)/1_synth.v: $(ECO_BUILD)/1_synth.hash | $(ECO_SOURCE)/design.json
+	$(call eco_step,1_synth,$(ROOT)/eco/synth.sh $(ECO_BUILD) $(ECO_SOURCE))
 
 # Changed registers' cones copied into the release database
-$(ECO_BUILD)/2_patch.odb $(ECO_BUILD)/2_patch.nets.txt &: $(ECO_BUILD)/2_patch.hash
+$(ECO_BUILD)/2_patch.odb $(ECO_BUILD)/2_patch.nets.txt $(ECO_BUILD)/2_patch.estimate.txt &: $(ECO_BUILD)/2_patch.hash
 	$(call eco_step,2_patch,env ECO_START=$(BUILD)/final.odb ECO_BASE_NETLIST=$(BUILD)/1_synth.v \
 	    ECO_NEW_NETLIST=$(ECO_BUILD)/1_synth.v ECO_OUT=$(ECO_BUILD)/2_patch.odb ECO_LOG=$(ECO_BUILD)/2_patch.txt \
 	    ECO_CHAINS=$(BUILD)/scan_chains.txt ECO_CHAINS_OUT=$(ECO_BUILD)/scan_chains.txt \
@@ -59,7 +70,8 @@ $(ECO_BUILD)/2_patch.odb $(ECO_BUILD)/2_patch.nets.txt &: $(ECO_BUILD)/2_patch.h
 # timing; the finished database takes the names the views expect
 $(ECO_BUILD)/final.odb: $(ECO_BUILD)/3_physical.hash
 	$(call eco_step,3_physical,env ECO_IN=$(ECO_BUILD)/2_patch.odb ECO_NETS=$(ECO_BUILD)/2_patch.nets.txt \
-	    ECO_START=$(BUILD)/final.odb ECO_OUT_DIR=$(ECO_BUILD) ECO_THREADS=$(ECO_THREADS) \
+	    ECO_ESTIMATE=$(ECO_BUILD)/2_patch.estimate.txt ECO_START=$(BUILD)/final.odb ECO_OUT_DIR=$(ECO_BUILD) \
+	    ECO_THREADS=$(ECO_THREADS) ECO_CLEAR="$(ECO_CLEAR)" \
 	    openroad -no_init -no_splash -exit -threads $(ECO_THREADS) $(ROOT)/eco/physical.tcl)
 	cp $(ECO_BUILD)/eco_final.def $(ECO_BUILD)/final.def
 	cp $(ECO_BUILD)/eco_final.spef $(ECO_BUILD)/final.spef
@@ -84,7 +96,7 @@ $(ECO_BUILD)/final.gds: $(ECO_BUILD)/final.odb
 eco1-views: $(ECO_BUILD)/final.gds
 	$(MAKE) --no-print-directory -C $(ROOT) BUILD=$(ECO_BUILD) views
 
-eco1-run: $(ECO_BUILD)/final.gds
+eco1-run: $(ECO_BUILD)/final.gds | $(ECO_SOURCE)/design.json
 	signoff run $(ECO_CONFIG) -D build=$(notdir $(BUILD)) --out $(ECO_OUT) $(SIGNOFF_FLAGS)
 
 ECO_OWN_CHECKS := \

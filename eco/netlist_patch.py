@@ -945,7 +945,7 @@ class Planner:
         self.log(f"cones back to registers and ports: {full_gates} gates, {full_nets} nets")
         self.log(f"nets of the start database reused inside the cones: {len(self.reused)}, "
                  f"{self.proved_matches} of them matched by function and proved in Yosys")
-        self.log(f"ESTIMATE gates {len(self.cells) + len(self.flops)} nets {self.net_count + len(existing)} "
+        self.log(f"cone plan: gates {len(self.cells) + len(self.flops)} nets {self.net_count + len(existing)} "
                  f"(logic {len(self.cells)}, registers {len(self.flops)}, "
                  f"new nets {self.net_count}, existing nets {len(existing)})")
 

@@ -18,6 +18,7 @@ set tag         [expr {[info exists ::env(ECO_TAG)] ? $::env(ECO_TAG) : "eco1"}]
 set eco_root    [file normalize [file join [file dirname [info script]] ..]]
 set work        [file rootname $out_db].patch
 set nets_file   [file rootname $out_db].nets.txt
+set estimate_file [file rootname $out_db].estimate.txt
 
 set chain_limit      500
 set placement_rounds 40
@@ -119,10 +120,17 @@ set destroyed   {}
 set new_nets    [dict create]
 set tie_count   0
 
+# Each net is counted under the step that first changed its pins
+set kinds       [dict create]
+set touch_kind  cone
+
 proc touch {net} {
-    global touched
+    global touched kinds touch_kind
     if {$net ne "NULL"} {
         dict set touched [$net getName] 1
+        if {![dict exists $kinds [$net getName]]} {
+            dict set kinds [$net getName] $touch_kind
+        }
     }
 }
 
@@ -244,7 +252,10 @@ proc token_net {token} {
             set master [expr {$first ? "TIEHIx1_ASAP7_75t_L" : "TIELOx1_ASAP7_75t_L"}]
             set inst [add_inst $master ${tag}_$number -]
             set net [add_net ${tag}_net_tie$tie_count]
+            set kind $touch_kind
+            set touch_kind tie
             attach [$inst findITerm [expr {$first ? "H" : "L"}]] $net
+            set touch_kind $kind
             return $net
         }
     }
@@ -333,6 +344,7 @@ proc feed_point {pin} {
     return $pin
 }
 
+set touch_kind endpoint
 set seeds {}
 foreach entry $endpoints {
     lassign $entry kind target pin token
@@ -401,6 +413,7 @@ proc removable {inst} {
     return [expr {$outputs > 0}]
 }
 
+set touch_kind removed
 set queue {}
 foreach seed $seeds {
     lassign $seed net_name label
@@ -558,6 +571,7 @@ foreach entry [clock_tree_nets [clock_root_net]] {
     }
 }
 
+set touch_kind clock
 foreach entry $flop_insts {
     lassign $entry inst clock siblings
     set candidates {}
@@ -633,6 +647,7 @@ proc port_xy {name} {
     list [expr {([$box xMin] + [$box xMax]) / 2.0}] [expr {([$box yMin] + [$box yMax]) / 2.0}]
 }
 
+set touch_kind scan
 foreach entry $flop_insts {
     set inst [lindex $entry 0]
     set name [$inst getName]
@@ -752,6 +767,36 @@ foreach name $changed {
 }
 close $handle
 
+# Estimate of the nets to route again, by kind. A net of a removed cell
+# leaves the design with its wire, which the comparison of wires counts
+# as a change.
+set kind_labels {
+    cone     "nets of the copied cones"
+    tie      "tie nets of constant inputs"
+    endpoint "endpoint nets left by the old cones"
+    removed  "input nets of removed cells"
+    clock    "clock leaf nets of new registers"
+    scan     "scan stitching and enable nets"
+    gone     "nets removed with their cells"
+}
+set estimate [dict create]
+foreach kind [dict keys $kind_labels] {
+    dict set estimate $kind {}
+}
+foreach name $changed {
+    dict lappend estimate [dict get $kinds $name] $name
+}
+foreach name $destroyed {
+    dict lappend estimate gone $name
+}
+set handle [open $estimate_file w]
+dict for {kind names} $estimate {
+    foreach name [lsort $names] {
+        puts $handle "$kind $name"
+    }
+}
+close $handle
+
 write_db $out_db
 
 # Summary
@@ -782,6 +827,15 @@ report "nets whose pins changed: [llength $changed] (in $nets_file)"
 foreach name $changed {
     report "  $name"
 }
+report ""
+report "nets to route again, by kind (in $estimate_file)"
+set total 0
+dict for {kind names} $estimate {
+    report [format "  %-8s %-40s %3d" $kind [dict get $kind_labels $kind] [llength $names]]
+    incr total [llength $names]
+}
+report [format "ESTIMATE cells added %d, removed %d, nets %d (%s)" [dict size $new_cells] [llength $removed] $total \
+    [join [lmap {kind names} $estimate {format "%s %d" $kind [llength $names]}] ", "]]
 report "database $out_db"
 step_done "output"
 close $log_handle

@@ -20,6 +20,9 @@ set rerouted_nets $out/eco_route_nets.txt
 set repair_cells  $out/eco_repair_cells.txt
 set repair_nets   $out/eco_repair_nets.txt
 set timing_table  $out/eco_timing.txt
+set held_nets     $out/eco_hold_nets.txt
+set wire_types    $out/eco_wire_types.txt
+set wire_report   $out/eco_wire_changes.txt
 
 # Each step runs in an openroad session of its own, started by the
 # session without ECO_STEP, so that only one design is in memory at a
@@ -58,7 +61,7 @@ if {![info exists ::env(ECO_STEP)]} {
 # Steps
 # ----------------------------------------------------------------------
 
-foreach key {ECO_IN ECO_NETS ECO_START} {
+foreach key {ECO_IN ECO_NETS ECO_ESTIMATE ECO_START} {
     if {![info exists ::env($key)] || ![file exists $::env($key)]} {
         error "eco: $key is not set or names no file"
     }
@@ -70,7 +73,8 @@ file mkdir $logs
 # keep an edit during the run out of its later sessions
 file copy -force $script $out/eco_physical.tcl
 set script $out/eco_physical.tcl
-file delete -force $out/eco_repair.odb $repair_cells $repair_nets $cleared_nets $timing_table
+file delete -force $out/eco_repair.odb $repair_cells $repair_nets $cleared_nets $timing_table \
+    $held_nets $wire_types $wire_report
 set main_log [open $out/eco_physical.log w]
 set runtimes {}
 
@@ -115,6 +119,39 @@ proc run_step {label step {settings {}}} {
     return $code
 }
 
+# Runs a python script of the flow in an openroad session and copies
+# its own lines into the main log. The script must print its summary
+# line, so that a session that ended early is no pass. Returns 1 where
+# the script printed its summary and then failed.
+proc run_python {label script arguments} {
+    global logs runtimes
+    set log $logs/$label.log
+    set start [clock seconds]
+    set failed [catch {
+        exec openroad -python -no_splash -exit $script {*}$arguments >& $log
+    }]
+    set seconds [expr {[clock seconds] - $start}]
+    lappend runtimes [list $label $seconds $failed]
+    note [format "step %-24s %6d s%s" $label $seconds [expr {$failed ? ", failed" : ""}]]
+    set tag [file rootname [file tail $script]]
+    set summary 0
+    set handle [open $log]
+    while {[gets $handle line] >= 0} {
+        if {[string match "$tag:*" $line] || [string match "  *" $line] || [string match "*ERROR*" $line]
+            || [string match "*Error*" $line]} {
+            note "  $line"
+        }
+        if {[regexp "^$tag: \\d+ nets" $line]} {
+            set summary 1
+        }
+    }
+    close $handle
+    if {!$summary} {
+        stop "$label failed, log in $log"
+    }
+    return $failed
+}
+
 proc stop {message} {
     global main_log
     note "eco: FAIL: $message"
@@ -138,20 +175,57 @@ proc runtime_table {} {
 
 # Detailed routing stops on DRT-1231 where a pin has no access point. The
 # route step then names the net of that pin and exits with stop_code, and
-# the next attempt clears that net's wire too.
+# the next attempt clears that net's wire too. A held net in a marker left
+# by the route is cleared in the same way.
+#
+# Every routed net that the attempt does not clear is held as FIXED
+# wiring during the detailed route, since the router otherwise rips up
+# and moves neighbours of the new wires in its repair passes (8 nets on
+# release 1.4). The held nets then take back the ROUTED type, while a
+# net that was FIXED before the route stays FIXED.
 proc route_round {round} {
-    global stop_code cleared_nets
+    global stop_code cleared_nets held_nets out root rerouted_nets routed_total
     file delete -force $cleared_nets
+
+    # Nets named by an earlier run's markers are cleared from the first
+    # attempt, to spare an attempt that is known to end on them
+    set requested [expr {[info exists ::env(ECO_CLEAR)] ? [regexp -all -inline {\S+} $::env(ECO_CLEAR)] : {}}]
+    if {$round == 1 && [llength $requested]} {
+        note "eco: cleared on request: [join $requested { }]"
+        write_names $cleared_nets $requested
+    }
     for {set attempt 1} {1} {incr attempt} {
-        set code [run_step route_r${round}_$attempt route [list ECO_ROUND $round]]
+        set label r${round}_$attempt
+        if {[run_step hold_$label hold [list ECO_ROUND $round]]} {
+            stop "wire types before the route could not be read (round $round, attempt $attempt)"
+        }
+        if {[llength [read_names $held_nets]]} {
+            if {[run_python fixed_$label $root/flow/hold_wires.py \
+                     [list $out/eco_place.odb $out/eco_hold.odb FIXED $held_nets]]} {
+                stop "hold_wires failed on $out/eco_place.odb"
+            }
+        } else {
+            file copy -force $out/eco_place.odb $out/eco_hold.odb
+        }
+        set code [run_step route_$label route [list ECO_ROUND $round]]
         if {$code == 0} {
+            if {[llength [read_names $held_nets]]} {
+                if {[run_python routed_$label $root/flow/hold_wires.py \
+                         [list $out/eco_route.odb $out/eco_route.odb.tmp ROUTED $held_nets]]} {
+                    stop "hold_wires failed on $out/eco_route.odb"
+                }
+                file rename -force $out/eco_route.odb.tmp $out/eco_route.odb
+            }
+            foreach name [read_names $rerouted_nets] {
+                dict set routed_total $name 1
+            }
             return
         }
         if {$code != $stop_code} {
             stop "route step failed (round $round, attempt $attempt)"
         }
         if {$attempt > 3} {
-            stop "detailed route stopped on DRT-1231 after three retries"
+            stop "detailed route stopped on DRT-1231 or held nets in markers after three retries"
         }
     }
 }
@@ -190,6 +264,7 @@ proc physical_round {round} {
 
 note "eco: start $::env(ECO_START)"
 note "eco: patch $::env(ECO_IN), nets $::env(ECO_NETS)"
+set routed_total [dict create]
 set misses [physical_round 1]
 
 # One repair round, in the scenarios that miss
@@ -203,6 +278,80 @@ if {[llength $misses]} {
     }
     set misses [physical_round 2]
 }
+
+# ----------------------------------------------------------------------
+# Nets routed again, against the estimate
+# ----------------------------------------------------------------------
+
+set estimated [dict create]
+set listed [dict create]
+foreach line [read_names $::env(ECO_ESTIMATE)] {
+    if {![regexp {^(\S+) (.+)$} $line -> kind name]} {
+        stop "unreadable line in $::env(ECO_ESTIMATE): $line"
+    }
+    dict lappend estimated $kind $name
+    dict set listed $name 1
+}
+set allowed [dict merge $routed_total $listed]
+write_names $out/eco_wire_allowed.txt [dict keys $allowed]
+
+# Every net whose wire differs from the start counts as routed again,
+# the nets of removed cells and the new nets included. Only the cleared
+# nets and the nets of removed cells may differ, and every net the last
+# route kept must have the wire type recorded before it.
+set failed [run_python wires $root/eco/wire_changes.py \
+    [list $::env(ECO_START) $out/eco_final.odb $wire_report $out/eco_wire_allowed.txt $wire_types]]
+set changed [dict create]
+foreach line [read_names $wire_report] {
+    if {![regexp {^(\S+) (.+)$} $line -> kind name]} {
+        stop "unreadable line in $wire_report: $line"
+    }
+    dict set changed $name $kind
+}
+
+proc count_in {names table} {
+    set count 0
+    foreach name $names {
+        if {[dict exists $table $name]} {
+            incr count
+        }
+    }
+    return $count
+}
+
+note ""
+note "Nets routed again against the estimate"
+note [format "  %-12s %9s %9s %9s" kind estimate routed changed]
+set estimate_total 0
+dict for {kind names} $estimated {
+    incr estimate_total [llength $names]
+    note [format "  %-12s %9d %9d %9d" $kind [llength $names] [count_in $names $routed_total] [count_in $names $changed]]
+}
+set further {}
+dict for {name value} $routed_total {
+    if {![dict exists $listed $name]} {
+        lappend further $name
+    }
+}
+set neighbours {}
+dict for {name kind} $changed {
+    if {![dict exists $allowed $name]} {
+        lappend neighbours $name
+    }
+}
+note [format "  %-12s %9s %9d %9d" "not listed" - [llength $further] [count_in $further $changed]]
+note [format "  %-12s %9s %9s %9d" "not cleared" - - [llength $neighbours]]
+note [format "  %-12s %9d %9d %9d" total $estimate_total [dict size $routed_total] [dict size $changed]]
+if {[llength $further]} {
+    note "eco: routed without being listed: [join [lsort $further] { }]"
+}
+if {[llength $neighbours]} {
+    stop "[llength $neighbours] nets that were not cleared changed their wires: [join [lsort $neighbours] { }]"
+}
+if {$failed} {
+    stop "wire types after the route differ from those recorded in $wire_types"
+}
+note "eco: nets rerouted [dict size $changed], all of them cleared or removed with their cells"
 
 note ""
 note "Worst slack (ps)"
@@ -278,6 +427,49 @@ proc stopped_nets {text} {
         dict set found $pin [[$iterm getNet] getName]
     }
     return $found
+}
+
+# Nets the route step clears: the listed nets, the nets of the placed
+# cells and the nets cleared after DRT-1231 on earlier attempts
+proc route_targets {block round} {
+    global repair_nets cleared_nets place_cells
+    set touched [dict create]
+    set unknown {}
+    if {$round == 1} {
+        set listed [read_names $::env(ECO_NETS)]
+    } else {
+        set listed [read_names $repair_nets]
+    }
+    foreach name [concat $listed [read_names $cleared_nets]] {
+        set net [$block findNet $name]
+        if {$net eq "NULL"} {
+            lappend unknown $name
+        } elseif {[$net getSigType] ni {POWER GROUND}} {
+            dict set touched $name $net
+        }
+    }
+    if {[llength $unknown] && $round == 1} {
+        error "eco: [llength $unknown] listed nets not found, first [lindex $unknown 0]"
+    }
+    foreach name [read_names $place_cells] {
+        foreach net_name [signal_nets [$block findInst $name]] {
+            dict set touched $net_name [$block findNet $net_name]
+        }
+    }
+    list $touched $unknown
+}
+
+# ROUTED or FIXED where every path of the wire has that type
+proc wire_type {net} {
+    set decoder [odb::dbWireDecoder]
+    $decoder begin [$net getWire]
+    set types {}
+    for {set op [$decoder next]} {$op != $odb::dbWireDecoder_END_DECODE} {set op [$decoder next]} {
+        if {$op in [list $odb::dbWireDecoder_PATH $odb::dbWireDecoder_JUNCTION $odb::dbWireDecoder_SHORT $odb::dbWireDecoder_VWIRE]} {
+            dict set types [$decoder getWireType] 1
+        }
+    }
+    expr {[dict size $types] == 1 ? [dict keys $types] : "mixed"}
 }
 
 if {$step eq "place"} {
@@ -419,41 +611,50 @@ if {[llength $moved] || $shifted} {
 write_names $place_cells [dict keys $movable]
 save_stage eco_place
 
+} elseif {$step eq "hold"} {
+
+# ----------------------------------------------------------------------
+# Wire types of the nets the route keeps
+# ----------------------------------------------------------------------
+
+read_db $out/eco_place.odb
+set block [ord::get_db_block]
+lassign [route_targets $block $round] touched unknown
+set types {}
+set held {}
+set counts [dict create ROUTED 0 FIXED 0]
+foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getWire] eq "NULL" || [dict exists $touched [$net getName]]} continue
+    set type [wire_type $net]
+    dict incr counts $type
+    lappend types "$type [$net getName]"
+    if {$type eq "ROUTED"} {
+        lappend held [$net getName]
+    }
+}
+write_names $wire_types $types
+write_names $held_nets $held
+puts "eco: wire types before the route: [join [lmap {type count} $counts {format "%s %d" $type $count}] {, }], cleared [dict size $touched]"
+puts "eco: nets held as FIXED during the route [llength $held]"
+
+# hold_wires gives a net one type for all its paths, so a net of mixed
+# types could not take back its own
+set other [expr {[llength $types] - [dict get $counts ROUTED] - [dict get $counts FIXED]}]
+if {$other} {
+    error "eco: $other nets with wire types other than all ROUTED or all FIXED"
+}
+
 } elseif {$step eq "route"} {
 
 # ----------------------------------------------------------------------
 # Routing of the changed nets
 # ----------------------------------------------------------------------
 
-read_db $out/eco_place.odb
+# The nets that this attempt does not clear come with FIXED wiring
+read_db $out/eco_hold.odb
 set block [ord::get_db_block]
 set_routing_layers -signal M2-M7 -clock M5-M7
-
-# Listed nets, the nets of the placed cells and the nets cleared after
-# DRT-1231 on earlier attempts
-set touched [dict create]
-set unknown {}
-if {$round == 1} {
-    set listed [read_names $::env(ECO_NETS)]
-} else {
-    set listed [read_names $repair_nets]
-}
-foreach name [concat $listed [read_names $cleared_nets]] {
-    set net [$block findNet $name]
-    if {$net eq "NULL"} {
-        lappend unknown $name
-    } elseif {[$net getSigType] ni {POWER GROUND}} {
-        dict set touched $name $net
-    }
-}
-if {[llength $unknown] && $round == 1} {
-    error "eco: [llength $unknown] listed nets not found, first [lindex $unknown 0]"
-}
-foreach name [read_names $place_cells] {
-    foreach net_name [signal_nets [$block findInst $name]] {
-        dict set touched $net_name [$block findNet $net_name]
-    }
-}
+lassign [route_targets $block $round] touched unknown
 set trunk_names {}
 foreach net [trunk_nets] {
     if {[dict exists $touched [$net getName]]} {
@@ -559,6 +760,34 @@ puts "eco: router markers left $markers"
 puts "eco: trunk pieces off M5 to M7 before the routing $pieces_before, after $pieces_after"
 if {$markers > 0} {
     save_stage eco_route_markers
+
+    # A held net in a marker is cleared on the next attempt, as after
+    # DRT-1231, since the router cannot move a FIXED wire out of the way.
+    # The reports of every fifth iteration count too, because a new wire
+    # pinched between two held ones swaps its marker from one to the other.
+    set held [dict create]
+    foreach name [read_names $held_nets] {
+        dict set held $name 1
+    }
+    set blocking [dict create]
+    set marker_list {}
+    foreach report [lsort [glob -nocomplain $drc_report*]] {
+        lappend marker_list {*}[router_markers $report]
+    }
+    foreach marker $marker_list {
+        lassign $marker layer x0 y0 x1 y1 marker_nets
+        foreach name $marker_nets {
+            if {[dict exists $held $name] && ![dict exists $blocking $name]} {
+                dict set blocking $name 1
+                puts [format "eco: held net %s in a marker on %s at %.3f %.3f, cleared for the next attempt" \
+                    $name $layer [microns $x0] [microns $y0]]
+            }
+        }
+    }
+    if {[dict size $blocking]} {
+        write_names $cleared_nets [dict keys $blocking] a
+        exit $stop_code
+    }
     error "eco: $markers router markers left (database kept as eco_route_markers.odb)"
 }
 if {$pieces_after > $pieces_before} {

@@ -5,15 +5,19 @@
 
 set -euo pipefail
 
-if [ $# -ne 1 ]; then
-  echo "usage: eco/synth.sh BUILD_DIR" >&2
+if [ $# -ne 2 ]; then
+  echo "usage: eco/synth.sh BUILD_DIR SOURCE_DIR" >&2
   exit 2
 fi
 
 root=$(cd "$(dirname "${BASH_SOURCE[0]}")/.." && pwd)
 mkdir -p "$1"
 build=$(cd "$1" && pwd)
-src=$build/src
+if [ ! -f "$2/design.json" ]; then
+  echo "synth.sh: no patched source copy in $2 (eco/apply.sh)" >&2
+  exit 1
+fi
+src=$(cd "$2" && pwd)
 work=$build/orfs
 log=$build/1_synth.log
 result=$work/results/asap7/huanuco_irt/base
@@ -30,10 +34,6 @@ threads=2
 # ----------------------------------------------------------------------
 # Patched sources
 # ----------------------------------------------------------------------
-
-if [ ! -d "$src" ]; then
-  "$root/eco/apply.sh" "$build"
-fi
 
 # config.mk finds the RTL beside its own folder, so a copy under src reads
 # the patched files. synth.sdc still sources the base constraints.

@@ -9,15 +9,16 @@ include  = ["signoff/huanuco_irt.limits.toml", "signoff/bumps.toml"]
 design   = "eco/design.json"
 patience = 4
 
-# The start is the release run's build folder (-D build=NAME); the
-# change order's stages write build/eco1
+# The start is the release run's build folder (-D build=NAME), and the
+# change order's stages write build/NAME/eco1. The design file names
+# the patched sources in build/eco1_src, which serve every build folder.
 [vars]
 build = "flow"
 
 [files]
-synth = "build/eco1/1_synth.v"
-odb   = "build/eco1/final.odb"
-gds   = "build/eco1/final.gds"
+synth = "build/$build/eco1/1_synth.v"
+odb   = "build/$build/eco1/final.odb"
+gds   = "build/$build/eco1/final.gds"
 
 # ----------------------------------------------------------------------
 # Modes
@@ -170,8 +171,8 @@ max    = 26
 
 [[rebuilt]]
 committed = "views/eco1/huanuco_irt.lef"
-built     = "build/eco1/views/huanuco_irt.lef"
+built     = "build/$build/eco1/views/huanuco_irt.lef"
 
 [[rebuilt]]
 committed = "views/eco1/huanuco_irt_*.lib"
-built     = "build/eco1/views/huanuco_irt_*.lib"
+built     = "build/$build/eco1/views/huanuco_irt_*.lib"
