@@ -21,6 +21,7 @@ set repair_cells  $out/eco_repair_cells.txt
 set repair_nets   $out/eco_repair_nets.txt
 set timing_table  $out/eco_timing.txt
 set held_nets     $out/eco_hold_nets.txt
+set covered_nets  $out/eco_covered_nets.txt
 set wire_types    $out/eco_wire_types.txt
 set wire_report   $out/eco_wire_changes.txt
 
@@ -74,7 +75,7 @@ file mkdir $logs
 file copy -force $script $out/eco_physical.tcl
 set script $out/eco_physical.tcl
 file delete -force $out/eco_repair.odb $repair_cells $repair_nets $cleared_nets $timing_table \
-    $held_nets $wire_types $wire_report
+    $held_nets $wire_types $wire_report $covered_nets
 set main_log [open $out/eco_physical.log w]
 set runtimes {}
 
@@ -184,8 +185,17 @@ proc runtime_table {} {
 # release 1.4). The held nets then take back the ROUTED type, while a
 # net that was FIXED before the route stays FIXED.
 proc route_round {round} {
-    global stop_code cleared_nets held_nets out root rerouted_nets routed_total
-    file delete -force $cleared_nets
+    global stop_code cleared_nets held_nets out root rerouted_nets routed_total place_cells covered_nets
+    file delete -force $cleared_nets $covered_nets
+
+    # Nets whose lower metal crosses a placed cell's pins or obstructions
+    # are cleared, since held they would short the cell (run 19)
+    if {[llength [read_names $place_cells]]} {
+        if {[run_python covered_r$round $root/eco/covered_nets.py \
+                 [list $out/eco_place.odb $place_cells $covered_nets]]} {
+            stop "covered_nets failed on $out/eco_place.odb"
+        }
+    }
 
     # Nets named by an earlier run's markers are cleared from the first
     # attempt, to spare an attempt that is known to end on them
@@ -432,7 +442,7 @@ proc stopped_nets {text} {
 # Nets the route step clears: the listed nets, the nets of the placed
 # cells and the nets cleared after DRT-1231 on earlier attempts
 proc route_targets {block round} {
-    global repair_nets cleared_nets place_cells
+    global repair_nets cleared_nets place_cells covered_nets
     set touched [dict create]
     set unknown {}
     if {$round == 1} {
@@ -440,7 +450,7 @@ proc route_targets {block round} {
     } else {
         set listed [read_names $repair_nets]
     }
-    foreach name [concat $listed [read_names $cleared_nets]] {
+    foreach name [concat $listed [read_names $cleared_nets] [read_names $covered_nets]] {
         set net [$block findNet $name]
         if {$net eq "NULL"} {
             lappend unknown $name
