@@ -454,3 +454,79 @@ models are committed. RV-35 is closed for the trunk (``trunk_wires``
 passes, its failure case fails a shifted ``clk``; DRT-1231 did not
 occur), while the router moved 8 neighbouring signal nets, so the
 goal ``nets_rerouted`` reads 34 against 26 and stays open.
+
+10 Findings from the review of what landed through release 1.4
+==============================================================
+
+What landed through ``45d49ca`` and the plan for release 1.5 were read
+against the requirements and the installed tools. The record of run 19
+(``runs/run19_release.rst``) holds the runs.
+
+===== ======== ============================================================ ============================================ ==================================
+Item  Verdict  Case                                                         Change                                       Covered by
+===== ======== ============================================================ ============================================ ==================================
+RV-38 serious  ``make signoff`` had never run end to end with the change    Run 19 is ``make signoff`` on a clean clone  Run 19's record, sections 1 and 4
+               order: release 1.4's verdicts came from run 18's build       with an empty build folder, through the
+               folder.                                                      block, its sign-off, the change order and
+                                                                            its sign-off
+RV-39 serious  The change order's detailed route moved eight nets that it   Every routed net that the change order does  Run 19's change order made again
+               did not clear, among them a clock leaf and two scan enable   not clear is held as FIXED wiring through    with ``71eda73``: 0 markers, no
+               nets (``nets_rerouted`` 34 against 26).                      its route; a held net named in a marker is   uncleared net moved
+                                                                            cleared on the next attempt                  (``wire_changes``);
+                                                                                                                         ``nets_rerouted`` 33 (open)
+RV-40 moderate The change order's estimate counted only the copied cones'   The patch stage counts every net whose pins  ``2_patch.estimate.txt`` of run 19
+               nets (13), while 23 nets had changed pins.                   it changes, by kind, and the physical stage  (26 nets by kind) and the physical
+                                                                            prints the estimate beside what it routed    stage's table beside it (30
+                                                                            and changed                                  routed, 33 changed)
+RV-41 serious  The trunk pins' connections were left to the router: 1,451   A script replaces the router's wiring below  Trial on the trunk stage's
+               of run 18's 1,469 pieces lie at the pins.                    M5 at each trunk pin by a stack of one pad a database of runs 18 and 19 (run
+                                                                            layer (``flow/stacks.py``), tried on the     19's record, section 3): 151
+                                                                            trunk stage's database                       pieces, withdrawn before the full
+                                                                                                                         route
+RV-42 moderate The full route changed trunk nets that the trunk stage had   The trunk nets are held as FIXED wiring from Run 19: 0 markers, ``trunk_wires``
+               finished (12 of 280 on run 18, 34 pieces added).             the trunk stage on; the route stage fails on between the trunk stage and the
+                                                                            an unheld trunk net                          final database PASS (0 of 280
+                                                                                                                         changed; run 18: 12), 1,435 pieces
+RV-43 serious  No site puts both pins of a tree buffer on M1 tracks, so a   V1 at the pin's centre, V2 on the nearest M3 ``stacks:`` lines of the trial:
+               search for exact alignment finds no site.                    track, every shape within the report's pad   1,345 stacks, 1,315 of them one
+                                                                                                                         pad a layer, longest M2 0.046 um
+RV-44 serious  Cells placed for their stacks are moved again by later       The stacks are written after the trunk       Trial: stacks written after the
+               legalization before the stacks are written.                  route, on the final placement of the tree;   trunk route on the final
+                                                                            no cell moves                                placement, 0 cells moved, 0 open
+                                                                                                                         pins
+RV-45 moderate A 3 nm track criterion is stricter than the report and fails Criteria from the report's pads, and stacks  Trial: ``check_drc`` 0 markers
+               by row; abutting buffers' stacks would short on shared       of different nets kept apart by the layers'  with the stacks; 92 pins left to
+               tracks.                                                      spacing                                      the router
+RV-46 moderate The clock port move rested on a misread piece: the report's  The clock port stays on M4 where it is       Run 19's rule report: first piece
+               first piece is a root cell's pin connection, not the port.                                                ``clk M4 0.141 um at 5.856
+                                                                                                                         55.728``, the root buffer's pin
+                                                                                                                         connection; port unchanged
+RV-47 moderate The change order's hold was to be tried first inside a long  The hold was tried with the change order's   Two trials on run 18 before run 19
+               clean run with no margin against its goal.                   stages alone on run 18's build folder before (``runs/eco1_hold.rst``); their
+                                                                            run 19                                       sign-off did not finish and missed
+                                                                                                                         the shorts that run 19 found
+RV-48 minor    Run 19 could be killed or redone by accident: a release run  The change order's folder follows ``BUILD``; Run 19's record: change order in
+               was killed beside other runs, and the change order's folder  the draws ran after run 19's block, two at a ``build/run19/eco1``; draws after
+               was fixed at ``build/eco1``.                                 time                                         the run, two at a time
+===== ======== ============================================================ ============================================ ==================================
+
+
+RV-40, RV-42, RV-46 and RV-48 are closed on run 19: the estimate names
+26 nets by kind before the physical stage and the stage reports what it
+routed and changed beside it, no trunk net changed between the trunk
+stage and the final database, the clock port stayed where it was and
+the report's first piece is the root buffer's pin connection, and the
+change order wrote ``build/run19/eco1``. RV-43 to RV-45 are closed for
+the trial, whose stacks fit one pad a layer at 1,315 of 1,437 pins
+with no marker and no cell moved; RV-41 stays open, since the trial
+left 151 pieces and the flow does not use it. RV-39 is closed at its
+cause: no net that the change order does not clear moves, and the
+nets that must move because a new cell lies under their wires are
+cleared by name, while the goal ``nets_rerouted`` reads 33 against 26
+and stays open. RV-47 is closed with a finding of its own: the trials
+on run 18 passed the stage's own comparison but their sign-off did not
+finish, so the shorts between held wires and the new registers were
+first seen on run 19. RV-38 stays open: run 19's clean ``make signoff``
+signed the block off after its views were renewed, but its change order
+failed sign-off, and the change order of release 1.5 was made again on
+run 19's build folder with the fix.

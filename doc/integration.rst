@@ -15,10 +15,12 @@ accelerator places four times. It runs at 1.0 GHz at the slow corner
 (SS, 0.63 V, 100 C), takes events from the feed decoder on its south edge
 and is controlled over an AXI4-Lite port on its west edge. Its behaviour
 at the ports is given in the interface manual. Every figure here comes
-from run 18, the run of release 1.3, unless its table names another
-source. Sign-off of run 18 on the release commit reads SIGNOFF PASS
-(28 checks passed), and SIGNOFF PASS (29 passed) with ``--release``.
-The clock trunk rule of the own rule report stays open (README, open
+from run 19, the run of release 1.5, unless it names another run. Run
+19 repeats run 18's placement, clock tree and trunk wiring and differs
+from it in the routed signal wires only, so the tables that name run 18
+(release 1.3) stand for it within the differences given with them.
+Sign-off of run 19 on the release commit is given in the README. The
+clock trunk rule of the own rule report stays open (README, open
 items).
 
 The views handed over for each run are listed below. The abstract and the
@@ -44,23 +46,24 @@ View                         Content
 The SDC views are the project's constraints with every search resolved.
 Their port delays refer to the clock pin of the register nearest the mean
 clock arrival at both corners, so they apply to this layout only. The rule
-report of run 18 passes the padding and reserved-track rules and fails the
-clock trunk rule on 1,469 pieces of trunk wire below M5, an open item.
+report of run 19 passes the padding and reserved-track rules and fails the
+clock trunk rule on 1,435 pieces of trunk wire below M5 (run 18: 1,469),
+an open item.
 The report reads the rule as the requirements word it and admits below
 M5 only the via stack of a pin. Read that way, the final database of run
 15 holds 1,546 pieces (159 under the older reading).
 
-Release 1.4 is the same layout with one change order, which defines
+Release 1.4 is release 1.3's layout with one change order, which defines
 alert reason bit 3 (``alert_data[3]``). The bit is set in the alert of
 an add that is a refill by a same-size add, and clear in every other
 alert. Bit 0 still marks a refill of either kind, so a refill by an
 execute reads bit 0 set and bit 3 clear, and an error alert keeps bits
 3 to 0 clear. Up to release 1.3 the bit reads 0. The outline, pins,
 ports, latency and throughput are unchanged. Its abstract and timing
-models are kept in ``views/eco1/``. The abstract equals release 1.3's,
-and the models differ from release 1.3's by small amounts. Its other
-figures are within 0.2 ps and 0.1% of those below (change order record
-in ``runs/eco1_release.rst``).
+models are kept in ``views/eco1/``. Release 1.5 carries the same change
+order on run 19's layout, with its own abstract and models in
+``views/eco1/`` (record of run 19, section 4); its figures against the
+block's are in that record, section 5.
 
 2 Outline and orientation
 =========================
@@ -212,21 +215,21 @@ VSS     50, 100, 150, 200    50, 100        8       160
 ======= ==================== ============== ======= ============
 
 The block's share of the chip's static drop limit and the drop measured
-on run 18 are given below. Drop and power are measured at TT (0.70 V) on
+on run 19 are given below. Drop and power are measured at TT (0.70 V) on
 the workload, with each order bank at its budgeted 3 mW and each level
 file at 2 mW, so both are estimates. The drop is sign-off's analysis with
 ideal sources at the feed points above, read per pin by the own drop map
 (``scripts/ir_map``); the chip's own grid and bumps come on top.
 
 =================================== ============ ==========================================
-Figure                              Limit        Run 18
+Figure                              Limit        Run 19
 =================================== ============ ==========================================
 Static drop on VDD                  2.5%         1.68% (11.8 mV), level file 1 clock buffer
 Static drop on VSS                  2.5%         1.10% (7.7 mV), level file 3
 Power on the workload at TT         none         63.2 mW
 =================================== ============ ==========================================
 
-Sign-off's ``ir`` check passes on run 18, so the block takes about 1.7
+Sign-off's ``ir`` check passes on run 19, so the block takes about 1.7
 points of the chip's 2.5% and leaves about 0.8 points to the chip's grid.
 
 6 Clocks
@@ -243,7 +246,7 @@ chip clocks the decoder's registers and the AXI master's registers at the
 time of the block's port registers, that is, later than the ``clk`` pin by
 the insertion delays below.
 
-The insertion delay at the port registers of run 18, midway between the
+The insertion delay at the port registers of run 19, midway between the
 early and late arrival with the sign-off derates, is given below (own
 port skew report).
 
@@ -251,17 +254,17 @@ port skew report).
 Corner Registers    Clock     Count      Min ps  Mean ps Max ps  Spread
 ====== ============ ========= ========== ======= ======= ======= =======
 SS     event input  clk_core  102        314.6   333.2   359.8   45.3
-SS     alert output clk_core  573        310.6   324.4   340.5   29.9
-SS     AXI          clk_ctrl  96         345.8   379.7   386.2   40.4
+SS     alert output clk_core  573        310.6   324.4   340.6   29.9
+SS     AXI          clk_ctrl  96         345.9   379.8   386.3   40.4
 FF     event input  clk_core  102        204.6   216.6   236.3   31.7
 FF     alert output clk_core  573        200.9   210.7   221.6   20.7
-FF     AXI          clk_ctrl  96         211.1   232.9   237.7   26.6
+FF     AXI          clk_ctrl  96         211.2   233.0   237.8   26.6
 ====== ============ ========= ========== ======= ======= ======= =======
 
 Sign-off measures each port register against the mean arrival over all
 registers of its clock (333.9 ps for ``clk_core`` at SS) and bounds the
-difference at 50 ps. On run 18 the worst of its 702 port registers lies
-25.94 ps after that mean (``u_ingress/ingress_level[0]``); the tree stage
+difference at 50 ps. On run 19 the worst of its 702 port registers lies
+25.98 ps after that mean (``u_ingress/ingress_level[0]``); the tree stage
 balances the free clock branch, on which every port register sits,
 against the gated ones (implementation plan, section 2).
 
@@ -368,7 +371,9 @@ has no model.
 
 A few arcs of run 18 are given below, outputs at 10 fF. They agree with
 the block's own timing under the same conditions within 0.6 ps at every
-corner (views flow's arc reports of run 18, model conditions).
+corner (views flow's arc reports of run 18, model conditions). Release
+1.5's models come from run 19, whose tables differ from release 1.3's,
+so the figures below are release 1.3's and were not measured again.
 
 ================================= ======== ======== ========
 Arc                               SS ps    TT ps    FF ps
@@ -400,8 +405,8 @@ Output            SS ps    TT ps    FF ps
 No path from an input or to an output passes through a memory at any
 corner, so no figure of the timing models rests on the memories'
 typical-only views. The block's internal timing does, and its sign-off
-slack on run 18 of +11.2 ps for setup (shift mode at SS, +11.4 ps in the
-functional mode) and +8.0 ps for hold (FF) is an estimate. The kit's
+slack on run 19 of +11.2 ps for setup (functional mode at SS, +13.5 ps in
+shift mode) and +7.6 ps for hold (functional mode at FF) is an estimate. The kit's
 extraction rules hold a single model, so the three corners share one
 SPEF and the split into maximum and minimum RC of the implementation
 plan, section 8, does not exist in the views.

@@ -522,16 +522,25 @@ points alone left router markers that stopped the full route on run
 16), and then routes every other net around those wires in a
 session of its own, since in the same session the router runs on the
 design that it read for the trunk and the route slowed over tenfold.
-The edits that touched trunk nets in the change order up to run 15 (wide
+Between the two, a hold step writes the trunk nets' wiring again as
+FIXED (``flow/hold_wires.py``), which the detailed router neither rips
+up nor routes again, and the full route fails on a trunk net that is
+not held. The trunk stays FIXED to the end, so the hold repair's route
+and the change order keep it too, and the own checks compare every
+trunk net's wires on the final database with the trunk stage's. The
+edits that touched trunk nets in the change order up to run 15 (wide
 clock buffers upsized, memory pins moved off leaf nets) are made at the
-tree stage, and the change order of run 18 routed no trunk net again.
-The rule report admits below M5 only a pin's via stack: the vias, and
-lower metal on a via no longer than the layer's minimum-area pad (0.041
-to 0.105 um). On run 18 the trunk stage left 1,435 pieces, all at the
-pins, where the tracks of M2 to M5 do not line up and the stack's links
-and landings run below M5, and the full route added 34, of them 18 away
-from the pins on seven trunk nets that it ripped up and routed again.
-The rule is not met (1,469 pieces on run 18).
+tree stage, and the change orders of runs 18 and 19 routed no trunk net
+again. The rule report admits below M5 only a pin's via stack: the
+vias, and lower metal on a via no longer than the layer's minimum-area
+pad (0.041 to 0.105 um). The trunk stage leaves 1,435 pieces, all at
+the pins, where the tracks of M2 to M5 do not line up and the router's
+connection from a pin to M5 steps along M2 to M4. On run 18 the full
+route added 34 more, and on run 19, with the trunk held, none. Stacks
+written by script in place of the router's connection (``make
+trunk-stacks-trial``) leave 151 pieces on the trunk stage's database and
+are not part of the flow (record of run 19, section 3). The rule is not
+met (1,435 pieces on run 19).
 
 11 RTL freeze
 =============

@@ -43,6 +43,8 @@ Run   RTL       Stage    WNS ps   Hold ps    Overflow  DRC             Area um2 
 17    47a561e   final    +6.4     +8.1       0         pass            7,020.2    `run18_release.rst`
 18    47a561e   final    +11.2    +8.0       0         pass            7,015.4    `run18_release.rst`
 e1    patched   final    +11.2    +8.0       0         pass            7,016.7    `eco1_release.rst`
+19    47a561e   final    +11.2    +7.6       0         pass            7,015.4    `run19_release.rst`
+e2    patched   final    +11.7    +7.6       0         pass            7,016.7    `run19_release.rst`
 ===== ========= ======== ======== ========== ========= =============== ========== =========================
 
 RTL "a" is the first complete RTL at ``RANK_DEPTH`` 48 (42,314 cells and
@@ -63,13 +65,17 @@ off as a trial and not as a release run. Runs 17 (``566a28a``) and 18
 1.3, and its worst setup is in the shift mode (func +11.4 ps). Row e1
 is the alert reason change order on run 18's final database (release
 1.4), with the patch ``eco/alert_refill_add.patch`` applied to a copy
-of the RTL.
+of the RTL. Run 19 (``1e4bf41``) is the clean run of release 1.5, with the trunk
+held through the full route; its worst setup is in the functional mode
+(shift +13.5 ps). Row e2 is the change order on run 19's final database,
+made again on run 19's folder after the clean run's own change order
+failed sign-off on shorts (``71eda73``).
 
 2 Stage times
 =============
 
 The stage times of run 18 on 8 threads are given below (run record,
-section 1).
+section 1). Run 19's, with the trunk hold step, are in its record.
 
 =========== ======== ============================================
 Stage       Time     Content

@@ -213,7 +213,7 @@ Figure                      Release 1.4   First trial    Second trial
 cells added, removed, moved 8, 3, 0       8, 3, 0        8, 3, 0
 nets cleared and routed     23            23             25
 nets held FIXED             none          55,363         55,361
-router markers left        0             1 (M3 short)   0
+router markers left         0             1 (M3 short)   0
 nets with other wiring      34            26             28
 of them not cleared         8             0              0
 setup, func SS              +11.6 ps      (not reached)  +11.7 ps
@@ -262,3 +262,18 @@ not checked:
   input has shown,
 - a start database with FIXED trunk nets, whose types the stage keeps,
 - the route's memory, which reached 11.0 GB against the 8 GB allowed.
+
+7 Outcome on run 19
+===================
+
+The trials' sign-off did not finish. On run 19 the stage ran with the
+automatic retry and with the trunk nets FIXED in the start database,
+and its sign-off found what the trials had not: seven nets held as
+FIXED had M2 wires across the pins and obstructions of the new
+registers, which the router does not mark between two fixed shapes, so
+sign-off's ``routing`` and ``lvs`` checks failed on shorts. The stage
+now clears every net whose M1 or M2 metal lies within spacing of a
+placed cell's shapes (``eco/covered_nets.py``). These are the nets that
+release 1.4's router moved, all but ``count_alert``, so the holding of
+section 1 does not lower ``nets_rerouted`` by itself: run 19's change
+order reads 33. The record of run 19, section 4, holds the lines.

@@ -8,14 +8,14 @@ huanuco_irt,die_area_um2,24748.7
 huanuco_irt,die_aspect,2
 huanuco_irt,excepted_endpoints,8
 huanuco_irt,exceptions,12
-huanuco_irt,hold_slack_ns,0.00802
+huanuco_irt,hold_slack_ns,0.007583
 huanuco_irt,max_delays_ns,0.5
 huanuco_irt,period_ns,1
-huanuco_irt,power_mw,63.1977
-huanuco_irt,setup_slack_ns,0.011222
+huanuco_irt,power_mw,63.1974
+huanuco_irt,setup_slack_ns,0.011211
 huanuco_irt,synth_cells,43363
 huanuco_irt,timed_endpoints,30588
-huanuco_irt,wire_length_um,428112
+huanuco_irt,wire_length_um,428107
 huanuco_irt_eco1,bench_cycles,28981
 huanuco_irt_eco1,bench_events_per_kcycle,500
 huanuco_irt_eco1,bench_latency_cycles,8
@@ -25,11 +25,11 @@ huanuco_irt_eco1,die_area_um2,24748.7
 huanuco_irt_eco1,die_aspect,2
 huanuco_irt_eco1,excepted_endpoints,8
 huanuco_irt_eco1,exceptions,12
-huanuco_irt_eco1,hold_slack_ns,0.00802
+huanuco_irt_eco1,hold_slack_ns,0.007583
 huanuco_irt_eco1,max_delays_ns,0.5
 huanuco_irt_eco1,period_ns,1
-huanuco_irt_eco1,power_mw,63.2037
-huanuco_irt_eco1,setup_slack_ns,0.011215
+huanuco_irt_eco1,power_mw,63.2031
+huanuco_irt_eco1,setup_slack_ns,0.011667
 huanuco_irt_eco1,synth_cells,43368
 huanuco_irt_eco1,timed_endpoints,30600
-huanuco_irt_eco1,wire_length_um,428187
+huanuco_irt_eco1,wire_length_um,428184

@@ -8,61 +8,66 @@ infers each order's hidden quantity, ranks the 48 largest reserves and
 returns alerts to the decoder. It is a hard macro in the ASAP7 kit at
 1.0 GHz (SS, 0.63 V, 100 C), placed four times in the accelerator.
 
-![Run 18: outline, the eight macros (blue), placed cells (grey) and the M9 straps (VDD red, VSS green)](runs/run18_layout.png)
+![Run 19: outline, the eight macros (blue), placed cells (grey) and the M9 straps (VDD red, VSS green)](runs/run19_layout.png)
 
 ## Status
 
-The RTL is frozen at commit `47a561e`. Release 1.3, made from run 18
-(flow `d17ca23`, release commit `e7acaab`), is the current signed-off
-release. Release 1.4 (`a8a7834`) adds alert reason bit 3 as a change
-order on release 1.3's layout and reads SIGNOFF OPEN, with one goal of
-the change order open (section below).
-Sign-off of run 18 on the release commit reads **SIGNOFF PASS** from
-`signoff run` (28 checks passed) and from `signoff run --release` (29
-passed). By the requirements' measure the job is not done: they count
-it done only when the block signs off with all three manufacturability
-rules met, and the clock trunk rule is not met. Cell padding and the
-reserved M7 tracks pass; the own rule report, reading the trunk rule as
-the requirements word it, finds 1,469 pieces of trunk wire below M5 on
-run 18's final database. The further DRC draws on run 18's GDS found no
-rule broken, but the windows that all draws have checked are short of
-the 90% aimed at.
+The RTL is frozen at commit `47a561e`. Release 1.5 (release commit
+`a28697f`) is made from run 19, a clean run of flow `1e4bf41` by
+`make signoff` that built the block and then the alert reason change
+order, and is the current release. For the block, sign-off on the
+release commit reads **SIGNOFF PASS** (28 checks passed) from `signoff run` and **SIGNOFF PASS** (29 passed)
+from `signoff run --release`, so the block is signed off. The change
+order's configuration reads SIGNOFF OPEN (28 passed) and SIGNOFF FAIL (29 passed) with `--release`: its goal of at most 26
+rerouted nets is not met (33). The change order in release 1.5 was made
+again on run 19's build folder after the clean run's own change order
+failed sign-off on shorts between held wires and the new registers
+(fixed in `71eda73`), so release 1.5 does not come from one clean
+`make signoff` for both configurations.
 
-Run 18 was built from a clean clone of `d17ca23` with an empty build
-folder on 8 threads by `make signoff`, as was run 17 from `566a28a`,
-which read SIGNOFF FAIL only because the committed views were release
-1.2's. Run 18 adds a tree stage fix for the memory clocks that brings
-setup at func SS from +6.42 ps (run 17) to +11.41 ps. The record is
-`runs/run18_release.rst`. Figures below come from run 18 and flow
-`d17ca23` (release commit `e7acaab`) unless the row says otherwise.
+Of the three manufacturability rules, cell padding and the reserved M7
+tracks are met, and the clock trunk rule is not: the own rule report,
+reading it as the requirements word it, finds 1,435 pieces of trunk
+wire below M5 on run 19's final database, all of them at trunk pins.
+By the requirements' measure the job is therefore not done. The further
+DRC draws on run 19's GDS found no rule broken, but the windows that
+the draws have checked are short of the 90% aimed at.
+
+Run 19 holds the clock trunk nets as FIXED wiring from the trunk stage
+on, so the full route and the change orders leave every trunk wire as
+the trunk stage drew it (run 18's full route changed 12 trunk nets and
+added 34 pieces). The change order holds every net it does not clear in
+the same way. The record is `runs/run19_release.rst`. Figures below
+come from run 19 and flow `1e4bf41` (release commit `a28697f`) unless
+the row says otherwise.
 
 | Target                        | Limit                  | Measured                          | Run, commit         |
 |-------------------------------|------------------------|-----------------------------------|---------------------|
-| Sustained event rate          | 500 per 1,000 cycles   | 500                               | 18, `d17ca23`       |
-| Latency, accepted to alert    | at most 11 cycles      | 8                                 | 18, `d17ca23`       |
-| Setup, every mode and corner  | slack >= 0             | +11.2 ps (shift, SS); func SS +11.4 ps | 18, `d17ca23`  |
-| Hold, every mode and corner   | slack >= 0             | +8.0 ps (func and shift, FF)      | 18, `d17ca23`       |
-| Clock-pin slew at TT          | at most 60 ps          | 21.6 ps                           | 18, `d17ca23`       |
-| Port register skew            | within 50 ps of mean   | 25.94 ps at SS, 0 of 702 over     | 18, `d17ca23`       |
-| Slew at cell pins             | Liberty's 320 ps       | pass, worst 282 ps                | 18, `d17ca23`       |
-| Static IR drop                | at most 2.5% a rail    | 1.68% VDD, 1.10% VSS (estimate)   | 18, `d17ca23`       |
-| Power on the workload at TT   | none                   | 63.2 mW (estimate)                | 18, `d17ca23`       |
-| Routing, LVS                  | clean                  | pass                              | 18, `d17ca23`       |
-| DRC                           | clean                  | pass; 5 further draws pass (135 windows) | 18, `d17ca23` |
-| Final netlist against RTL     | equal                  | pass                              | 18, `d17ca23`       |
-| Outline                       | 24,748.0 to 24,749.4 um2, 2:1 | 24,749 um2, 2.000          | 18, `d17ca23`       |
-| Coverage, lines and branches  | 90%                    | 100%: 455 of 455, 196 of 196      | 18, `d17ca23`       |
-| Mutants caught                | 85% and 70%            | 100%: 30 of 30, 20 of 20 (control) | 18, `d17ca23`      |
-| Rule: cell padding            | every listed cell      | pass                              | 18, `d17ca23`       |
-| Rule: reserved M7 tracks      | one in four free       | pass                              | 18, `d17ca23`       |
-| Rule: clock trunk on M5 to M7 | only pin vias below M5 | 1,469 pieces (open)               | 18, `d17ca23`       |
+| Sustained event rate          | 500 per 1,000 cycles   | 500                               | 19, `1e4bf41`       |
+| Latency, accepted to alert    | at most 11 cycles      | 8                                 | 19, `1e4bf41`       |
+| Setup, every mode and corner  | slack >= 0             | +11.2 ps (func, SS); shift SS +13.5 ps | 19, `1e4bf41`  |
+| Hold, every mode and corner   | slack >= 0             | +7.6 ps (func, FF); shift FF +8.0 ps | 19, `1e4bf41`    |
+| Clock-pin slew at TT          | at most 60 ps          | 21.5 ps                           | 19, `1e4bf41`       |
+| Port register skew            | within 50 ps of mean   | 25.98 ps at SS, 0 of 702 over     | 19, `1e4bf41`       |
+| Slew at cell pins             | Liberty's 320 ps       | pass, worst 282 ps                | 19, `1e4bf41`       |
+| Static IR drop                | at most 2.5% a rail    | 1.68% VDD, 1.10% VSS (estimate)   | 19, `1e4bf41`       |
+| Power on the workload at TT   | none                   | 63.2 mW (estimate)                | 19, `1e4bf41`       |
+| Routing, LVS                  | clean                  | pass                              | 19, `1e4bf41`       |
+| DRC                           | clean                  | pass; 5 further draws pass (140 windows) | 19, `1e4bf41`       |
+| Final netlist against RTL     | equal                  | pass                              | 19, `1e4bf41`       |
+| Outline                       | 24,748.0 to 24,749.4 um2, 2:1 | 24,749 um2, 2.000          | 19, `1e4bf41`       |
+| Coverage, lines and branches  | 90%                    | 100%: 455 of 455, 196 of 196      | 19, `1e4bf41`       |
+| Mutants caught                | 85% and 70%            | 100%: 30 of 30, 20 of 20 (control) | 19, `1e4bf41`       |
+| Rule: cell padding            | every listed cell      | pass                              | 19, `1e4bf41`       |
+| Rule: reserved M7 tracks      | one in four free       | pass                              | 19, `1e4bf41`       |
+| Rule: clock trunk on M5 to M7 | only pin vias below M5 | 1,435 pieces (open)               | 19, `1e4bf41`       |
 
 Figures that involve the memories rest on their typical-only timing
 views and their budgeted power, and are estimates. The specification's
 `cells = 100000` is a ceiling at twice the planned 50,000 instances;
 `make ci` holds the synthesized netlist to a tighter bar of 75,000.
-Sign-off reads 54,682 placed cells on run 18 at 59.5% of the core,
-7,015.4 um2 of cell area and 428,112 um of wire.
+Sign-off reads 54,682 placed cells on run 19 at 59.5% of the core,
+7,015.4 um2 of cell area and 428,107 um of wire.
 
 ## Open items
 
@@ -71,32 +76,68 @@ Each open item stands in `signoff/pending`.
 - The clock trunk rule of the own rule report, which admits below M5
   only a pin's via stack: the vias, and lower metal on a via no longer
   than the layer's minimum-area pad (0.041 um on M1, 0.047 um on M2 and
-  M3, 0.105 um on M4), with the router's patches read. Run 18's final
-  database holds 1,469 pieces under that reading. 1,451 lie within 0.3
-  um of a trunk pin (M2 408, M3 657, M4 386): links and landings of a
-  pin's via stack where the tracks of M2 to M5 do not line up, which
-  the trunk stage leaves. The other 18 (M2 2, M3 7, M4 9) are wires of
-  seven trunk nets that the full route ripped up and routed again
-  below M5. The change order routed no trunk net. Nine attempts and
-  the best figure of each are listed in the record of run 18, section
-  3. Until this rule is met the job is not done by the requirements'
-  measure, whatever sign-off reads.
+  M3, 0.105 um on M4), with the router's patches read. Run 19's final
+  database holds 1,435 pieces under that reading (M2 399, M3 655, M4
+  381), every one at a trunk pin: links and landings of the router's
+  connection from a pin up to M5 where the tracks of M2 to M5 do not
+  line up. The trunk stage leaves them, and with the trunk held the
+  full route and the change order add none. A tenth attempt replaced
+  the router's connection at each trunk pin by a scripted via stack
+  (`make trunk-stacks-trial`): 151 pieces on the trunk stage's
+  database, with 92 pins left to the router, short of the bar for a
+  full route, so the flow does not use it. The attempts and their best
+  figures are in the record of run 19, section 3. Until this rule is
+  met the job is not done by the requirements' measure, whatever
+  sign-off reads.
 - DRC window coverage: sign-off's deck checks 56 of the die's 276
   windows a draw. Sign-off's draw and five further draws (`--seed`)
-  on run 18's GDS pass and checked 135 distinct windows (48.9%);
-  together with the 26 draws on run 15's GDS, 199 windows (72.1%) have
-  been checked on one layout or the other, short of the 90% aimed at.
-  The draws favour windows with standard cells, and those over the
-  memories and along the east and west edges come up rarely or never.
-- The change order's goal `nets_rerouted` (release 1.4): 34 nets
-  against 26. It routed the 23 nets whose pins changed, 3 nets went
-  with its removed cells, and the detailed router moved 8 neighbouring
-  nets that it had not cleared. No trunk net moved.
-- Release 1.4 was recorded on run 18's build folder, not from one
-  `make signoff` of a clean checkout that builds the block and then the
-  change order.
+  on run 19's GDS pass and checked 140 distinct windows (50.7%); with
+  run 18's six draws, 151 (54.7%). Run 15's 26 draws, which with run
+  18's had reached 199 windows (72.1%), are no longer on the machine
+  and were not counted with run 19's. The draws favour windows with
+  standard cells, and those over the memories and along the east and
+  west edges come up rarely or never, so the 90% aimed at is not
+  reached.
+- The change order's goal `nets_rerouted`: 33 nets against 26 on run
+  19 (release 1.4: 34). The change order now routes only the nets it
+  clears and holds every other net: the 23 nets whose pins change, the
+  3 nets of its removed cells, and 7 nets whose M2 wires cross the pins
+  or obstructions of the new registers where they are placed, which
+  must move. Placing the new cells where no wire crosses them was not
+  tried.
+- Release 1.5's change order was made again on run 19's build folder
+  after the clean run's own change order failed sign-off (shorts
+  between held wires and the new registers); no second clean run of
+  the whole path followed the fix.
 - The block was analyzed alone. The four copies at the top and their
   shared bump map were not.
+
+## Release 1.5: run 19
+
+Release 1.5 is commit `a28697f`. It commits the timing models of the
+block and the abstract and timing models of the alert reason change
+order that run 19 built (the block's abstract is unchanged), and
+changes no input of any stage. Run 19 was `make signoff
+BUILD=$PWD/build/run19` on a clean clone of `1e4bf41` with an empty
+build folder and 8 threads: 101 minutes to the block's GDS (full route
+50 minutes with the trunk held), then the change order. The block's
+first sign-off read SIGNOFF FAIL only on the committed views (release
+1.3's). The change order of that run failed sign-off on 7 M2 shorts and
+3 end-of-line spacings between held nets and the new registers, which
+the router had not marked; the stage now clears the nets whose lower
+metal crosses a placed cell (`71eda73`), and the change order was made
+again on run 19's folder (19 minutes, one route attempt, 0 markers,
+33 nets rerouted, 8 cells added, 3 removed, none moved).
+
+`make signoff SIGNOFF_FLAGS=--record BUILD=$PWD/build/run19` on the
+release commit rebuilt no stage and read SIGNOFF PASS (28 checks passed) for the block and
+SIGNOFF OPEN (28 passed, the goal `nets_rerouted` open) for the change order; `signoff run --release` on each
+configuration read SIGNOFF PASS (29 passed) for the block and SIGNOFF FAIL (29 passed, `goals` failed) for the change order, since a release allows no open item.
+
+| Release | Commit    | Run | Configuration           | `signoff run`               | `signoff run --release`     |
+|---------|-----------|-----|-------------------------|-----------------------------|-----------------------------|
+| 1.5     | `a28697f` | 19  | `huanuco_irt.toml`      | SIGNOFF PASS, 28 passed | SIGNOFF PASS, 29 passed |
+| 1.5     | `a28697f` | 19  | `huanuco_irt_eco1.toml` | SIGNOFF OPEN, 28 passed; goals open | SIGNOFF FAIL, 29 passed; goals |
 
 ## Release 1.4: alert reason bit 3 as a change order
 
@@ -105,9 +146,9 @@ refill by a same-size add (bit 0 stays set for either kind of refill),
 made late as a change order on release 1.3's routed database. The
 frozen RTL, bench and flow stay as they are, so `make` rebuilds release
 1.3's database. The RTL, model, bench and manual change as one patch
-(`eco/alert_refill_add.patch`, applied to a copy in `build/eco1/src`),
+(`eco/alert_refill_add.patch`, applied to a copy in `build/eco1_src`),
 and `make eco1 BUILD=build/NAME` runs the change order's stages on that
-build's final database: synthesis of the patched copy with the base
+build's final database, in `build/NAME/eco1`: synthesis of the patched copy with the base
 settings, the cone comparison and copy into the database, locked
 placement and routing of the changed nets only, filler, extraction and
 timing, and the stream-out. `make signoff` runs it after the block, with
@@ -195,9 +236,9 @@ spacing, both closed in 1.1, and the clock trunk rule.
 and without supply pins, SPEF, Liberty timing models at SS, TT and FF,
 the SDC of each mode and the rule report of the same database. `make
 signoff` builds them first. The abstract LEF and the three Liberty files
-are committed in `views/` (generated by `flow/views.tcl`, from run 18),
+are committed in `views/` (generated by `flow/views.tcl`, from run 19),
 and sign-off checks that they equal the rebuilt ones. The change
-order's abstract and models (release 1.4) are in `views/eco1/`, built by
+order's abstract and models (release 1.5, run 19) are in `views/eco1/`, built by
 `make eco1-views`. `doc/integration.rst` is the datasheet for placing
 the block.
 
@@ -237,8 +278,8 @@ constraints, illegal placement, open supplies), the floorplan and scan
 targets, the bump feed points against the grid, the Vt mix, the scan
 flush through every chain, the failure cases of the own checks, and
 `signoff run --early` on the placed database. `.ci/run` passed on a clean
-clone of the release commit `e7acaab` in 781 s with an empty HOME (run
-beside the change order's routing on 4 threads).
+clone of the release commit `a28697f` in 879 s with an empty HOME (run
+beside the record run and DRC draws).
 
 `make backend` continues from the placed database through the clock
 tree (with the free branch balanced against the gated ones on a global
@@ -247,15 +288,17 @@ routed database (stage `10_eco`: clock leaves, port register leaves,
 then slew and hold in each of sign-off's four scenarios, one session
 each, and the port register skew on its routed result), filler and GDS.
 The route stage routes the clock trunk alone first (stage `8_trunk`) and
-the other nets in a new session. On run 18 the whole run took 92 minutes
-to GDS on 8 threads (trunk 8 minutes, detailed route 44, change order
-21). The route and change order stages stop on
+the other nets in a new session, with the trunk nets held as FIXED
+wiring (step `8_trunk_hold`). On run 19 the whole run took 101 minutes
+to GDS on 8 threads (trunk 9 minutes, detailed route 50, change order
+22). The route and change order stages stop on
 any router marker. `make signoff` then builds the views and runs the full
 sign-off and the own checks on the result: the scan flush on the final
 netlist, the four-state reset check, the rule report, the grid pad
 check, the Vt mix, utilization, insertion and spread at the port
 registers, the drop map from the sign-off's voltages, the abstract
-failure cases and the layout picture. Neither is part of CI. Each stage of the flow has a target of
+failure cases, the comparison of every trunk net's wires between the
+trunk stage and the final database, and the layout picture. Neither is part of CI. Each stage of the flow has a target of
 its own (`synth`, `floorplan`, `pdn`, `scan`, `gplace`, `place`, `cts`,
 `route` with its steps `8_grt`, `8_trunk` and `9_route`, `eco`, `finish`, `gds`), and a stage is rebuilt only when the
 content of its inputs changes.
