@@ -58,3 +58,4 @@ ci-faults: $(BUILD)/6_place.odb
 	bash tests/cases/flow_guards.sh
 	bash tests/cases/drc_windows_bad_draws.sh
 	bash tests/cases/rule_report_trunk_jog.sh $(BUILD)/6_place.odb
+	bash tests/cases/rule_report_staggered_stack.sh $(BUILD)/6_place.odb

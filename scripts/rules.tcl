@@ -359,12 +359,70 @@ proc rule_via_landings {via x y below} {
   return $landings
 }
 
+# Touching boxes of one layer merged into groups. Boxes come as
+# {x0 y0 x1 y1 kind}, with kind landing or wire, and groups go back as
+# {x0 y0 x1 y1 landings}, ordered by x0 then y0. Boxes that meet only at
+# a corner are merged too, the stricter reading.
+proc rule_merge_boxes {boxes} {
+  set boxes [lsort -integer -index 0 $boxes]
+  set count [llength $boxes]
+  for {set index 0} {$index < $count} {incr index} {
+    set parent($index) $index
+  }
+
+  # Union of touching pairs, swept along x
+  for {set index 0} {$index < $count} {incr index} {
+    lassign [lindex $boxes $index] x0 y0 x1 y1
+    for {set other [expr {$index + 1}]} {$other < $count} {incr other} {
+      lassign [lindex $boxes $other] ox0 oy0 ox1 oy1
+      if {$ox0 > $x1} {
+        break
+      }
+      if {$oy0 > $y1 || $oy1 < $y0} {
+        continue
+      }
+      set root $index
+      while {$parent($root) != $root} {
+        set root $parent($root)
+      }
+      set other_root $other
+      while {$parent($other_root) != $other_root} {
+        set other_root $parent($other_root)
+      }
+      if {$root != $other_root} {
+        set parent([expr {max($root, $other_root)}]) [expr {min($root, $other_root)}]
+      }
+    }
+  }
+
+  # Bounding box and content of each group
+  set groups [dict create]
+  for {set index 0} {$index < $count} {incr index} {
+    set root $index
+    while {$parent($root) != $root} {
+      set root $parent($root)
+    }
+    lassign [lindex $boxes $index] x0 y0 x1 y1 kind
+    set landing [expr {$kind eq "landing"}]
+    if {[dict exists $groups $root]} {
+      lassign [dict get $groups $root] gx0 gy0 gx1 gy1 landings
+      dict set groups $root [list [expr {min($gx0, $x0)}] [expr {min($gy0, $y0)}] \
+                                  [expr {max($gx1, $x1)}] [expr {max($gy1, $y1)}] [expr {$landings + $landing}]]
+    } else {
+      dict set groups $root [list $x0 $y0 $x1 $y1 $landing]
+    }
+  }
+  lsort -integer -index 0 [lsort -integer -index 1 [dict values $groups]]
+}
+
 # A clock net that drives a clock buffer or inverter lies above the leaf
 # buffers, and its wire must stay within the given layers. Below them
 # only a pin's via stack is allowed: the vias, and lower metal that
 # overlaps a via of the net and is no longer than the layer's landing
 # pad. The pad is the minimum area over the width plus twice the largest
-# enclosure of the net's vias on that layer.
+# enclosure of the net's vias on that layer. Lower metal is measured
+# after merging, on each layer, the net's touching wires, patches and
+# via landings, so one merged piece is admitted or reported as a whole.
 proc rule_clock_trunk {clock_port low_name high_name} {
   set block [ord::get_db_block]
   set tech  [ord::get_db_tech]
@@ -450,32 +508,41 @@ proc rule_clock_trunk {clock_port low_name high_name} {
       dict lappend pad_limits [$layer getName] [format %.3f [expr {$pad / $units}]]
     }
 
+    # Wires above the layers, and lower metal by layer
+    set lower [dict create]
     foreach {kind shape} $shapes {
       if {$kind ne "wire"} {
         continue
       }
       lassign $shape layer x0 y0 x1 y1
       set level [$layer getRoutingLevel]
-      if {$level >= $low && $level <= $high} {
-        continue
+      if {$level < $low} {
+        dict lappend lower $layer [list $x0 $y0 $x1 $y1 wire]
+      } elseif {$level > $high} {
+        set length [expr {max($x1 - $x0, $y1 - $y0)}]
+        lappend offenders "[$net getName] [$layer getName] [rule_microns $length] um at [rule_microns $x0] [rule_microns $y0]"
       }
-      set length [expr {max($x1 - $x0, $y1 - $y0)}]
-      if {$level < $low && [dict exists $limits $layer] && $length <= [dict get $limits $layer]} {
-        set on_via 0
-        foreach box [dict get $landings $layer] {
-          lassign $box bx0 by0 bx1 by1
-          if {$x0 < $bx1 && $x1 > $bx0 && $y0 < $by1 && $y1 > $by0} {
-            set on_via 1
-            break
-          }
-        }
-        if {$on_via} {
+    }
+    dict for {layer boxes} $landings {
+      foreach box $boxes {
+        dict lappend lower $layer [list {*}$box landing]
+      }
+    }
+
+    # Merged pieces below the layers
+    set layers [lsort -integer -index 0 [lmap layer [dict keys $lower] {list [$layer getRoutingLevel] $layer}]]
+    foreach entry $layers {
+      set layer [lindex $entry 1]
+      foreach group [rule_merge_boxes [dict get $lower $layer]] {
+        lassign $group x0 y0 x1 y1 landing_count
+        set length [expr {max($x1 - $x0, $y1 - $y0)}]
+        if {$landing_count > 0 && [dict exists $limits $layer] && $length <= [dict get $limits $layer]} {
           incr admitted
           set longest [expr {max($longest, $length)}]
           continue
         }
+        lappend offenders "[$net getName] [$layer getName] [rule_microns $length] um at [rule_microns $x0] [rule_microns $y0]"
       }
-      lappend offenders "[$net getName] [$layer getName] [rule_microns $length] um at [rule_microns $x0] [rule_microns $y0]"
     }
   }
 

@@ -128,7 +128,8 @@ trunk_wires 0
 write_db $::env(CASE_WORK_DIR)/trunk_clean.odb
 trunk_wires 1
 write_db $::env(CASE_WORK_DIR)/trunk_jog.odb
-puts "case trunk_jog: jog at [format %.3f [expr {double($to_x - 9) / $units}]] [format %.3f [expr {double($to_y - 9) / $units}]]"
+# The piece is read merged with the via landings below it
+puts "case trunk_jog: jog at [format %.3f [expr {double($to_x - 9) / $units}]] [format %.3f [expr {double($to_y - 20) / $units}]]"
 TCL
 CASE_SOURCE=$placed_db CASE_WORK_DIR=$work \
   timeout 300 openroad -no_init -no_splash -threads 4 -exit "$work/trunk_jog.tcl" > "$work/trunk_jog.log" 2>&1
@@ -149,7 +150,7 @@ if [ $status -eq 124 ] || ! grep -q -e '^rule_report: PASS$' -e '^rule_report: F
   echo "case trunk_jog: FAIL: no verdict from the rule report on the copy without the jog"
   exit 1
 fi
-if ! grep -q '^  pass  clock_trunk    2 trunk nets on M5 to M7, 1 pin via pieces admitted below, longest 0.040 um$' <<< "$output"; then
+if ! grep -q '^  pass  clock_trunk    2 trunk nets on M5 to M7, 12 pin via pieces admitted below, longest 0.046 um$' <<< "$output"; then
   echo "case trunk_jog: FAIL: the trunk rule did not pass the copy without the jog"
   exit 1
 fi
@@ -166,7 +167,7 @@ if ! grep -q '^rule_report: FAIL ([0-9]* rules)$' <<< "$output"; then
   echo "case trunk_jog: FAIL: no verdict from the rule report on the copy with the jog"
   exit 1
 fi
-if ! grep -q "^  FAIL  clock_trunk    1 pieces of trunk off M5 to M7, first trunk_jog_middle M3 0.418 um at $jog, 1 pin via pieces admitted, longest 0.040 um$" <<< "$output"; then
+if ! grep -q "^  FAIL  clock_trunk    1 pieces of trunk off M5 to M7, first trunk_jog_middle M3 0.429 um at $jog, 11 pin via pieces admitted, longest 0.046 um$" <<< "$output"; then
   echo "case trunk_jog: FAIL: the trunk rule failed without naming the M3 jog at $jog"
   exit 1
 fi
