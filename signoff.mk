@@ -37,6 +37,7 @@ OWN_CHECKS := \
     "scripts/rule_report $(BUILD)/final.odb $(OWN_REPORTS)/rule_report.txt" \
     "scripts/trunk_wires $(BUILD)/8_trunk.odb $(BUILD)/final.odb --report $(OWN_REPORTS)/trunk_wires.txt" \
     "bash tests/cases/trunk_hold_missing.sh $(BUILD)/8_trunk.odb" \
+    "bash tests/cases/eco_trunk_changed.sh $(BUILD)/9_route.odb" \
     "scripts/grid_pads $(BUILD)/final.odb" \
     "scripts/vt_mix $(BUILD)/final.odb" \
     "scripts/utilization $(BUILD)/final.odb" \

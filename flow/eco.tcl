@@ -168,6 +168,132 @@ proc scene_slacks {corner} {
          [sta::time_sta_ui [sta::worst_slack_scene $scene min]]
 }
 
+# ----------------------------------------------------------------------
+# Held clock trunk through the route
+# ----------------------------------------------------------------------
+
+proc trunk_pieces {} {
+    llength [dict get [rule_clock_trunk clk M5 M7] offenders]
+}
+
+# Types of a wire's paths, shorts, junctions and virtual wires, from the
+# top three bits of each opcode
+proc wire_path_types {wire} {
+    set names {0 NONE 32 COVER 64 FIXED 96 ROUTED 128 NOSHIELD}
+    set types [dict create]
+    for {set index 0} {$index < [$wire length]} {incr index} {
+        set opcode [$wire getOpcode $index]
+        if {($opcode & 31) <= 2 || ($opcode & 31) == 13} {
+            set bits [expr {$opcode & 224}]
+            dict set types [expr {[dict exists $names $bits] ? [dict get $names $bits] : $bits}] 1
+        }
+    }
+    lsort [dict keys $types]
+}
+
+# A signal net whose paths are all ROUTED loses its wire, and any other
+# keeps it whole. Returns the count cleared and the kept nets by type.
+proc clear_routed_wires {block} {
+    set cleared 0
+    set kept [dict create]
+    foreach net [$block getNets] {
+        if {[$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} continue
+        set types [wire_path_types [$net getWire]]
+        if {$types eq "ROUTED"} {
+            odb::dbWire_destroy [$net getWire]
+            incr cleared
+        } else {
+            dict incr kept [join $types +]
+        }
+    }
+    list $cleared $kept
+}
+
+# Shapes of each trunk net as sorted text in microns, so that a wire
+# written again in another order is no change
+proc trunk_shapes {} {
+    set shapes [dict create]
+    foreach net [trunk_nets] {
+        set texts {}
+        foreach {kind shape} [rule_wire_shapes $net] {
+            if {$kind eq "via"} {
+                lassign $shape via x y
+                lappend texts "via [$via getName] [rule_microns $x] [rule_microns $y]"
+            } else {
+                lassign $shape layer x0 y0 x1 y1
+                lappend texts "wire [$layer getName] [rule_microns $x0] [rule_microns $y0] [rule_microns $x1] [rule_microns $y1]"
+            }
+        }
+        dict set shapes [$net getName] [lsort $texts]
+    }
+    return $shapes
+}
+
+# First shape, in sorted order, that only one side has
+proc first_shape_difference {start now} {
+    set i 0
+    set j 0
+    while {$i < [llength $start] || $j < [llength $now]} {
+        set a [lindex $start $i]
+        set b [lindex $now $j]
+        if {$i < [llength $start] && $j < [llength $now] && $a eq $b} {
+            incr i
+            incr j
+        } elseif {$j >= [llength $now] || ($i < [llength $start] && [string compare $a $b] < 0)} {
+            return "start only: $a"
+        } else {
+            return "now only: $b"
+        }
+    }
+    return ""
+}
+
+# A net that joined or left the trunk counts as changed
+proc trunk_wire_changes {start skipped} {
+    set now [trunk_shapes]
+    set compared 0
+    set left_out 0
+    set shapes 0
+    set changed {}
+    foreach name [lsort -unique [concat [dict keys $start] [dict keys $now]]] {
+        if {[dict exists $skipped $name]} {
+            incr left_out
+            continue
+        }
+        if {![dict exists $now $name]} {
+            lappend changed [list $name "no longer a trunk net"]
+            continue
+        }
+        if {![dict exists $start $name]} {
+            lappend changed [list $name "not a trunk net at the start"]
+            continue
+        }
+        set before [dict get $start $name]
+        set after  [dict get $now $name]
+        incr compared
+        incr shapes [llength $before]
+        if {$before ne $after} {
+            lappend changed [list $name "[llength $before] shapes against [llength $after], [first_shape_difference $before $after]"]
+        }
+    }
+    list $compared $left_out $shapes $changed
+}
+
+# Figures and failures of the held trunk against its start
+proc trunk_hold_check {start skipped pieces_before} {
+    lassign [trunk_wire_changes $start $skipped] compared left_out shapes changed
+    set pieces_after [trunk_pieces]
+    set failures {}
+    foreach entry $changed {
+        lappend failures "trunk net [lindex $entry 0] changed: [lindex $entry 1]"
+    }
+    if {$pieces_after > $pieces_before} {
+        lappend failures "trunk pieces off M5 to M7 rose from $pieces_before to $pieces_after"
+    }
+    dict create compared $compared left_out $left_out shapes $shapes changed [llength $changed] \
+        pieces_before $pieces_before pieces_after $pieces_after failures $failures
+}
+
 if {$step eq "extract"} {
 
 load_corner_stage $source slow
@@ -524,6 +650,7 @@ pad_cells
 set block [ord::get_db_block]
 set before [read_cell_state $before_file]
 set log [open $backend_reports/10_eco_round$round.txt a]
+set trunk_start [trunk_shapes]
 
 global_route -start_incremental
 
@@ -552,7 +679,7 @@ check_placement -verbose
 # a repair changed there. Each touched net is therefore made again, with
 # the same name, type, non-default rule and pins, inside the incremental
 # step.
-set pieces_before [llength [dict get [rule_clock_trunk clk M5 M7] offenders]]
+set pieces_before [trunk_pieces]
 set touched {}
 set changed_cells 0
 foreach inst [$block getInsts] {
@@ -620,7 +747,11 @@ if {[llength $unguided]} {
 # other wire keep their routes. An incremental route stopped twice on
 # run 08 on a pin left without an access point (DRT-1231), each time on
 # an unchanged flop beside the new cells, so that error falls back to
-# routing the whole block again from its guides.
+# routing the whole block again from its guides. The fallback clears
+# ROUTED wiring only and the trunk keeps its FIXED wires, because the
+# rule report reads the trunk stage's via stacks, and a route of the
+# trunk among the other nets loses them (run 18's full route changed 12
+# trunk nets and added 34 pieces).
 set_routing_layers -signal M2-M7 -clock M5-M7
 set touched_trunks 0
 foreach net [trunk_nets] {
@@ -640,11 +771,10 @@ if {[catch {
     if {![string match *DRT-1231* $message]} {
         error $message
     }
+    lassign [clear_routed_wires $block] cleared kept
+    set kept_text [join [lmap {types count} $kept {format "%s %d" $types $count}] {, }]
     puts $log "incremental route stopped ($message), whole block routed again"
-    foreach net [$block getNets] {
-        if {[$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} continue
-        odb::dbWire_destroy [$net getWire]
-    }
+    puts $log "fallback: ROUTED wiring cleared on $cleared nets, wiring kept on [expr {$kept_text eq "" ? "no net" : $kept_text}]"
     detailed_route \
         -output_drc $backend_reports/10_eco_drc.rpt \
         -drc_report_iter_step 5 \
@@ -665,15 +795,33 @@ puts $log "router markers left $markers"
 # wires (run 14's change order, wires put back by the wire encoder), the
 # route after it read 50,834 markers, 50,069 of them minimum area,
 # because the wires put back had lost the router's patches. The tree
-# stage now makes the edits that touched them on run 15.
-set result [rule_clock_trunk clk M5 M7]
-puts $log "trunk pieces off M5 to M7 before the round's routing $pieces_before, after [llength [dict get $result offenders]]"
+# stage now makes the edits that touched them on run 15. They are left
+# out of the shape comparison, as the change order's physical stage lets
+# its cleared nets change, and only the trunk pieces bound them.
+set trunk_check [trunk_hold_check $trunk_start $touched $pieces_before]
+set trunk_failures [dict get $trunk_check failures]
+set trunk_figures [format "trunk nets compared %d (%d shapes), left out as touched %d, wires changed %d" \
+    [dict get $trunk_check compared] [dict get $trunk_check shapes] [dict get $trunk_check left_out] \
+    [dict get $trunk_check changed]]
+puts $log "trunk pieces off M5 to M7 before the round's routing $pieces_before, after [dict get $trunk_check pieces_after]"
+puts $log $trunk_figures
+foreach line [lrange $trunk_failures 0 19] {
+    puts $log "  $line"
+}
+if {[llength $trunk_failures] > 20} {
+    puts $log "  and [expr {[llength $trunk_failures] - 20}] more"
+}
+puts "eco: $trunk_figures, trunk pieces $pieces_before before, [dict get $trunk_check pieces_after] after"
 lassign [cell_figures] cells area utilization
 puts $log [format "cells %d, area %.1f um2, utilization %.1f %%" $cells $area $utilization]
 close $log
 if {$markers > 0} {
     save_stage 10_eco_markers
     error "eco: $markers router markers left (database kept as 10_eco_markers.odb)"
+}
+if {[llength $trunk_failures]} {
+    save_stage 10_eco_trunk
+    error "eco: held trunk not kept, [llength $trunk_failures] failures, first: [lindex $trunk_failures 0] (database kept as 10_eco_trunk.odb)"
 }
 save_stage 10_eco
 } else {
