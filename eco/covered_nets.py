@@ -1,17 +1,20 @@
 # ----------------------------------------------------------------------
-# covered_nets.py : routed nets with lower metal over the placed cells
+# covered_nets.py : held nets with lower metal over the placed cells
 # ----------------------------------------------------------------------
 #
-#   openroad -python -exit eco/covered_nets.py IN.odb CELLS_FILE OUT_FILE
+#   openroad -python -exit eco/covered_nets.py IN.odb CELLS_FILE OUT_FILE \
+#       [CLEARED_FILE]
 #
-# Writes, one name a line, every routed signal net that has a wire or a
-# via landing on M1 or M2 within the layer's spacing of a pin or
-# obstruction shape of a cell named in CELLS_FILE. The change order places its cells on sites that the
-# start's wires may cross; such a net must be routed again, since held
-# as FIXED it stays where it shorts the cell's own metal, and the
-# detailed router does not mark a clash between two fixed shapes
-# (run 19's first change order: seven shorts on M2 that sign-off's
-# routing and lvs checks found and the router had not).
+# Writes, one name a line, every routed signal net that has a wire, a via
+# landing or a router's patch on M1 or M2 within the layer's spacing of a
+# pin or obstruction shape of a cell named in CELLS_FILE. The nets of
+# those cells and the nets named in CLEARED_FILE are routed again anyway
+# and are not read. Every other net is held as FIXED through the route,
+# where it would stay on the cell's own metal, and the detailed router
+# does not mark a clash between two fixed shapes (run 19's first change
+# order: seven shorts on M2 that sign-off's routing and lvs checks found
+# and the router had not). The script exits with status 1 when it names
+# a net.
 
 import sys
 
@@ -20,100 +23,206 @@ import odb
 LAYERS = ("M1", "M2")
 
 
-def cell_shapes(inst):
-    """The cell's pin and obstruction shapes on M1 and M2, placed."""
-    master = inst.getMaster()
-    width, height = master.getWidth(), master.getHeight()
-    x, y = inst.getLocation()
-    orient = inst.getOrient()
-    if orient not in ("R0", "MX", "MY", "R180"):
-        raise SystemExit(f"covered_nets: {inst.getName()} has orientation {orient}")
+def read_names(path):
+    with open(path) as handle:
+        return [line.strip() for line in handle if line.strip() and not line.startswith("#")]
 
-    def place(box):
-        x0, y0, x1, y1 = box.xMin(), box.yMin(), box.xMax(), box.yMax()
-        if orient in ("MY", "R180"):
-            x0, x1 = width - x1, width - x0
-        if orient in ("MX", "R180"):
-            y0, y1 = height - y1, height - y0
-        return (box.getTechLayer().getName(), x + x0, y + y0, x + x1, y + y1)
 
-    shapes = []
+# ----------------------------------------------------------------------
+# Cell shapes
+# ----------------------------------------------------------------------
+
+def master_boxes(master):
+    """Pin and obstruction boxes of a master on M1 and M2, unplaced."""
+    boxes = []
     geometry = list(master.getObstructions())
     for mterm in master.getMTerms():
         for mpin in mterm.getMPins():
             geometry.extend(mpin.getGeometry())
     for box in geometry:
-        if box.getTechLayer() is not None and box.getTechLayer().getName() in LAYERS:
-            shapes.append(place(box))
+        layer = box.getTechLayer()
+        if layer is not None and layer.getName() in LAYERS:
+            boxes.append((layer.getName(), box.xMin(), box.yMin(), box.xMax(), box.yMax()))
+    return boxes
+
+
+def placed_boxes(master, boxes, x, y, orient):
+    """Master boxes at a location (lower left corner) and orientation."""
+    if orient not in ("R0", "MX", "MY", "R180"):
+        raise SystemExit(f"covered_nets: {master.getName()} cannot take orientation {orient}")
+    width, height = master.getWidth(), master.getHeight()
+    placed = []
+    for layer, x0, y0, x1, y1 in boxes:
+        if orient in ("MY", "R180"):
+            x0, x1 = width - x1, width - x0
+        if orient in ("MX", "R180"):
+            y0, y1 = height - y1, height - y0
+        placed.append((layer, x + x0, y + y0, x + x1, y + y1))
+    return placed
+
+
+def cell_shapes(inst):
+    master = inst.getMaster()
+    x, y = inst.getLocation()
+    return placed_boxes(master, master_boxes(master), x, y, inst.getOrient())
+
+
+# ----------------------------------------------------------------------
+# Wire shapes
+# ----------------------------------------------------------------------
+
+def patches(net):
+    """The router's patches as (layer, x0, y0, x1, y1). The path iterator
+    skips them, so each patch's layer and point come from the decoder
+    and its four offsets from the wire's own operands (opcode 14)."""
+    wire = net.getWire()
+    offsets = []
+    index = 0
+    while index < wire.length():
+        if (wire.getOpcode(index) & 31) == 14:
+            offsets.append(tuple(wire.getData(index + k) for k in range(4)))
+            index += 4
+        else:
+            index += 1
+    if not offsets:
+        return []
+
+    code = odb.dbWireDecoder
+    decoder = odb.dbWireDecoder()
+    decoder.begin(wire)
+    found = []
+    point = None
+    op = decoder.next()
+    while op != code.END_DECODE:
+        if op == code.POINT:
+            point = tuple(decoder.getPoint())[:2]
+        elif op == code.POINT_EXT:
+            point = tuple(decoder.getPoint_ext())[:2]
+        elif op in (code.PATH, code.JUNCTION, code.SHORT, code.VWIRE):
+            point = None
+        elif op == code.RECT:
+            if point is None or len(found) >= len(offsets):
+                raise SystemExit(f"covered_nets: {net.getName()} has a patch that cannot be placed")
+            dx0, dy0, dx1, dy1 = offsets[len(found)]
+            x, y = point
+            found.append((decoder.getLayer().getName(), x + min(dx0, dx1), y + min(dy0, dy1),
+                          x + max(dx0, dx1), y + max(dy0, dy1)))
+        op = decoder.next()
+    if len(found) != len(offsets):
+        raise SystemExit(f"covered_nets: {net.getName()} has {len(offsets)} patch operands and {len(found)} patches")
+    return found
+
+
+def wire_shapes(net, with_patches=True):
+    """Wires, via landings and patches of a net on M1 and M2, as
+    (layer, x0, y0, x1, y1, kind) with kind "wire" or "patch"."""
+    shapes = []
+    paths = odb.dbWirePathItr()
+    path = odb.dbWirePath()
+    item = odb.dbWirePathShape()
+    paths.begin(net.getWire())
+    while paths.getNextPath(path):
+        while paths.getNextShape(item):
+            shape = item.shape
+            if shape.isVia():
+                via = shape.getTechVia() or shape.getVia()
+                vx, vy = shape.getViaXY()
+                for box in via.getBoxes():
+                    layer = box.getTechLayer()
+                    if layer is not None and layer.getName() in LAYERS:
+                        shapes.append((layer.getName(), vx + box.xMin(), vy + box.yMin(),
+                                       vx + box.xMax(), vy + box.yMax(), "wire"))
+            else:
+                layer = shape.getTechLayer().getName()
+                if layer in LAYERS:
+                    shapes.append((layer, shape.xMin(), shape.yMin(), shape.xMax(), shape.yMax(), "wire"))
+    if with_patches:
+        for layer, x0, y0, x1, y1 in patches(net):
+            if layer in LAYERS:
+                shapes.append((layer, x0, y0, x1, y1, "patch"))
     return shapes
 
 
+def held_nets(block, cells, cleared):
+    """Routed signal nets that the route keeps: not special, not on the
+    placed cells and not cleared."""
+    skipped = set(cleared)
+    for inst in cells:
+        for iterm in inst.getITerms():
+            if iterm.getNet() is not None:
+                skipped.add(iterm.getNet().getName())
+    return [net for net in block.getNets()
+            if not net.isSpecial() and net.getWire() is not None and net.getName() not in skipped]
+
+
+def layer_spacing(tech):
+    return {name: tech.findLayer(name).getSpacing() for name in LAYERS}
+
+
+def close(spacing, cell_box, wire_box):
+    """A wire box on the cell box's layer, less than the spacing away."""
+    layer, x0, y0, x1, y1 = cell_box
+    reach = spacing[layer]
+    return (wire_box[0] == layer and wire_box[1] < x1 + reach and wire_box[3] > x0 - reach
+            and wire_box[2] < y1 + reach and wire_box[4] > y0 - reach)
+
+
+# ----------------------------------------------------------------------
+# Check
+# ----------------------------------------------------------------------
+
 def main():
-    if len(sys.argv) != 4:
-        raise SystemExit("usage: covered_nets.py IN.odb CELLS_FILE OUT_FILE")
-    source, cells_file, output = sys.argv[1:]
+    if len(sys.argv) not in (4, 5):
+        raise SystemExit("usage: covered_nets.py IN.odb CELLS_FILE OUT_FILE [CLEARED_FILE]")
+    source, cells_file, output = sys.argv[1:4]
+    cleared = read_names(sys.argv[4]) if len(sys.argv) == 5 else []
     db = odb.dbDatabase.create()
     odb.read_db(db, source)
+    if db.getChip() is None:
+        raise SystemExit(f"covered_nets: no design in {source}")
     block = db.getChip().getBlock()
-    tech = db.getTech()
-    spacing = {name: tech.findLayer(name).getSpacing() for name in LAYERS}
+    spacing = layer_spacing(db.getTech())
 
-    with open(cells_file) as handle:
-        names = [line.strip() for line in handle if line.strip() and not line.startswith("#")]
-    boxes = []
+    names = read_names(cells_file)
+    cells = []
     for name in names:
         inst = block.findInst(name)
         if inst is None:
             raise SystemExit(f"covered_nets: no cell {name}")
-        boxes.extend(cell_shapes(inst))
+        cells.append(inst)
+    boxes = [box for inst in cells for box in cell_shapes(inst)]
+    x_low = min(box[1] for box in boxes) - max(spacing.values())
+    x_high = max(box[3] for box in boxes) + max(spacing.values())
 
-    def covers(layer, x0, y0, x1, y1):
-        reach = spacing[layer]
-        for shape_layer, bx0, by0, bx1, by1 in boxes:
-            if shape_layer == layer and x0 < bx1 + reach and x1 > bx0 - reach and y0 < by1 + reach and y1 > by0 - reach:
-                return True
-        return False
-
-    own = set()
-    for name in names:
-        for iterm in block.findInst(name).getITerms():
-            if iterm.getNet() is not None:
-                own.add(iterm.getNet().getName())
-
-    covered = []
-    paths = odb.dbWirePathItr()
-    path = odb.dbWirePath()
-    item = odb.dbWirePathShape()
-    for net in block.getNets():
-        if net.isSpecial() or net.getWire() is None or net.getName() in own:
-            continue
-        found = False
-        paths.begin(net.getWire())
-        while not found and paths.getNextPath(path):
-            while paths.getNextShape(item):
-                shape = item.shape
-                if shape.isVia():
-                    via = shape.getTechVia() or shape.getVia()
-                    vx, vy = shape.getViaXY()
-                    for box in via.getBoxes():
-                        layer = box.getTechLayer()
-                        if layer is not None and layer.getName() in LAYERS and covers(
-                                layer.getName(), vx + box.xMin(), vy + box.yMin(), vx + box.xMax(), vy + box.yMax()):
-                            found = True
-                            break
-                else:
-                    layer = shape.getTechLayer().getName()
-                    if layer in LAYERS and covers(layer, shape.xMin(), shape.yMin(), shape.xMax(), shape.yMax()):
-                        found = True
-                if found:
+    nets = held_nets(block, cells, cleared)
+    covered = {}
+    patch_count = 0
+    for net in nets:
+        shapes = wire_shapes(net)
+        patch_count += sum(1 for shape in shapes if shape[5] == "patch")
+        for shape in shapes:
+            if shape[3] <= x_low or shape[1] >= x_high:
+                continue
+            for box in boxes:
+                if close(spacing, box, shape):
+                    covered.setdefault(net.getName(), shape)
                     break
-        if found:
-            covered.append(net.getName())
+            if net.getName() in covered:
+                break
 
     with open(output, "w") as handle:
         for name in sorted(covered):
             handle.write(name + "\n")
-    print(f"covered_nets: {len(covered)} nets over {len(names)} placed cells ({len(boxes)} shapes): {' '.join(sorted(covered))}")
+    print(f"covered_nets: {len(covered)} nets over {len(cells)} placed cells ({len(boxes)} shapes), "
+          f"{len(nets)} held nets read with {patch_count} patches on M1 and M2")
+    for name in sorted(covered):
+        layer, x0, y0, x1, y1, kind = covered[name]
+        print(f"  {name}: {kind} on {layer} at {x0 / 1000:.3f} {y0 / 1000:.3f} {x1 / 1000:.3f} {y1 / 1000:.3f}")
+    if covered:
+        print(f"covered_nets: FAIL ({len(covered)} held nets within spacing of the placed cells)")
+        sys.exit(1)
+    print("covered_nets: PASS (no held net within spacing of the placed cells)")
 
 
-main()
+if __name__ == "__main__":
+    main()

@@ -45,7 +45,7 @@ endef
 $(eval $(call eco_hash,1_synth,$(ECO_SOURCES)))
 $(eval $(call eco_hash,2_patch,$(ECO_BUILD)/1_synth.v $(ECO_START) $(ROOT)/eco/netlist_patch.tcl $(ROOT)/eco/netlist_patch.py $(BACKEND) $(SETUP)))
 $(eval $(call eco_hash,3_physical,$(ECO_BUILD)/2_patch.odb $(ECO_BUILD)/2_patch.nets.txt $(ECO_BUILD)/2_patch.estimate.txt \
-    $(BUILD)/final.odb $(ROOT)/eco/physical.tcl $(ROOT)/eco/wire_changes.py $(ROOT)/eco/covered_nets.py $(ROOT)/flow/hold_wires.py $(BACKEND) \
+    $(BUILD)/final.odb $(ROOT)/eco/physical.tcl $(ROOT)/eco/wire_changes.py $(ROOT)/eco/covered_nets.py $(ROOT)/eco/clear_sites.py $(ROOT)/flow/hold_wires.py $(BACKEND) \
     $(ROOT)/flow/finish.tcl $(ROOT)/flow/markers.tcl $(ROOT)/flow/trunk.tcl \
     $(ROOT)/scripts/rules.tcl $(ROOT)/flow/timing.tcl $(SETUP) $(CONSTRAINTS)))
 
@@ -104,6 +104,7 @@ ECO_OWN_CHECKS := \
     "scripts/rule_report $(ECO_BUILD)/final.odb $(ECO_REPORTS)/rule_report.txt" \
     "scripts/trunk_wires $(BUILD)/final.odb $(ECO_BUILD)/final.odb --report $(ECO_REPORTS)/trunk_wires.txt" \
     "bash tests/cases/trunk_wires_moved.sh $(BUILD)/final.odb" \
+    "bash tests/cases/covered_nets_cell_on_wire.sh $(ECO_BUILD)/final.odb $(ECO_BUILD)/eco_place_cells.txt" \
     "scripts/grid_pads $(ECO_BUILD)/final.odb" \
     "scripts/vt_mix $(ECO_BUILD)/final.odb" \
     "scripts/utilization $(ECO_BUILD)/final.odb" \

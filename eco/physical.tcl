@@ -22,6 +22,7 @@ set repair_nets   $out/eco_repair_nets.txt
 set timing_table  $out/eco_timing.txt
 set held_nets     $out/eco_hold_nets.txt
 set covered_nets  $out/eco_covered_nets.txt
+set listed_nets   $out/eco_listed_nets.txt
 set wire_types    $out/eco_wire_types.txt
 set wire_report   $out/eco_wire_changes.txt
 
@@ -75,7 +76,7 @@ file mkdir $logs
 file copy -force $script $out/eco_physical.tcl
 set script $out/eco_physical.tcl
 file delete -force $out/eco_repair.odb $repair_cells $repair_nets $cleared_nets $timing_table \
-    $held_nets $wire_types $wire_report $covered_nets
+    $held_nets $wire_types $wire_report $covered_nets $listed_nets
 set main_log [open $out/eco_physical.log w]
 set runtimes {}
 
@@ -185,22 +186,13 @@ proc runtime_table {} {
 # release 1.4). The held nets then take back the ROUTED type, while a
 # net that was FIXED before the route stays FIXED.
 proc route_round {round} {
-    global stop_code cleared_nets held_nets out root rerouted_nets routed_total place_cells covered_nets
-    file delete -force $cleared_nets $covered_nets
-
-    # Nets whose lower metal crosses a placed cell's pins or obstructions
-    # are cleared, since held they would short the cell (run 19)
-    if {[llength [read_names $place_cells]]} {
-        if {[run_python covered_r$round $root/eco/covered_nets.py \
-                 [list $out/eco_place.odb $place_cells $covered_nets]]} {
-            stop "covered_nets failed on $out/eco_place.odb"
-        }
-    }
+    global stop_code cleared_nets held_nets out root rerouted_nets routed_total
+    file delete -force $cleared_nets
 
     # Nets named by an earlier run's markers are cleared from the first
     # attempt, to spare an attempt that is known to end on them
-    set requested [expr {[info exists ::env(ECO_CLEAR)] ? [regexp -all -inline {\S+} $::env(ECO_CLEAR)] : {}}]
-    if {$round == 1 && [llength $requested]} {
+    set requested [requested_nets $round]
+    if {[llength $requested]} {
         note "eco: cleared on request: [join $requested { }]"
         write_names $cleared_nets $requested
     }
@@ -240,6 +232,37 @@ proc route_round {round} {
     }
 }
 
+proc requested_nets {round} {
+    if {$round != 1 || ![info exists ::env(ECO_CLEAR)]} {
+        return {}
+    }
+    regexp -all -inline {\S+} $::env(ECO_CLEAR)
+}
+
+# A held net whose M1 or M2 metal lies within spacing of a new cell's
+# pins or obstructions would short the cell, and the router does not
+# mark a clash between two fixed shapes (run 19). Each new cell therefore
+# moves to the nearest free site clear of held metal, and the stage
+# stops where a held net is still that close.
+proc clear_round {round} {
+    global out root place_cells covered_nets listed_nets repair_nets
+    if {![llength [read_names $place_cells]]} return
+    set listed [expr {$round == 1 ? [read_names $::env(ECO_NETS)] : [read_names $repair_nets]}]
+    write_names $listed_nets [concat $listed [requested_nets $round]]
+    if {[run_python sites_r$round $root/eco/clear_sites.py \
+             [list $out/eco_place.odb $out/eco_place.odb.tmp $place_cells $listed_nets]]} {
+        stop "clear_sites found no clear site for every new cell (round $round)"
+    }
+    file rename -force $out/eco_place.odb.tmp $out/eco_place.odb
+    if {[run_step placed_r$round placed [list ECO_ROUND $round]]} {
+        stop "placement of the new cells on their clear sites is not legal (round $round)"
+    }
+    if {[run_python covered_r$round $root/eco/covered_nets.py \
+             [list $out/eco_place.odb $place_cells $covered_nets $listed_nets]]} {
+        stop "[llength [read_names $covered_nets]] held nets within spacing of the new cells: [join [read_names $covered_nets] { }]"
+    }
+}
+
 proc timing_round {round} {
     global timing_table
     file delete -force $timing_table
@@ -265,6 +288,7 @@ proc physical_round {round} {
     if {[run_step place_r$round place [list ECO_ROUND $round]]} {
         stop "place step failed (round $round)"
     }
+    clear_round $round
     route_round $round
     if {[run_step finish_r$round finish [list ECO_ROUND $round]]} {
         stop "finish step failed (round $round)"
@@ -442,7 +466,7 @@ proc stopped_nets {text} {
 # Nets the route step clears: the listed nets, the nets of the placed
 # cells and the nets cleared after DRT-1231 on earlier attempts
 proc route_targets {block round} {
-    global repair_nets cleared_nets place_cells covered_nets
+    global repair_nets cleared_nets place_cells
     set touched [dict create]
     set unknown {}
     if {$round == 1} {
@@ -450,7 +474,7 @@ proc route_targets {block round} {
     } else {
         set listed [read_names $repair_nets]
     }
-    foreach name [concat $listed [read_names $cleared_nets] [read_names $covered_nets]] {
+    foreach name [concat $listed [read_names $cleared_nets]] {
         set net [$block findNet $name]
         if {$net eq "NULL"} {
             lappend unknown $name
@@ -620,6 +644,21 @@ if {[llength $moved] || $shifted} {
 }
 write_names $place_cells [dict keys $movable]
 save_stage eco_place
+
+} elseif {$step eq "placed"} {
+
+# ----------------------------------------------------------------------
+# Legality of the new cells on their clear sites
+# ----------------------------------------------------------------------
+
+read_db $out/eco_place.odb
+pad_cells
+check_placement -verbose
+set padding [rule_padding 1]
+puts "eco: padding after the clear sites: [dict get $padding summary]"
+if {![dict get $padding passed]} {
+    error "eco: padding: [dict get $padding summary]"
+}
 
 } elseif {$step eq "hold"} {
 
