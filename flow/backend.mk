@@ -43,7 +43,9 @@ define report_timing
 endef
 
 $(eval $(call stage_hash,7_cts,$(BUILD)/6_place.odb $(ROOT)/flow/cts.tcl $(ROOT)/flow/balance.tcl $(ROOT)/flow/clock_tree.tcl $(ROOT)/flow/repair.tcl $(BACKEND) $(ROOT)/flow/timing.tcl $(SETUP) $(CONSTRAINTS)))
-$(eval $(call stage_hash,9_route,$(BUILD)/7_cts.odb $(ROOT)/flow/route.tcl $(ROOT)/flow/markers.tcl $(ROOT)/flow/clock_tree.tcl $(ROOT)/flow/trunk.tcl $(ROOT)/flow/hold_wires.py $(ROOT)/scripts/rules.tcl $(BACKEND) $(ROOT)/flow/timing.tcl $(SETUP) $(CONSTRAINTS)))
+$(eval $(call stage_hash,8_grt,$(BUILD)/7_cts.odb $(ROOT)/flow/route.tcl $(ROOT)/flow/markers.tcl $(ROOT)/flow/clock_tree.tcl $(ROOT)/flow/trunk.tcl $(ROOT)/scripts/rules.tcl $(BACKEND) $(ROOT)/flow/timing.tcl $(SETUP) $(CONSTRAINTS)))
+$(eval $(call stage_hash,8_trunk,$(BUILD)/8_grt.odb $(ROOT)/flow/route.tcl $(ROOT)/flow/markers.tcl $(ROOT)/flow/trunk.tcl $(ROOT)/flow/stacks.py $(ROOT)/flow/hold_wires.py $(ROOT)/scripts/rules.tcl $(BACKEND) $(SETUP) $(CONSTRAINTS)))
+$(eval $(call stage_hash,9_route,$(BUILD)/8_trunk.odb $(ROOT)/flow/route.tcl $(ROOT)/flow/markers.tcl $(ROOT)/flow/trunk.tcl $(ROOT)/flow/hold_wires.py $(ROOT)/scripts/rules.tcl $(BACKEND) $(SETUP) $(CONSTRAINTS)))
 $(eval $(call stage_hash,10_eco,$(BUILD)/9_route.odb $(ROOT)/flow/eco.tcl $(ROOT)/flow/timing.tcl $(ROOT)/flow/markers.tcl $(ROOT)/flow/scan_enable.tcl $(ROOT)/flow/trunk.tcl $(ROOT)/scripts/rules.tcl $(BACKEND) $(SETUP) $(CONSTRAINTS)))
 $(eval $(call stage_hash,final,$(BUILD)/10_eco.odb $(ROOT)/flow/finish.tcl $(BACKEND) $(ROOT)/flow/timing.tcl $(SETUP) $(CONSTRAINTS)))
 
@@ -51,9 +53,11 @@ $(eval $(call stage_hash,final,$(BUILD)/10_eco.odb $(ROOT)/flow/finish.tcl $(BAC
 # Stages
 # ----------------------------------------------------------------------
 
-.PHONY: cts route eco finish gds backend
+.PHONY: cts grt trunk route eco finish gds backend
 
 cts:     $(BUILD)/7_cts.odb
+grt:     $(BUILD)/8_grt.odb
+trunk:   $(BUILD)/8_trunk.odb
 route:   $(BUILD)/9_route.odb
 eco:     $(BUILD)/10_eco.odb
 finish:  $(BUILD)/final.odb
@@ -70,12 +74,48 @@ $(BUILD)/7_cts.odb: $(BUILD)/7_cts.hash
 	$(call run_backend,7_cts_slow,repair.tcl,IRT_STAGE=7_cts IRT_CORNER=slow)
 	$(call report_timing,7_cts)
 
-# The detailed step starts only if the global step's single-corner
-# timing is close to closing
-$(BUILD)/9_route.odb: $(BUILD)/9_route.hash
+# The trunk and detailed steps start only if the global step's
+# single-corner timing is close to closing
+$(BUILD)/8_grt.odb: $(BUILD)/8_grt.hash
 	$(call run_backend,8_grt,route.tcl,IRT_ROUTE_STEP=global)
 	$(call report_timing,8_grt)
+
+# The trunk route, then up to three passes that move the cells whose
+# trunk pins have no clear stack and route their trunk nets again, then
+# the stacks and their check (flow/stacks.py, route.tcl)
+TRUNK_PASSES := 1 2 3
+
+define trunk_step
+echo "stage $(1): running, log in $(LOGS)/$(1).log"; \
+start=$$(date +%s); \
+$(2) > $(LOGS)/$(1).log 2>&1 || { tail -30 $(LOGS)/$(1).log; exit 1; }; \
+echo "$(1) $$(( $$(date +%s) - start )) s" >> $(LOGS)/runtimes.txt
+endef
+
+$(BUILD)/8_trunk.odb: $(BUILD)/8_trunk.hash
 	$(call run_backend,8_trunk,route.tcl,IRT_ROUTE_STEP=trunk)
+	@rm -f $(BUILD)/8_trunk_moves*.txt; last=0; \
+	for pass in $(TRUNK_PASSES); do \
+	    $(call trunk_step,8_trunk_free$$pass,openroad -python -no_splash -exit $(ROOT)/flow/stacks.py free \
+	        $(BUILD)/8_trunk_r$$last.odb $(BUILD)/8_trunk_moves$$pass.txt $$pass); \
+	    grep -e '^stacks: pass' -e '^stacks: [0-9]* pins without' $(LOGS)/8_trunk_free$$pass.log; \
+	    [ -s $(BUILD)/8_trunk_moves$$pass.txt ] || break; \
+	    $(call trunk_step,8_trunk_hold$$pass,openroad -python -no_splash -exit $(ROOT)/flow/hold_wires.py \
+	        $(BUILD)/8_trunk_r$$last.odb $(BUILD)/8_trunk_h$$pass.odb FIXED); \
+	    $(call trunk_step,8_trunk_move$$pass,env IRT_ROUTE_STEP=move IRT_TRUNK_PASS=$$pass openroad -no_init -no_splash -exit \
+	        -threads $(THREADS) $(ROOT)/flow/route.tcl); \
+	    cat $(BACKEND_REPORTS)/8_trunk_move$$pass.txt; \
+	    last=$$pass; \
+	done; \
+	echo "8_trunk: stacks on pass $$last's route"; \
+	$(call trunk_step,8_trunk_stacks,openroad -python -no_splash -exit $(ROOT)/flow/stacks.py join \
+	    $(BUILD)/8_trunk_r$$last.odb $(BUILD)/8_trunk_stacks.odb)
+	@grep '^stacks: ' $(LOGS)/8_trunk_stacks.log | grep -v '^stacks:   '
+	$(call run_backend,8_trunk_check,route.tcl,IRT_ROUTE_STEP=check)
+	@cat $(BACKEND_REPORTS)/8_trunk_check.txt
+	cp $(BUILD)/8_trunk_stacks.odb $@
+
+$(BUILD)/9_route.odb: $(BUILD)/9_route.hash
 	$(call run_python,8_trunk_hold,hold_wires.py,$(BUILD)/8_trunk.odb $(BUILD)/8_trunk_held.odb FIXED)
 	$(call run_backend,9_route,route.tcl,IRT_ROUTE_STEP=detail)
 
@@ -159,24 +199,3 @@ $(BUILD)/final.gds: $(BUILD)/final.odb
 	@if grep -n -i 'error\|not found\|could not\|no such' $(LOGS)/gds.log; then \
 	    echo "gds: the stream-out reported problems"; exit 1; fi
 	mv $(BUILD)/final.tmp.gds $@
-
-# ----------------------------------------------------------------------
-# Trial: scripted via stacks at the trunk pins
-# ----------------------------------------------------------------------
-
-# The trunk stage's database with each trunk pin's router wiring below M5
-# replaced by a scripted stack (flow/stacks.py), judged by the rule
-# report. The flow does not use it: the stacks left 151 pieces on run
-# 18's trunk database, short of the bar for the full route.
-STACKS_TRIAL := $(BUILD)/trial_stacks
-
-.PHONY: trunk-stacks-trial
-trunk-stacks-trial:
-	@test -f $(BUILD)/8_trunk.odb || { echo "trunk-stacks-trial: $(BUILD)/8_trunk.odb not found"; exit 1; }
-	@mkdir -p $(STACKS_TRIAL)
-	openroad -python -no_splash -exit $(ROOT)/flow/stacks.py join $(BUILD)/8_trunk.odb \
-	    $(STACKS_TRIAL)/8_trunk_stacks.odb > $(STACKS_TRIAL)/stacks.log 2>&1 || { tail -20 $(STACKS_TRIAL)/stacks.log; exit 1; }
-	grep '^stacks: ' $(STACKS_TRIAL)/stacks.log | grep -v ' left with the router' | head -12
-	scripts/rule_report $(STACKS_TRIAL)/8_trunk_stacks.odb $(STACKS_TRIAL)/rule_report.txt > $(STACKS_TRIAL)/rule_report.log 2>&1 || true
-	@grep -q '^clock_trunk' $(STACKS_TRIAL)/rule_report.txt || { cat $(STACKS_TRIAL)/rule_report.log; echo "trunk-stacks-trial: no clock_trunk line in the rule report"; exit 1; }
-	@grep -A1 '^clock_trunk' $(STACKS_TRIAL)/rule_report.txt

@@ -139,7 +139,95 @@ puts $log "trunk route: $count nets, $obstructions obstructions, $seconds s, rou
 set result [rule_clock_trunk clk M5 M7]
 puts $log "trunk pieces off M5 to M7 after the trunk route [llength [dict get $result offenders]]"
 close $log
-save_stage 8_trunk
+save_stage 8_trunk_r0
+
+} elseif {$step eq "move"} {
+
+# ----------------------------------------------------------------------
+# Cells moved for their stacks, and their trunk nets routed again
+# ----------------------------------------------------------------------
+
+# flow/stacks.py free names each cell whose trunk pin has no clear stack
+# on the last pass's route and a free site where it has one. The moved
+# cells' nets get an incremental global route, and their trunk nets are
+# routed again among the others, which come FIXED from the hold step.
+set pass $::env(IRT_TRUNK_PASS)
+load_stage 8_trunk_h$pass
+set_routing_layers -signal M2-M7 -clock M5-M7
+set_global_routing_layer_adjustment M2-M7 0.25
+pad_cells
+set block [ord::get_db_block]
+set log [open $backend_reports/8_trunk_move$pass.txt w]
+set trunks [trunk_nets]
+set is_trunk [dict create]
+foreach net $trunks {
+    dict set is_trunk $net 1
+}
+
+set handle [open $build/8_trunk_moves$pass.txt r]
+set moves [split [string trim [read $handle]] "\n"]
+close $handle
+global_route -start_incremental
+set rerouted [dict create]
+# Names keep their escapes, so the lines are split on spaces only
+foreach line $moves {
+    set fields [regexp -all -inline {\S+} $line]
+    if {[llength $fields] != 4} {
+        error "route: unparsed move line: $line"
+    }
+    lassign $fields name x y orient
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+        error "route: no cell $name to move"
+    }
+    $inst setOrient $orient
+    $inst setLocation $x $y
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [dict exists $is_trunk $net]} {
+            dict set rerouted $net 1
+        }
+    }
+}
+foreach net [dict keys $rerouted] {
+    if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+    }
+}
+global_route -end_incremental -congestion_report_file $backend_reports/8_trunk_congestion_p$pass.rpt
+check_placement -verbose
+puts $log "pass $pass: [llength $moves] cells moved, [dict size $rerouted] trunk nets routed again, held FIXED [trunk_fixed_count $trunks]"
+
+file delete -force {*}[glob -nocomplain $backend_reports/8_trunk_drc_p$pass.rpt*]
+lassign [trunk_route $trunks $backend_reports/8_trunk_drc_p$pass.rpt] count obstructions seconds
+puts $log "trunk route: $seconds s, router markers [llength [router_markers $backend_reports/8_trunk_drc_p$pass.rpt]]"
+set result [rule_clock_trunk clk M5 M7]
+puts $log "trunk pieces off M5 to M7 after pass $pass [llength [dict get $result offenders]]"
+close $log
+save_stage 8_trunk_r$pass
+
+} elseif {$step eq "check"} {
+
+# ----------------------------------------------------------------------
+# Stacks checked
+# ----------------------------------------------------------------------
+
+# The router's own check on the trunk with its stacks (the other nets
+# have guides only), and the rule report. A marker stops the flow; the
+# pieces left are counted here and named by flow/stacks.py.
+load_stage 8_trunk_stacks
+set log [open $backend_reports/8_trunk_check.txt w]
+file delete -force $backend_reports/8_trunk_check_drc.rpt
+drt::check_drc -output_file $backend_reports/8_trunk_check_drc.rpt
+set markers [llength [router_markers $backend_reports/8_trunk_check_drc.rpt]]
+set result [rule_clock_trunk clk M5 M7]
+puts $log "router markers on the stacks $markers"
+puts $log "trunk pieces off M5 to M7 with the stacks [llength [dict get $result offenders]]"
+puts $log [dict get $result summary]
+close $log
+if {$markers > 0} {
+    error "route: $markers router markers on the trunk with its stacks"
+}
 
 } else {
 

@@ -2,16 +2,17 @@
 # stacks.py : scripted via stacks at the clock trunk pins
 # ----------------------------------------------------------------------
 #
-#   openroad -python -exit flow/stacks.py join|place IN.odb OUT.odb
+#   openroad -python -exit flow/stacks.py join IN.odb OUT.odb
+#   openroad -python -exit flow/stacks.py free IN.odb MOVES PASS
 #   openroad -python -exit flow/stacks.py check IN.odb
 #
 # join replaces the trunk route's M1 to M4 wiring at each trunk pin by a
-# stack that lands on the net's own M5, or on an M6 bridge to it. A
-# router group is kept where a pin has no clear stack. place writes the
-# stacks before the trunk route, with M5 landings of their own; the
-# trunk route stopped on DRT-1231 (no access point) with those. The flow
-# uses neither: make trunk-stacks-trial runs join on a trunk stage
-# database. join and check exit with status 1 on an open trunk pin.
+# stack, one pad a layer, that lands on the net's own M5 or on an M6
+# bridge to it, keeps a router group where a pin has no clear stack, and
+# locks every cell of the trunk. free makes the same plan without
+# writing it and moves each cell with a blocked pin to the nearest free
+# site where its stacks clear. join and check exit with status 1 on an
+# open trunk pin.
 
 import bisect
 import math
@@ -96,13 +97,13 @@ def trunk_nets(block):
 # Shapes
 # ----------------------------------------------------------------------
 
-def transform(inst, box):
-    """A master box placed by the instance's orientation and location."""
+def transform(inst, box, site=None):
+    """A master box placed by the instance's orientation and location, or
+    by site, a location and orientation of its own."""
     x0, y0, x1, y1 = box
     width = inst.getMaster().getWidth()
     height = inst.getMaster().getHeight()
-    ox, oy = inst.getLocation()
-    orient = inst.getOrient()
+    (ox, oy), orient = site if site else (inst.getLocation(), inst.getOrient())
     if orient in ("MX", "R180"):
         y0, y1 = height - y1, height - y0
     if orient in ("MY", "R180"):
@@ -192,20 +193,27 @@ class Clearance:
         if layer in self.layers:
             self.layers[layer].add(rect, owner)
 
-    def blocked(self, layer, rect, owner):
+    def blocked(self, layer, rect, owner, ignore=frozenset()):
+        found = self.blocker(layer, rect, owner, ignore)
+        return found[0] if found else None
+
+    def blocker(self, layer, rect, owner, ignore=frozenset()):
+        """The first shape too close to rect, as (owner, layer, shape)."""
         if layer not in self.layers:
             return None
         for other, other_owner in self.layers[layer].near(rect, 150):
+            if (layer, other) in ignore:
+                continue
             if layer in CUT_SPACING:
                 if other == rect and other_owner == owner:
                     continue
                 spacing = CUT_SPACING[layer]
                 if max(other[0] - rect[2], rect[0] - other[2]) < spacing and \
                    max(other[1] - rect[3], rect[1] - other[3]) < spacing:
-                    return other_owner
+                    return (other_owner, layer, other)
             elif other_owner != owner or not overlaps(rect, other):
                 if too_close(layer, rect, other):
-                    return other_owner
+                    return (other_owner, layer, other)
         return None
 
     def has(self, layer, rect, owner):
@@ -315,7 +323,7 @@ def is_low(element):
 # Pins
 # ----------------------------------------------------------------------
 
-def pin_bar(iterm):
+def pin_bar(iterm, site=None):
     """The pin's tallest M1 box, placed."""
     best = None
     for mpin in iterm.getMTerm().getMPins():
@@ -325,7 +333,7 @@ def pin_bar(iterm):
             rect = (box.xMin(), box.yMin(), box.xMax(), box.yMax())
             if best is None or rect[3] - rect[1] > best[3] - best[1]:
                 best = rect
-    return transform(iterm.getInst(), best) if best else None
+    return transform(iterm.getInst(), best, site) if best else None
 
 
 def pin_boxes(iterm):
@@ -520,7 +528,9 @@ def candidates(grid, bar, targets):
                                 options.append((length, (min(y4, y6), max(y4, y6)), (y6, xt, span)))
                     for join, span, bridge in options:
                         shapes = stack_shapes(x1, y2, x2, y4, x5, span, bridge)
-                        cost = (0 if one_pad(shapes) else 10000) + join + abs(x2 - x1) + abs(y4 - y2) + abs(x5 - x2)
+                        if not one_pad(shapes):
+                            continue
+                        cost = join + abs(x2 - x1) + abs(y4 - y2) + abs(x5 - x2)
                         found.append((cost, shapes))
     found.sort(key=lambda item: item[0])
     return found
@@ -625,11 +635,13 @@ def encode(net, kept_paths, stacks, tech, rule):
 
 
 # ----------------------------------------------------------------------
-# Main
+# Obstacles and plan
 # ----------------------------------------------------------------------
 
 def obstacles(block, trunks, clearance):
-    """Supply wiring and cell shapes on M2 to M5."""
+    """Supply wiring and cell shapes on M2 to M5. Returns each cell's
+    shapes by name, as (layer, rect)."""
+    cells = {}
     for net in block.getNets():
         if not net.isSpecial():
             continue
@@ -667,33 +679,38 @@ def obstacles(block, trunks, clearance):
                 iterm = inst.findITerm(mterm)
                 owner = iterm.getNet().getName() if iterm.getNet() is not None else owner
             clearance.add(layer, transform(inst, rect), owner)
+            cells.setdefault(inst.getName(), []).append((layer, transform(inst, rect)))
+    return cells
 
 
-def main():
-    if len(sys.argv) < 3 or sys.argv[1] not in ("place", "join", "check"):
-        raise SystemExit("usage: stacks.py place|join|check IN.odb [OUT.odb]")
-    mode, source = sys.argv[1], sys.argv[2]
-    db = odb.dbDatabase.create()
-    odb.read_db(db, source)
-    block = db.getChip().getBlock()
-    tech = db.getTech()
-    trunks = trunk_nets(block)
-    for name in ("VIA12", "VIA23", "VIA34", "VIA45", "VIA56"):
-        VIAS[name] = tech.findVia(name)
+def blocker_kind(block, trunk_names, stack_rects, found):
+    """What a blocking shape is: another trunk net's routed wire or
+    stack, a rail stack, a signal pin or a cell obstruction."""
+    if found is None:
+        return "none"
+    owner, layer, rect = found
+    if (layer, rect) in stack_rects:
+        return "trunk stack"
+    if owner in trunk_names:
+        return "trunk wire"
+    net = block.findNet(owner)
+    if net is not None:
+        return "rail" if net.isSpecial() else "signal pin"
+    return "cell obstruction"
 
-    if mode == "check":
-        report_opens(trunks)
-        return
 
-    target = sys.argv[3]
-    rule = block.findNonDefaultRule(TRUNK_RULE)
+def plan_stacks(block, tech, trunks, mode):
+    """Stacks for every trunk pin, greedy by pin, and the router groups
+    below M5 that they replace."""
+    trunk_names = {net.getName() for net in trunks}
     # A router group kept in one pass is held from the start of the next,
     # so that no stack is placed against it
     held = set()
     for attempt in range(3):
         grid = Grid(block, tech)
         clearance = Clearance()
-        obstacles(block, trunks, clearance)
+        cells = obstacles(block, trunks, clearance)
+        stack_rects = set()
 
         # Router wiring split at M5
         plans = {}
@@ -714,6 +731,7 @@ def main():
             plans[net.getId()] = {"net": net, "kept": kept, "low": low, "stacks": {}, "bridges": []}
 
         # Low groups by touch, with their pins and V4 points
+        away_groups = []
         for plan in plans.values():
             low = plan["low"]
             parent = list(range(len(low)))
@@ -744,22 +762,16 @@ def main():
                            if kind == "via" and data[0].getName() == "VIA45"]
                 plan["groups"].append({"members": members, "pins": pins, "anchors": anchors,
                                        "boxes": [boxes[i] for i in members]})
+                port = any(layer == box.getTechLayer().getName() and
+                           overlaps(rect, (box.xMin(), box.yMin(), box.xMax(), box.yMax()))
+                           for bterm in plan["net"].getBTerms() for bpin in bterm.getBPins() for box in bpin.getBoxes()
+                           for i in members for layer, rect in boxes[i])
+                plan["groups"][-1]["port"] = port
                 if not pins or pins & held:
                     for i in members:
                         for element in low[i][1]:
                             for layer, rect in element_boxes(element) + element_cuts(element):
                                 clearance.add(layer, rect, plan["net"].getName())
-
-        # M5 of each net by track
-        def m5_targets(plan):
-            targets = {}
-            for path in plan["kept"]:
-                for kind, layer, data in path_elements(path):
-                    for name, rect in element_boxes((kind, layer, data)):
-                        if name == "M5" and rect[2] - rect[0] <= 24:
-                            x = (rect[0] + rect[2]) // 2
-                            targets.setdefault(x, []).append((rect[1] + 12, rect[3] - 12))
-            return targets
 
         # Stacks, greedy by pin
         counts = {"pins": 0, "stacked": 0, "no_candidate": 0, "blocked": 0}
@@ -773,33 +785,35 @@ def main():
                 name = f"{iterm.getInst().getName()}/{iterm.getMTerm().getName()}"
                 if iterm.getId() in held:
                     counts["blocked"] += 1
-                    failures.append(f"{name} left with the router's group")
+                    failures.append({"iterm": iterm, "name": name, "reason": "held", "kind": "router group"})
                     continue
                 bar = pin_bar(iterm)
                 # A net that the router kept below M5 gets a landing at its first stack
                 options = candidates(grid, bar, targets or None) if bar else []
                 if not options:
                     counts["no_candidate"] += 1
-                    failures.append(f"{name} no stack position in reach of the net's M5")
+                    failures.append({"iterm": iterm, "name": name, "reason": "no position", "kind": "none"})
                     continue
                 chosen = None
-                reason = None
+                found = None
                 for cost, shapes in options:
                     blocker = None
                     for layer, rect in shapes["clear"]:
-                        blocker = clearance.blocked(layer, rect, net.getName())
+                        blocker = clearance.blocker(layer, rect, net.getName())
                         if blocker:
-                            reason = f"{layer} {blocker}"
+                            found = blocker
                             break
                     if blocker is None:
                         chosen = shapes
                         break
                 if chosen is None:
                     counts["blocked"] += 1
-                    failures.append(f"{name} every position blocked, last by {reason}")
+                    failures.append({"iterm": iterm, "name": name, "reason": "blocked", "found": found,
+                                     "kind": blocker_kind(block, trunk_names, stack_rects, found)})
                     continue
                 for layer, rect in chosen["clear"]:
                     clearance.add(layer, rect, net.getName())
+                    stack_rects.add((layer, rect))
                 if targets is not None:
                     for layer, (x0, y0, x1, y1) in chosen["clear"]:
                         if layer == "M5":
@@ -818,8 +832,10 @@ def main():
             for group in groups:
                 group["keep"] = True
             for group in groups:
-                if not group["pins"]:
-                    away += 1
+                # A group at the port stays. One away from any pin is the
+                # router's M4 jog between two M5 tracks of the net inside a
+                # pin window, which an M6 bridge replaces.
+                if group["port"]:
                     continue
                 if not group["pins"] <= set(plan["stacks"]):
                     continue
@@ -857,6 +873,9 @@ def main():
                 if key not in used and not any(key in group["pins"] for group in groups):
                     used[key] = shapes
             for group in groups:
+                if group["keep"] and not group["pins"] and not group["port"]:
+                    away += 1
+                    away_groups.append((plan["net"], [box for boxes in group["boxes"] for box in boxes]))
                 if group["keep"]:
                     kept_groups += 1
                     for i in group["members"]:
@@ -865,13 +884,40 @@ def main():
                     removed += 1
             plan["used"] = used
 
+        if attempt == 0:
+            first_failures = {failure["iterm"].getId(): failure for failure in failures}
         kept_pins = {pin for plan in plans.values() for group in plan["groups"] if group["keep"] for pin in group["pins"]}
         if kept_pins <= held:
             break
         held |= kept_pins
 
-    # M5 pieces under the minimum area get a patch
-    area_patches = 0
+    # A pin held with its router group in a later attempt is named by what
+    # blocked it in the first
+    for index, failure in enumerate(failures):
+        first = first_failures.get(failure["iterm"].getId())
+        if failure["reason"] == "held" and first is not None:
+            failures[index] = dict(first, reason="held, " + first["reason"])
+
+    return {"grid": grid, "clearance": clearance, "cells": cells, "plans": plans, "counts": counts,
+            "failures": failures, "away_groups": away_groups, "stack_rects": stack_rects,
+            "groups": (removed, kept_groups, away, reverted)}
+
+
+def m5_targets(plan):
+    """M5 of a net by track, as x to (low, high) spans."""
+    targets = {}
+    for path in plan["kept"]:
+        for kind, layer, data in path_elements(path):
+            for name, rect in element_boxes((kind, layer, data)):
+                if name == "M5" and rect[2] - rect[0] <= 24:
+                    x = (rect[0] + rect[2]) // 2
+                    targets.setdefault(x, []).append((rect[1] + 12, rect[3] - 12))
+    return targets
+
+
+def area_patches(plans, clearance):
+    """A patch on each M5 piece of a net under the minimum area."""
+    count = 0
     for plan in plans.values():
         net = plan["net"]
         pieces = [rect for path in plan["kept"] for element in path_elements(path)
@@ -905,10 +951,256 @@ def main():
                     clearance.add("M5", patch, net.getName())
                     plan["bridges"].append({"wires": [], "vias": [], "clear": [], "lengths": {},
                                             "patches": [("M5", (centre_x, centre_y + shift), (-12, -42, 12, 42))]})
-                    area_patches += 1
+                    count += 1
                     break
+    return count
 
+
+def print_failures(state):
+    counts = state["counts"]
+    removed, kept_groups, away, reverted = state["groups"]
+    print(f"stacks: {counts['no_candidate']} pins without a position, {counts['blocked']} with every position blocked")
+    print(f"stacks: router groups below M5 removed {removed}, kept {kept_groups} ({away} away from pins, "
+          f"{reverted} kept to hold the net together)")
+    kinds = {}
+    for failure in state["failures"]:
+        layer = failure["found"][1] if failure.get("found") else "-"
+        key = (failure["kind"], layer)
+        kinds[key] = kinds.get(key, 0) + 1
+    print("stacks: pins without a stack by last blocker: "
+          + ", ".join(f"{kind} on {layer} {count}" for (kind, layer), count in sorted(kinds.items())))
+    for failure in state["failures"]:
+        found = failure.get("found")
+        where = ""
+        if found:
+            owner, layer, rect = found
+            where = f" by {owner} {layer} at {rect[0] / 1000:.3f} {rect[1] / 1000:.3f}"
+        print(f"stacks:   blocked {failure['name']} ({failure['iterm'].getNet().getName()}) "
+              f"{failure['reason']}, {failure['kind']}{where}")
+    for net, boxes in state["away_groups"]:
+        x0 = min(rect[0] for layer, rect in boxes)
+        y0 = min(rect[1] for layer, rect in boxes)
+        x1 = max(rect[2] for layer, rect in boxes)
+        y1 = max(rect[3] for layer, rect in boxes)
+        layers = sorted({layer for layer, rect in boxes})
+        print(f"stacks:   away {net.getName()} {'/'.join(layers)} {len(boxes)} shapes "
+              f"from {x0 / 1000:.3f} {y0 / 1000:.3f} to {x1 / 1000:.3f} {y1 / 1000:.3f}")
+
+
+# ----------------------------------------------------------------------
+# Cell moves for blocked pins
+# ----------------------------------------------------------------------
+
+HALO = 1080
+ROW_REACH = 3
+SITE_REACH = 60
+
+
+def is_padded(master):
+    signals = sum(1 for mterm in master.getMTerms() if mterm.getSigType() not in ("POWER", "GROUND"))
+    return signals >= 5 or master.getName().startswith(("SDF", "ICG"))
+
+
+class Placement:
+    """Rows, the cells' padded footprints on them, and the areas that no
+    cell may enter (macros with their halo, placement blockages)."""
+
+    def __init__(self, block):
+        self.rows = []
+        for row in block.getRows():
+            box = row.getBBox()
+            self.rows.append({"y": box.yMin(), "x0": box.xMin(), "x1": box.xMax(),
+                              "site": row.getSite().getWidth(), "orient": row.getOrient(),
+                              "height": box.yMax() - box.yMin()})
+        # A row line is split into several rows by the macros
+        self.rows.sort(key=lambda row: (row["y"], row["x0"]))
+        self.lines = sorted({row["y"] for row in self.rows})
+        self.line_at = {y: index for index, y in enumerate(self.lines)}
+        self.forbidden = []
+        self.used = {}
+        for inst in block.getInsts():
+            master = inst.getMaster()
+            box = inst.getBBox()
+            if master.isBlock():
+                self.forbidden.append((box.xMin() - HALO, box.yMin() - HALO, box.xMax() + HALO, box.yMax() + HALO))
+                continue
+            self.take(inst, box.xMin(), box.yMin())
+        for blockage in block.getBlockages():
+            box = blockage.getBBox()
+            self.forbidden.append((box.xMin(), box.yMin(), box.xMax(), box.yMax()))
+
+    def footprint(self, inst, x):
+        site = self.rows[0]["site"]
+        pad = site if is_padded(inst.getMaster()) else 0
+        return (x - pad, x + inst.getMaster().getWidth() + pad)
+
+    def take(self, inst, x, y):
+        self.used.setdefault(y, []).append((*self.footprint(inst, x), inst.getName()))
+
+    def release(self, inst):
+        x, y = inst.getLocation()
+        self.used[y] = [span for span in self.used.get(y, []) if span[2] != inst.getName()]
+
+    def free(self, inst, x, y):
+        low, high = self.footprint(inst, x)
+        for x0, x1, name in self.used.get(y, []):
+            if name != inst.getName() and low < x1 and x0 < high:
+                return False
+        box = (x, y, x + inst.getMaster().getWidth(), y + inst.getMaster().getHeight())
+        return not any(box[0] < f[2] and f[0] < box[2] and box[1] < f[3] and f[1] < box[3] for f in self.forbidden)
+
+    def sites(self, inst):
+        """Legal free sites near the cell, same row first, then the rows
+        next to it, each by distance."""
+        x, y = inst.getLocation()
+        flipped = inst.getOrient() in ("MY", "R180")
+        home = self.line_at.get(y)
+        if home is None:
+            return
+        for reach in range(ROW_REACH + 1):
+            found = []
+            lines = {self.lines[index] for index in (home - reach, home + reach) if 0 <= index < len(self.lines)}
+            for row in self.rows:
+                if row["y"] not in lines or row["height"] != inst.getMaster().getHeight():
+                    continue
+                if row["x1"] < x - SITE_REACH * row["site"] or row["x0"] > x + SITE_REACH * row["site"]:
+                    continue
+                orient = ("MY" if flipped else "R0") if row["orient"] == "R0" else ("R180" if flipped else "MX")
+                step = row["site"]
+                base = x - (x - row["x0"]) % step
+                for k in range(-SITE_REACH, SITE_REACH + 1):
+                    sx = base + k * step
+                    if (sx, row["y"]) == (x, y) or sx < row["x0"] or sx + inst.getMaster().getWidth() > row["x1"]:
+                        continue
+                    if self.free(inst, sx, row["y"]):
+                        found.append((math.hypot(sx - x, row["y"] - y), sx, row["y"], orient))
+            for distance, sx, sy, orient in sorted(found):
+                yield distance, ((sx, sy), orient)
+
+
+def free_pins(block, tech, trunks, state, moves_file, label):
+    """Moves each cell with a blocked trunk pin to the nearest legal free
+    site where every trunk pin of the cell has a stack, and writes the
+    moves, one cell a line: name, x, y (dbu) and orientation."""
+    grid, clearance, plans = state["grid"], state["clearance"], state["plans"]
+    placement = Placement(block)
+    net_plans = {plan["net"].getId(): plan for plan in plans.values()}
+    blocked = {}
+    for failure in state["failures"]:
+        if failure["reason"] == "held":
+            continue
+        inst = failure["iterm"].getInst()
+        blocked.setdefault(inst.getName(), (inst, failure["kind"]))
+    moves, unmoved = [], []
+    for name, (inst, kind) in sorted(blocked.items()):
+        if inst.getPlacementStatus() not in ("PLACED", "SUGGESTED"):
+            unmoved.append(f"{name} has placement status {inst.getPlacementStatus()}")
+            continue
+        pins = [iterm for iterm in inst.getITerms()
+                if iterm.getNet() is not None and iterm.getNet().getId() in net_plans]
+        ignore = set(state["cells"].get(name, []))
+        for iterm in pins:
+            shapes = net_plans[iterm.getNet().getId()]["stacks"].get(iterm.getId())
+            if shapes:
+                ignore.update(shapes["clear"])
+        picked = None
+        tried = 0
+        last = None
+        for distance, site in placement.sites(inst):
+            tried += 1
+            local = Clearance()
+            chosen = []
+            for iterm in pins:
+                plan = net_plans[iterm.getNet().getId()]
+                owner = plan["net"].getName()
+                bar = pin_bar(iterm, site)
+                # The net's trunk is routed again to the moved cell, so a
+                # stack with an M5 landing of its own is enough here
+                pick = None
+                for targets in (plan["targets"] or None, None):
+                    for cost, shapes in candidates(grid, bar, targets) if bar else []:
+                        if not any(clearance.blocked(layer, rect, owner, ignore) or local.blocked(layer, rect, owner)
+                                   for layer, rect in shapes["clear"]):
+                            pick = shapes
+                            break
+                    if pick is not None:
+                        break
+                if pick is None:
+                    last = iterm.getMTerm().getName()
+                    break
+                for layer, rect in pick["clear"]:
+                    local.add(layer, rect, owner)
+                chosen.append((owner, pick))
+            if len(chosen) == len(pins):
+                picked = (distance, site, chosen)
+                break
+        if picked is None:
+            unmoved.append(f"{name} ({inst.getMaster().getName()}): none of {tried} free sites within {ROW_REACH} rows "
+                           f"and {SITE_REACH} sites clears its stacks" + (f", last blocked at pin {last}" if last else ""))
+            continue
+        distance, ((sx, sy), orient), chosen = picked
+        for owner, shapes in chosen:
+            for layer, rect in shapes["clear"]:
+                clearance.add(layer, rect, owner)
+        placement.release(inst)
+        placement.take(inst, sx, sy)
+        moves.append((name, sx, sy, orient, distance, kind, inst.getMaster().getName()))
+
+    with open(moves_file, "w") as handle:
+        for name, sx, sy, orient, distance, kind, master in moves:
+            handle.write(f"{name} {sx} {sy} {orient}\n")
+    bins = {"up to 0.5 um": 0, "0.5 to 1 um": 0, "1 to 2 um": 0, "over 2 um": 0}
+    kinds = {}
+    for name, sx, sy, orient, distance, kind, master in moves:
+        microns = distance / 1000
+        key = "up to 0.5 um" if microns <= 0.5 else "0.5 to 1 um" if microns <= 1 else "1 to 2 um" if microns <= 2 else "over 2 um"
+        bins[key] += 1
+        kinds[kind] = kinds.get(kind, 0) + 1
+    print(f"stacks: pass {label}, {len(blocked)} cells with a blocked trunk pin, {len(moves)} moved, {len(unmoved)} not moved")
+    print(f"stacks: pass {label} moves by distance: " + ", ".join(f"{key} {count}" for key, count in bins.items()))
+    print(f"stacks: pass {label} moves by blocker: " + ", ".join(f"{kind} {count}" for kind, count in sorted(kinds.items())))
+    for name, sx, sy, orient, distance, kind, master in moves:
+        print(f"stacks:   move pass {label} {name} {master} to {sx / 1000:.3f} {sy / 1000:.3f} {orient}, "
+              f"{distance / 1000:.3f} um, {kind}")
+    for line in unmoved:
+        print(f"stacks:   unmoved {line}")
+
+
+# ----------------------------------------------------------------------
+# Main
+# ----------------------------------------------------------------------
+
+def main():
+    usage = "usage: stacks.py join IN.odb OUT.odb | free IN.odb MOVES PASS | check IN.odb"
+    if len(sys.argv) < 3 or sys.argv[1] not in ("join", "free", "check"):
+        raise SystemExit(usage)
+    mode, source = sys.argv[1], sys.argv[2]
+    if (mode == "join" and len(sys.argv) != 4) or (mode == "free" and len(sys.argv) != 5):
+        raise SystemExit(usage)
+    db = odb.dbDatabase.create()
+    odb.read_db(db, source)
+    block = db.getChip().getBlock()
+    tech = db.getTech()
+    trunks = trunk_nets(block)
+    for name in ("VIA12", "VIA23", "VIA34", "VIA45", "VIA56"):
+        VIAS[name] = tech.findVia(name)
+
+    if mode == "check":
+        report_opens(trunks)
+        return
+
+    state = plan_stacks(block, tech, trunks, "join")
+    counts = state["counts"]
+    print(f"stacks: mode {mode}, {len(trunks)} trunk nets, {counts['pins']} pins, {counts['stacked']} stacks placed")
+    print_failures(state)
+    if mode == "free":
+        free_pins(block, tech, trunks, state, sys.argv[3], sys.argv[4])
+        return
+
+    plans = state["plans"]
+    patches = area_patches(plans, state["clearance"])
     stacked = one_pad_count = bridged = 0
+    rule = block.findNonDefaultRule(TRUNK_RULE)
     for plan in plans.values():
         stacks = [plan["used"][key] for key in sorted(plan["used"])]
         stacked += len(stacks)
@@ -919,25 +1211,19 @@ def main():
     longest = {layer: max([shapes["lengths"][layer] for plan in plans.values() for shapes in plan["used"].values()] or [0])
                for layer in PAD}
 
-    print(f"stacks: mode {mode}, {len(trunks)} trunk nets, {counts['pins']} pins, {counts['stacked']} stacks placed, "
-          f"{stacked} written, {one_pad_count} of them one pad a layer, {bridged} M6 bridges")
-    print(f"stacks: longest " + ", ".join(f"{layer} {longest[layer] / 1000:.3f} um" for layer in PAD)
-          + f", {area_patches} M5 area patches")
-    print(f"stacks: {counts['no_candidate']} pins without a position, {counts['blocked']} with every position blocked")
-    print(f"stacks: router groups below M5 removed {removed}, kept {kept_groups} ({away} away from pins, "
-          f"{reverted} kept to hold the net together)")
-    reasons = {}
-    for line in failures:
-        words = line.split()
-        reason = "held" if "router's group" in line else words[-2] if "blocked" in line else "no position"
-        reasons[reason] = reasons.get(reason, 0) + 1
-    print("stacks: pins without a stack by last blocking layer: "
-          + ", ".join(f"{reason} {count}" for reason, count in sorted(reasons.items())))
-    for line in failures[:20]:
-        print(f"stacks:   {line}")
-    odb.write_db(db, target)
-    if mode == "join":
-        report_opens(trunks)
+    # Nothing after the stacks moves a cell of the trunk
+    locked = 0
+    for net in trunks:
+        for iterm in net.getITerms():
+            inst = iterm.getInst()
+            if inst.getPlacementStatus() in ("PLACED", "SUGGESTED"):
+                inst.setPlacementStatus("LOCKED")
+                locked += 1
+    print(f"stacks: {stacked} written, {one_pad_count} of them one pad a layer, {bridged} M6 bridges, "
+          f"{patches} M5 area patches, {locked} trunk cells locked")
+    print(f"stacks: longest " + ", ".join(f"{layer} {longest[layer] / 1000:.3f} um" for layer in PAD))
+    odb.write_db(db, sys.argv[3])
+    report_opens(trunks)
 
 
 def report_opens(trunks):
