@@ -44,7 +44,7 @@ endef
 
 $(eval $(call stage_hash,7_cts,$(BUILD)/6_place.odb $(ROOT)/flow/cts.tcl $(ROOT)/flow/balance.tcl $(ROOT)/flow/clock_tree.tcl $(ROOT)/flow/repair.tcl $(BACKEND) $(ROOT)/flow/timing.tcl $(SETUP) $(CONSTRAINTS)))
 $(eval $(call stage_hash,8_grt,$(BUILD)/7_cts.odb $(ROOT)/flow/route.tcl $(ROOT)/flow/markers.tcl $(ROOT)/flow/clock_tree.tcl $(ROOT)/flow/trunk.tcl $(ROOT)/scripts/rules.tcl $(BACKEND) $(ROOT)/flow/timing.tcl $(SETUP) $(CONSTRAINTS)))
-$(eval $(call stage_hash,8_trunk,$(BUILD)/8_grt.odb $(ROOT)/flow/route.tcl $(ROOT)/flow/markers.tcl $(ROOT)/flow/trunk.tcl $(ROOT)/flow/stacks.py $(ROOT)/flow/hold_wires.py $(ROOT)/scripts/rules.tcl $(BACKEND) $(SETUP) $(CONSTRAINTS)))
+$(eval $(call stage_hash,8_trunk,$(BUILD)/8_grt.odb $(ROOT)/flow/route.tcl $(ROOT)/flow/markers.tcl $(ROOT)/flow/trunk.tcl $(ROOT)/scripts/rules.tcl $(BACKEND) $(SETUP) $(CONSTRAINTS)))
 $(eval $(call stage_hash,9_route,$(BUILD)/8_trunk.odb $(ROOT)/flow/route.tcl $(ROOT)/flow/markers.tcl $(ROOT)/flow/trunk.tcl $(ROOT)/flow/hold_wires.py $(ROOT)/scripts/rules.tcl $(BACKEND) $(SETUP) $(CONSTRAINTS)))
 $(eval $(call stage_hash,10_eco,$(BUILD)/9_route.odb $(ROOT)/flow/eco.tcl $(ROOT)/flow/timing.tcl $(ROOT)/flow/markers.tcl $(ROOT)/flow/scan_enable.tcl $(ROOT)/flow/trunk.tcl $(ROOT)/scripts/rules.tcl $(BACKEND) $(SETUP) $(CONSTRAINTS)))
 $(eval $(call stage_hash,final,$(BUILD)/10_eco.odb $(ROOT)/flow/finish.tcl $(BACKEND) $(ROOT)/flow/timing.tcl $(SETUP) $(CONSTRAINTS)))
@@ -80,40 +80,9 @@ $(BUILD)/8_grt.odb: $(BUILD)/8_grt.hash
 	$(call run_backend,8_grt,route.tcl,IRT_ROUTE_STEP=global)
 	$(call report_timing,8_grt)
 
-# The trunk route, then up to three passes that move the cells whose
-# trunk pins have no clear stack and route their trunk nets again, then
-# the stacks and their check (flow/stacks.py, route.tcl)
-TRUNK_PASSES := 1 2 3
-
-define trunk_step
-echo "stage $(1): running, log in $(LOGS)/$(1).log"; \
-start=$$(date +%s); \
-$(2) > $(LOGS)/$(1).log 2>&1 || { tail -30 $(LOGS)/$(1).log; exit 1; }; \
-echo "$(1) $$(( $$(date +%s) - start )) s" >> $(LOGS)/runtimes.txt
-endef
-
+# The trunk nets are routed first and alone (route.tcl, trunk.tcl)
 $(BUILD)/8_trunk.odb: $(BUILD)/8_trunk.hash
 	$(call run_backend,8_trunk,route.tcl,IRT_ROUTE_STEP=trunk)
-	@rm -f $(BUILD)/8_trunk_moves*.txt; last=0; \
-	for pass in $(TRUNK_PASSES); do \
-	    $(call trunk_step,8_trunk_free$$pass,openroad -python -no_splash -exit $(ROOT)/flow/stacks.py free \
-	        $(BUILD)/8_trunk_r$$last.odb $(BUILD)/8_trunk_moves$$pass.txt $$pass); \
-	    grep -e '^stacks: pass' -e '^stacks: [0-9]* pins without' $(LOGS)/8_trunk_free$$pass.log; \
-	    [ -s $(BUILD)/8_trunk_moves$$pass.txt ] || break; \
-	    $(call trunk_step,8_trunk_hold$$pass,openroad -python -no_splash -exit $(ROOT)/flow/hold_wires.py \
-	        $(BUILD)/8_trunk_r$$last.odb $(BUILD)/8_trunk_h$$pass.odb FIXED); \
-	    $(call trunk_step,8_trunk_move$$pass,env IRT_ROUTE_STEP=move IRT_TRUNK_PASS=$$pass openroad -no_init -no_splash -exit \
-	        -threads $(THREADS) $(ROOT)/flow/route.tcl); \
-	    cat $(BACKEND_REPORTS)/8_trunk_move$$pass.txt; \
-	    last=$$pass; \
-	done; \
-	echo "8_trunk: stacks on pass $$last's route"; \
-	$(call trunk_step,8_trunk_stacks,openroad -python -no_splash -exit $(ROOT)/flow/stacks.py join \
-	    $(BUILD)/8_trunk_r$$last.odb $(BUILD)/8_trunk_stacks.odb)
-	@grep '^stacks: ' $(LOGS)/8_trunk_stacks.log | grep -v '^stacks:   '
-	$(call run_backend,8_trunk_check,route.tcl,IRT_ROUTE_STEP=check)
-	@cat $(BACKEND_REPORTS)/8_trunk_check.txt
-	cp $(BUILD)/8_trunk_stacks.odb $@
 
 $(BUILD)/9_route.odb: $(BUILD)/9_route.hash
 	$(call run_python,8_trunk_hold,hold_wires.py,$(BUILD)/8_trunk.odb $(BUILD)/8_trunk_held.odb FIXED)
@@ -199,3 +168,47 @@ $(BUILD)/final.gds: $(BUILD)/final.odb
 	@if grep -n -i 'error\|not found\|could not\|no such' $(LOGS)/gds.log; then \
 	    echo "gds: the stream-out reported problems"; exit 1; fi
 	mv $(BUILD)/final.tmp.gds $@
+
+# ----------------------------------------------------------------------
+# Trial: cell moves and scripted via stacks at the trunk pins
+# ----------------------------------------------------------------------
+
+# On a build's trunk stage database, in a folder of its own: up to three
+# passes move the cells whose trunk pins have no clear stack and route
+# their trunk nets again (route.tcl step move), then the stacks replace
+# the router's wiring below M5 (flow/stacks.py) and the router's check
+# and the rule report judge them (step check). The flow does not use
+# it: with the stacks held, the full route of the trial on run 19's
+# folder stopped on DRT-1231 at a leaf buffer's output pin.
+TRIAL      := $(BUILD)/trial_stacks
+TRIAL_LOGS := $(TRIAL)/logs
+TRUNK_PASSES := 1 2 3
+
+define trial_step
+echo "trial $(1): running, log in $(TRIAL_LOGS)/$(1).log"; \
+$(2) > $(TRIAL_LOGS)/$(1).log 2>&1 || { tail -30 $(TRIAL_LOGS)/$(1).log; exit 1; }
+endef
+
+.PHONY: trunk-stacks-trial
+trunk-stacks-trial: $(BUILD)/8_trunk.odb
+	@rm -rf $(TRIAL); mkdir -p $(TRIAL_LOGS) $(TRIAL)/reports/backend
+	cp $(BUILD)/8_trunk.odb $(TRIAL)/8_trunk_r0.odb
+	@last=0; \
+	for pass in $(TRUNK_PASSES); do \
+	    $(call trial_step,free$$pass,openroad -python -no_splash -exit $(ROOT)/flow/stacks.py free \
+	        $(TRIAL)/8_trunk_r$$last.odb $(TRIAL)/8_trunk_moves$$pass.txt $$pass); \
+	    grep -e '^stacks: pass' -e '^stacks: [0-9]* pins without' $(TRIAL_LOGS)/free$$pass.log; \
+	    [ -s $(TRIAL)/8_trunk_moves$$pass.txt ] || break; \
+	    $(call trial_step,hold$$pass,openroad -python -no_splash -exit $(ROOT)/flow/hold_wires.py \
+	        $(TRIAL)/8_trunk_r$$last.odb $(TRIAL)/8_trunk_h$$pass.odb FIXED); \
+	    $(call trial_step,move$$pass,env IRT_BUILD=$(TRIAL) IRT_ROUTE_STEP=move IRT_TRUNK_PASS=$$pass \
+	        openroad -no_init -no_splash -exit -threads $(THREADS) $(ROOT)/flow/route.tcl); \
+	    cat $(TRIAL)/reports/backend/8_trunk_move$$pass.txt; \
+	    last=$$pass; \
+	done; \
+	$(call trial_step,stacks,openroad -python -no_splash -exit $(ROOT)/flow/stacks.py join \
+	    $(TRIAL)/8_trunk_r$$last.odb $(TRIAL)/8_trunk_stacks.odb)
+	@grep '^stacks: ' $(TRIAL_LOGS)/stacks.log | grep -v '^stacks:   '
+	@$(call trial_step,check,env IRT_BUILD=$(TRIAL) IRT_ROUTE_STEP=check openroad -no_init -no_splash -exit \
+	    -threads $(THREADS) $(ROOT)/flow/route.tcl)
+	@cat $(TRIAL)/reports/backend/8_trunk_check.txt

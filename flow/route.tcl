@@ -139,7 +139,7 @@ puts $log "trunk route: $count nets, $obstructions obstructions, $seconds s, rou
 set result [rule_clock_trunk clk M5 M7]
 puts $log "trunk pieces off M5 to M7 after the trunk route [llength [dict get $result offenders]]"
 close $log
-save_stage 8_trunk_r0
+save_stage 8_trunk
 
 } elseif {$step eq "move"} {
 
@@ -147,8 +147,9 @@ save_stage 8_trunk_r0
 # Cells moved for their stacks, and their trunk nets routed again
 # ----------------------------------------------------------------------
 
-# flow/stacks.py free names each cell whose trunk pin has no clear stack
-# on the last pass's route and a free site where it has one. The moved
+# Used by make trunk-stacks-trial only. flow/stacks.py free names each
+# cell whose trunk pin has no clear stack on the last pass's route and a
+# free site where it has one. The moved
 # cells' nets get an incremental global route, and their trunk nets are
 # routed again among the others, which come FIXED from the hold step.
 set pass $::env(IRT_TRUNK_PASS)
@@ -212,8 +213,9 @@ save_stage 8_trunk_r$pass
 # Stacks checked
 # ----------------------------------------------------------------------
 
-# The router's own check on the trunk with its stacks (the other nets
-# have guides only), and the rule report. A marker stops the flow; the
+# Used by make trunk-stacks-trial only. The router's own check on the
+# trunk with its stacks (the other nets have guides only), and the rule
+# report. A marker stops the flow; the
 # pieces left are counted here and named by flow/stacks.py.
 load_stage 8_trunk_stacks
 set log [open $backend_reports/8_trunk_check.txt w]
