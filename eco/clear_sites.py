@@ -9,9 +9,10 @@
 # when no held net's M1 or M2 metal lies within spacing of its pins and
 # obstructions, as eco/covered_nets.py reads them. Otherwise it takes the
 # nearest free legal site (Manhattan distance, at most --reach um) where
-# none does. The nets of the cells and those named in CLEARED_FILE are
-# routed again and do not count. The script exits with status 1 when a
-# cell finds no such site, and then writes no database.
+# none does. A cell with no such site stays where the placer put it. The
+# nets of the cells and those named in CLEARED_FILE are routed again and
+# do not count. The script exits with status 1 when a moved cell still
+# lies over held metal, and then writes no database.
 
 import argparse
 import os
@@ -144,7 +145,7 @@ class HeldMetal:
 
     def near(self, boxes, spacing):
         """The first held shape within spacing of a cell box, or None."""
-        reach = max(spacing.values())
+        reach = covered_nets.reach_of(spacing)
         x0 = min(box[1] for box in boxes) - reach
         y0 = min(box[2] for box in boxes) - reach
         x1 = max(box[3] for box in boxes) + reach
@@ -195,7 +196,7 @@ def main():
     rows = Rows(block)
 
     # Held metal within reach of each cell, spacing included
-    margin = reach + max(spacing.values())
+    margin = reach + covered_nets.reach_of(spacing)
     windows = []
     for inst in cells:
         box = inst.getBBox()
@@ -239,8 +240,11 @@ def main():
         rows.mark(x - pad, y, x + master.getWidth() + pad, y + master.getHeight(), name)
         moves.append((name, start, (x, y), orient, distance, blocker))
 
-    # The cells as placed, read back
-    left = [inst.getName() for inst in cells if held.near(covered_nets.cell_shapes(inst), spacing) is not None]
+    # The cells as placed, read back. A cell with no clear site stays at
+    # the placer's site, and the physical stage clears the nets it covers.
+    kept = {name for name, blocker in missing}
+    left = [inst.getName() for inst in cells
+            if inst.getName() not in kept and held.near(covered_nets.cell_shapes(inst), spacing) is not None]
 
     moved = [move for move in moves if move[4] > 0]
     largest = max([move[4] for move in moves], default=0)
@@ -252,13 +256,13 @@ def main():
               f"{start[0] / 1000:.3f} {start[1] / 1000:.3f} to {end[0] / 1000:.3f} {end[1] / 1000:.3f} {orient}"
               + (f", placer's site near {blocker[6]} ({blocker[5]} on {blocker[0]})" if blocker else ""))
     for name, blocker in missing:
-        print(f"  {name} no free site within {options.reach:.3f} um clear of held metal, "
-              f"{blocker[6]} ({blocker[5]} on {blocker[0]}) at the placer's site")
-    if missing or left:
-        print(f"clear_sites: FAIL ({len(missing)} cells without a clear site, {len(left)} cells over held metal)")
+        print(f"  {name} no free site within {options.reach:.3f} um clear of held metal, kept at the placer's site, "
+              f"{blocker[6]} ({blocker[5]} on {blocker[0]}) to be cleared")
+    if left:
+        print(f"clear_sites: FAIL ({len(left)} moved cells over held metal)")
         sys.exit(1)
     odb.write_db(db, options.target)
-    print(f"clear_sites: PASS, written to {options.target}")
+    print(f"clear_sites: PASS, {len(missing)} cells kept at the placer's site, written to {options.target}")
 
 
 if __name__ == "__main__":

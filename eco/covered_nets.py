@@ -155,16 +155,35 @@ def held_nets(block, cells, cleared):
             if not net.isSpecial() and net.getWire() is not None and net.getName() not in skipped]
 
 
+# Two shapes side by side must keep the layer's spacing, and two that
+# face each other only across a corner its corner spacing, measured as
+# the larger of the two gaps (0.020 um on M2). A held via landing 0.018
+# um above and 0.011 um beside a new register's M2 obstruction broke it
+# on the change order's trial on run 19, which the spacing alone passed.
+CORNER = {"M1": 0.018, "M2": 0.020}
+
+
 def layer_spacing(tech):
-    return {name: tech.findLayer(name).getSpacing() for name in LAYERS}
+    units = tech.getDbUnitsPerMicron()
+    return {name: (tech.findLayer(name).getSpacing(), round(CORNER[name] * units)) for name in LAYERS}
+
+
+def reach_of(spacing):
+    return max(max(rule) for rule in spacing.values())
 
 
 def close(spacing, cell_box, wire_box):
-    """A wire box on the cell box's layer, less than the spacing away."""
+    """A wire box on the cell box's layer within spacing, or within
+    corner spacing where the two face each other across a corner."""
     layer, x0, y0, x1, y1 = cell_box
-    reach = spacing[layer]
-    return (wire_box[0] == layer and wire_box[1] < x1 + reach and wire_box[3] > x0 - reach
-            and wire_box[2] < y1 + reach and wire_box[4] > y0 - reach)
+    if wire_box[0] != layer:
+        return False
+    side, corner = spacing[layer]
+    gap_x = max(wire_box[1] - x1, x0 - wire_box[3])
+    gap_y = max(wire_box[2] - y1, y0 - wire_box[4])
+    if gap_x < 0 or gap_y < 0:
+        return max(gap_x, gap_y) < side
+    return max(gap_x, gap_y) < corner
 
 
 # ----------------------------------------------------------------------
@@ -191,8 +210,8 @@ def main():
             raise SystemExit(f"covered_nets: no cell {name}")
         cells.append(inst)
     boxes = [box for inst in cells for box in cell_shapes(inst)]
-    x_low = min(box[1] for box in boxes) - max(spacing.values())
-    x_high = max(box[3] for box in boxes) + max(spacing.values())
+    x_low = min(box[1] for box in boxes) - reach_of(spacing)
+    x_high = max(box[3] for box in boxes) + reach_of(spacing)
 
     nets = held_nets(block, cells, cleared)
     covered = {}

@@ -257,9 +257,21 @@ proc clear_round {round} {
     if {[run_step placed_r$round placed [list ECO_ROUND $round]]} {
         stop "placement of the new cells on their clear sites is not legal (round $round)"
     }
+
+    # A cell left at the placer's site has its covered nets cleared, and
+    # then no held net may lie within spacing of any new cell
     if {[run_python covered_r$round $root/eco/covered_nets.py \
              [list $out/eco_place.odb $place_cells $covered_nets $listed_nets]]} {
-        stop "[llength [read_names $covered_nets]] held nets within spacing of the new cells: [join [read_names $covered_nets] { }]"
+        set covered [read_names $covered_nets]
+        if {![llength $covered]} {
+            stop "covered_nets failed and named no net (round $round)"
+        }
+        note "eco: covered nets cleared: [join $covered { }]"
+        write_names $listed_nets $covered a
+        if {[run_python covered_left_r$round $root/eco/covered_nets.py \
+                 [list $out/eco_place.odb $place_cells $out/eco_covered_left.txt $listed_nets]]} {
+            stop "held nets within spacing of the new cells after clearing: [join [read_names $out/eco_covered_left.txt] { }]"
+        }
     }
 }
 
@@ -466,7 +478,7 @@ proc stopped_nets {text} {
 # Nets the route step clears: the listed nets, the nets of the placed
 # cells and the nets cleared after DRT-1231 on earlier attempts
 proc route_targets {block round} {
-    global repair_nets cleared_nets place_cells
+    global repair_nets cleared_nets place_cells covered_nets
     set touched [dict create]
     set unknown {}
     if {$round == 1} {
@@ -474,7 +486,7 @@ proc route_targets {block round} {
     } else {
         set listed [read_names $repair_nets]
     }
-    foreach name [concat $listed [read_names $cleared_nets]] {
+    foreach name [concat $listed [read_names $cleared_nets] [read_names $covered_nets]] {
         set net [$block findNet $name]
         if {$net eq "NULL"} {
             lappend unknown $name

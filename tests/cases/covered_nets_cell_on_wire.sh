@@ -55,7 +55,7 @@ for net in covered_nets.held_nets(block, cells, []):
 
 
 def touched(boxes, kind):
-    margin = max(spacing.values())
+    margin = covered_nets.reach_of(spacing)
     x0 = min(box[1] for box in boxes) - margin
     x1 = max(box[3] for box in boxes) + margin
     y0 = min(box[2] for box in boxes) - margin
@@ -229,14 +229,22 @@ if [ $status -ne 1 ] || ! grep -qF "  $patch_net: patch on" <<< "$output"; then
   exit 1
 fi
 
-# clear_sites fails with no room to move, and with room moves the cell
-# to a site that covered_nets passes
+# clear_sites keeps the cell on the wire with no room to move, so that
+# covered_nets still names the net for the stage to clear, and with room
+# moves the cell to a site that covered_nets passes
 : > "$work/cleared.txt"
-output=$(run "$root/eco/clear_sites.py" "$work/on_wire_unfilled.odb" "$work/cleared.odb" "$cells" "$work/cleared.txt" --reach 0)
+output=$(run "$root/eco/clear_sites.py" "$work/on_wire_unfilled.odb" "$work/kept.odb" "$cells" "$work/cleared.txt" --reach 0)
 status=$?
 echo "$output"
-if [ $status -ne 1 ] || ! grep -q '^clear_sites: FAIL (1 cells without a clear site' <<< "$output" || [ -e "$work/cleared.odb" ]; then
-  echo "case covered_nets_cell_on_wire: FAIL: clear_sites did not fail without room to move"
+if [ $status -ne 0 ] || ! grep -q "^clear_sites: PASS, 1 cells kept at the placer's site" <<< "$output"; then
+  echo "case covered_nets_cell_on_wire: FAIL: clear_sites did not keep the cell without room to move"
+  exit 1
+fi
+output=$(covered "$work/kept.odb")
+status=$?
+echo "$output"
+if [ $status -ne 1 ] || ! grep -qxF "$wire_net" "$work/covered.txt"; then
+  echo "case covered_nets_cell_on_wire: FAIL: covered_nets did not name $wire_net under the kept cell"
   exit 1
 fi
 output=$(run "$root/eco/clear_sites.py" "$work/on_wire_unfilled.odb" "$work/cleared.odb" "$cells" "$work/cleared.txt")
