@@ -530,3 +530,127 @@ first seen on run 19. RV-38 stays open: run 19's clean ``make signoff``
 signed the block off after its views were renewed, but its change order
 failed sign-off, and the change order of release 1.5 was made again on
 run 19's build folder with the fix.
+
+11 Findings from the review of release 1.5
+==========================================
+
+What landed through ``f3fbb49`` and the plan for release 1.6 were read
+against the requirements and the installed tools (RV-49 to RV-61), and
+the trials of this work added RV-62 and RV-63. The record of run 20
+(``runs/run20_release.rst``) holds the runs.
+
+===== ======== ============================================================ ============================================ ==================================
+Item  Verdict  Case                                                         Change                                       Covered by
+===== ======== ============================================================ ============================================ ==================================
+RV-49 serious  The change order's new cells cover held wires: on run 19     Each new cell takes the nearest free site    Change order trials on run 19's
+               ``covered_nets`` names 7 nets over the 8 placed cells, which where no held net's M1 or M2 metal, patches  final database (the same as run
+               must be cleared, so ``nets_rerouted`` reads 33 against 26.   included, lies within spacing of its pins    20's): first, 2 cells moved, 0
+                                                                            and obstructions (``eco/clear_sites.py``);   covered nets, 26 nets, 0 markers,
+                                                                            the stage fails on a covered net             sign-off routing failed on one M2
+                                                                                                                         corner spacing; second, with the
+                                                                                                                         corner spacing, 0 covered nets, 26
+                                                                                                                         nets rerouted, routing, lvs and
+                                                                                                                         frozen pass; run 20's own change
+                                                                                                                         order (7f43a9d, before the fix)
+                                                                                                                         failed sign-off's routing on the
+                                                                                                                         same corner spacing with 26 nets
+                                                                                                                         rerouted (open)
+RV-50 serious  A route change was judged without finishing its sign-off:    Each trial finishes the sign-off checks that The trunk trial's full route
+               the hold trial on run 18 passed the stage's comparison, its  it can break before the clean run is judged, stopped on DRT-1231 before the
+               sign-off did not finish, and run 19's change order then      and a release comes from one clean run of    clean run, so the stacks were
+               failed on shorts.                                            both configurations                          withdrawn; the change order's
+                                                                                                                         trial found the corner spacing in
+                                                                                                                         its sign-off before run 20's
+                                                                                                                         change order ran, but run 20 had
+                                                                                                                         started; no release without a
+                                                                                                                         clean pass (open)
+RV-51 serious  92 trunk pins have no stack on run 19's trunk database, and  Up to three passes after the trunk route     Trunk trial: blocked pins 123, 86,
+               no cell was moved for them.                                  move each cell with a blocked pin to the     79, then 76 after three passes and
+                                                                            nearest free site where its stacks clear and 162 moves; not zero, and the
+                                                                            route its trunk nets again (``flow/stacks.py stacks are out of the flow (open)
+                                                                            free``, step ``move``)
+RV-52 moderate Router groups below M5 away from any pin had no known cause: Cause: the router's M4 jogs between two M5   Trunk trial: the stacks replaced
+               the stacks kept 12 such groups on run 19's trunk database.   tracks of a net inside the pin windows (one  10 of run 19's 12 jogs by M6
+                                                                            was the clock port's access); the stacks     bridges (2 left where no bridge
+                                                                            replace each by an M6 bridge                 clears; the clock port's access
+                                                                                                                         stays)
+RV-53 moderate The stacks add trunk wire whose effect was not measured: 591 Trunk wire by layer and SS arrivals with and Trunk trial: M5 +287 um, M6 +223
+               M6 bridges and 87 M5 patches.                                without the stacks                           um, 999 more VIA56, mean arrival
+                                                                            (``scripts/trunk_figures.tcl``), M6 and M7   +1.6 ps (clk_core) and +2.3 ps
+                                                                            use after the full route                     (clk_ctrl), spread not wider; the
+                                                                                                                         full route's M6 and M7 use was not
+                                                                                                                         measured, since it stopped
+RV-54 serious  A move step before the trunk route finds no blocked pin,     The moves are made on the trunk route's      Trunk trial: three passes on the
+               since the join form needs the other nets' routed trunk and   result and the moved cells' trunk nets are   trunk route's result moved 81, 45
+               the pin's own net's routed M5.                               routed again                                 and 36 cells
+RV-55 serious  The rule report admits stacks whose merged metal passes a    The report merges each net's touching wires, ``rule_report_staggered_stack.sh``
+               pad: each lower shape was measured alone, so 30 of the       patches and via landings a layer; the stacks fails the merged 0.124 um M4; run
+               trial's stacks passed with a 0.124 um merged M4.             take a position only if its merged metal     19's final database reads 1,516
+                                                                            fits the pad                                 (old reading 1,435); the stacks
+                                                                                                                         take one pad a layer by the merged
+                                                                                                                         reading (1,361 of them, longest M4
+                                                                                                                         0.100 um)
+RV-56 serious  The change order's trial would run on a database that run 20 The change order's trial runs on the final   The change order's trials ran on
+               will not have (stacks, moved cells, every signal net routed  database of the trunk trial                  run 19's final database, which run
+               again).                                                                                                   20's block repeats byte for byte
+                                                                                                                         up to the trunk stage (``cmp``)
+                                                                                                                         and in its verdict
+RV-57 moderate The trunk stage's gate and the full route's bar disagree,    ``8_trunk`` is a make target of its own; it  ``make trunk`` and ``make trunk-
+               and the trial cannot stop at the trunk stage.                fails on a marker or an open pin and names   stacks-trial``; the trial's log
+                                                                            every pin left without a stack with its      names every pin left without a
+                                                                            blocker                                      stack with its blocker (76)
+RV-58 moderate The hold repair's fallback after DRT-1231 destroys the held  The fallback clears only ROUTED wiring; the  ``eco_trunk_changed.sh`` (fallback
+               trunk and routes it again among the other nets.              step fails if a trunk wire changes or the    keeps the 280 FIXED trunk nets,
+                                                                            pieces rise (failure case                    fails on a changed or added trunk
+                                                                            ``eco_trunk_changed.sh``)                    wire); run 20's hold repair: 280
+                                                                                                                         trunk nets compared (19,339
+                                                                                                                         shapes), 0 changed, 1,516 pieces
+                                                                                                                         before and after, 0 markers, no
+                                                                                                                         fallback
+RV-59 moderate Run 20's DRC draws would be pooled with run 19's, though     Run 20's draws are counted alone, with the   Run 20's draws counted alone: 145
+               every window differs between the runs.                       share of stacked trunk pins in checked       of 276 windows (52.5%), all pass;
+                                                                            windows                                      160 with run 19's draws on the
+                                                                                                                         same layout; no stacks in run 20,
+                                                                                                                         so no stacked pin to count
+RV-60 minor    The trial's sign-off left out placement and the rule checks, The trial runs placement, routing, lvs, drc  The change order's trials ran
+               though the stage moves cells.                                and timing with its own ``--out``, and the   placement, routing, lvs, drc and
+                                                                            rule report and ``trunk_wires``              timing (and frozen and goals on
+                                                                                                                         the second); the trunk trial's
+                                                                                                                         sign-off did not run, since its
+                                                                                                                         route stopped
+RV-61 minor    The per-site cover test did not see the router's patches,    ``eco/covered_nets.py`` reads the patches as ``covered_nets_cell_on_wire.sh``
+               since it walked wire paths only.                             the rule report does; failure case           fails a cell on a drawn patch; the
+                                                                            ``covered_nets_cell_on_wire.sh`` draws one   trials read 55,543 patches on M1
+                                                                            on a new cell's pin                          and M2
+RV-62 serious  The trunk trial's stacks put V1 at the middle of the pin's   Stacks withdrawn from the flow. With V1 on   Trunk trial's full route log
+               tallest M1 bar, which need not be one of the router's access the router's preferred access point alone,   (record of run 20, section 2)
+               points: the full route stopped on DRT-1231 at                750 of 1,437 pins take a stack of one pad a  (open)
+               ``clkbuf_leaf_1_clk/Y`` with the stack held.                 layer on run 19's trunk wiring, so a next
+                                                                            attempt needs every access point of the pin
+RV-63 serious  The change order's cover test took two shapes facing each    Corner-facing shapes keep the layer's corner First change order trial's sign-
+               other across a corner as clear at the minimum spacing (0.018 spacing in the cover test                    off: ``Corner Spacing/M2`` at
+               um), while M2's corner spacing is 0.020 um: a held via       (``eco/covered_nets.py``), and a cell with   153.532 66.591; with the fix the
+               landing 0.018 um above and 0.011 um beside a moved           no clear site within 10 um stays at the      cover test names that net on the
+               register's obstruction passed it and failed sign-off's       placer's site with its covered nets cleared  first trial's database, and the
+               routing check.                                                                                            second trial 0 covered nets, 26
+                                                                                                                         nets rerouted, routing, lvs and
+                                                                                                                         frozen pass
+===== ======== ============================================================ ============================================ ==================================
+
+RV-52, RV-54, RV-55, RV-57, RV-58, RV-60 and RV-61 are closed: the
+router's M4 jogs inside the pin windows were the cause of the groups
+away from the pins, the moves run on the trunk route's result, the rule
+report reads merged metal and a staggered stack fails it, the trunk
+stage and its trial are make targets of their own, the hold repair's
+fallback keeps the FIXED trunk and fails on a change, the change
+order's trials ran the checks that a move can break, and the cover
+test reads patches. RV-53 and RV-56 are closed for the trials: the
+stacks' wire and arrival figures are measured on the trunk stage, and
+the change order's trials ran on the database that run 20's block
+repeats. RV-63 is closed on the second change order trial. RV-49 and
+RV-50 stay open until a clean run's change order signs off with the
+fix. RV-51 and RV-62 stay open with the trunk rule (RV-41), since the
+stacks are out of the flow. RV-59 is answered by run 20's draws, which
+are counted alone. RV-38 stays open: run 20 is one clean ``make
+signoff`` of both configurations, but its change order failed sign-off
+on the fault that RV-63 names.

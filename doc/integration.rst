@@ -47,8 +47,12 @@ The SDC views are the project's constraints with every search resolved.
 Their port delays refer to the clock pin of the register nearest the mean
 clock arrival at both corners, so they apply to this layout only. The rule
 report of run 19 passes the padding and reserved-track rules and fails the
-clock trunk rule on 1,435 pieces of trunk wire below M5 (run 18: 1,469),
-an open item.
+clock trunk rule, an open item. It now merges each trunk net's touching
+lower metal on a layer into one piece before comparing it with the
+pad, and reads 1,516 pieces of trunk wire below M5 on run 19's final
+database (1,435 on the earlier reading, run 18: 1,469). Run 20 builds
+the same block from flow ``7f43a9d``: its final database is the same
+file as run 19's.
 The report reads the rule as the requirements word it and admits below
 M5 only the via stack of a pin. Read that way, the final database of run
 15 holds 1,546 pieces (159 under the older reading).

@@ -519,28 +519,42 @@ path. The route stage therefore routes the trunk first and alone (stage
 ``8_trunk``, ``flow/trunk.tcl``), with M2 to M4 obstructed but for
 windows of 0.2 um round the trunk's pins (windows round the access
 points alone left router markers that stopped the full route on run
-16), and then routes every other net around those wires in a
-session of its own, since in the same session the router runs on the
-design that it read for the trunk and the route slowed over tenfold.
-Between the two, a hold step writes the trunk nets' wiring again as
+16).
+
+The router's connection from a pin up to M5 steps along M2 to M4 where
+the tracks of M2 to M5 do not line up, and those steps are the rule's
+pieces. ``make trunk-stacks-trial`` replaces the router's wiring below
+M5 at each trunk pin by a scripted via stack (``flow/stacks.py``): V1
+on the pin, one pad a layer on M2 to M4, landing on the net's own M5 or
+on an M6 bridge to it. Before the stacks are written, up to three
+passes move each cell with a blocked pin to the nearest legal free site
+where its stacks clear, and route the moved cells' trunk nets again with
+the others held FIXED. On run 19's trunk this left 121 pieces with no
+router marker, but the full route with the stacks held stopped on a pin
+without an access point, most likely because a stack's V1 does not
+stand on one of the router's access points (record of run 20, section 2). The flow
+therefore keeps the router's own trunk wiring.
+
+The other nets are routed around the trunk in a session of its own,
+since in the same session the router runs on the design that it read
+for the trunk and the route slowed over tenfold. Between the two, a
+hold step writes the trunk nets' wiring again as
 FIXED (``flow/hold_wires.py``), which the detailed router neither rips
 up nor routes again, and the full route fails on a trunk net that is
-not held. The trunk stays FIXED to the end, so the hold repair's route
-and the change order keep it too, and the own checks compare every
-trunk net's wires on the final database with the trunk stage's. The
-edits that touched trunk nets in the change order up to run 15 (wide
-clock buffers upsized, memory pins moved off leaf nets) are made at the
-tree stage, and the change orders of runs 18 and 19 routed no trunk net
-again. The rule report admits below M5 only a pin's via stack: the
-vias, and lower metal on a via no longer than the layer's minimum-area
-pad (0.041 to 0.105 um). The trunk stage leaves 1,435 pieces, all at
-the pins, where the tracks of M2 to M5 do not line up and the router's
-connection from a pin to M5 steps along M2 to M4. On run 18 the full
-route added 34 more, and on run 19, with the trunk held, none. Stacks
-written by script in place of the router's connection (``make
-trunk-stacks-trial``) leave 151 pieces on the trunk stage's database and
-are not part of the flow (record of run 19, section 3). The rule is not
-met (1,435 pieces on run 19).
+not held. The trunk stays FIXED to the end: the hold repair's route,
+including its fallback after a pin access stop, clears only ROUTED
+wiring and fails if a trunk wire changes, the change order does the
+same, and the own checks compare every trunk net's wires on the final
+database with the trunk stage's.
+
+The rule report admits below M5 only a pin's via stack: the vias, and
+lower metal on a via no longer than the layer's minimum-area pad (0.041
+to 0.105 um). It measures each trunk net's touching wires, patches and
+via landings on a layer as one merged piece, so a stack whose V3 and V4
+stand apart is read with its whole M4. Run 20's final database, the
+same file as run 19's, holds 1,516 pieces on that reading (1,435 on the
+earlier one), 1,505 of them within 0.5 um of a pin of their net, and
+the rule is not met.
 
 11 RTL freeze
 =============

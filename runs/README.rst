@@ -45,6 +45,10 @@ Run   RTL       Stage    WNS ps   Hold ps    Overflow  DRC             Area um2 
 e1    patched   final    +11.2    +8.0       0         pass            7,016.7    `eco1_release.rst`
 19    47a561e   final    +11.2    +7.6       0         pass            7,015.4    `run19_release.rst`
 e2    patched   final    +11.7    +7.6       0         pass            7,016.7    `run19_release.rst`
+20t   47a561e   route    n/a      n/a        0         DRT-1231 stop   n/a        `run20_release.rst`
+20    47a561e   final    +11.2    +7.6       0         pass            7,015.4    `run20_release.rst`
+e3    patched   final    +11.7    +7.6       0         pass            7,016.7    `run20_release.rst`
+e4    patched   final    +11.7    +7.6       0         pass            7,016.7    `run20_release.rst`
 ===== ========= ======== ======== ========== ========= =============== ========== =========================
 
 RTL "a" is the first complete RTL at ``RANK_DEPTH`` 48 (42,314 cells and
@@ -69,7 +73,14 @@ of the RTL. Run 19 (``1e4bf41``) is the clean run of release 1.5, with the trunk
 held through the full route; its worst setup is in the functional mode
 (shift +13.5 ps). Row e2 is the change order on run 19's final database,
 made again on run 19's folder after the clean run's own change order
-failed sign-off on shorts (``71eda73``).
+failed sign-off on shorts (``71eda73``). Row 20t is the trial of the
+trunk stacks with cell moves on run 19's folder (``267504e``), whose
+full route stopped on DRT-1231. Run 20 (``7f43a9d``) is a clean run of
+the head with the stacks withdrawn, and its block is run 19's, file for
+file. Rows e3 and e4 are the change order on sites clear of held wires,
+tried on run 19's final database: e3 failed sign-off's routing check on
+one M2 corner spacing, which run 20's own change order repeated, and
+e4, with the fix ``d53f54e``, passed it.
 
 2 Stage times
 =============

@@ -277,3 +277,17 @@ placed cell's shapes (``eco/covered_nets.py``). These are the nets that
 release 1.4's router moved, all but ``count_alert``, so the holding of
 section 1 does not lower ``nets_rerouted`` by itself: run 19's change
 order reads 33. The record of run 19, section 4, holds the lines.
+
+8 New cells on clear sites
+==========================
+
+Clearing the covered nets kept the change order clean but cost the
+goal. The physical stage now moves each new cell that the placer puts
+within spacing of held M1 or M2 metal to the nearest free legal site
+clear of it, within 10 um, and clears the covered nets only of a cell
+that finds no such site (``eco/clear_sites.py``). The cover test reads
+the router's patches and keeps M2's corner spacing for shapes that
+face each other across a corner. On run 19's start two registers moved
+(7.290 and 1.674 um), no net was covered, and the stage routed 26 nets,
+the goal. The record of run 20, section 3, holds the two trials and
+their sign-off.

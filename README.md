@@ -13,104 +13,135 @@ returns alerts to the decoder. It is a hard macro in the ASAP7 kit at
 ## Status
 
 The RTL is frozen at commit `47a561e`. Release 1.5 (release commit
-`a28697f`) is made from run 19, a clean run of flow `1e4bf41` by
-`make signoff` that built the block and then the alert reason change
-order, and is the current release. For the block, sign-off on the
-release commit reads **SIGNOFF PASS** (28 checks passed) from `signoff run` and **SIGNOFF PASS** (29 passed)
-from `signoff run --release`, so the block is signed off. The change
-order's configuration reads SIGNOFF OPEN (28 passed) and SIGNOFF FAIL (29 passed) with `--release`: its goal of at most 26
-rerouted nets is not met (33). The change order in release 1.5 was made
-again on run 19's build folder after the clean run's own change order
-failed sign-off on shorts between held wires and the new registers
-(fixed in `71eda73`), so release 1.5 does not come from one clean
-`make signoff` for both configurations.
+`a28697f`, run 19) is still the current release: its block reads
+**SIGNOFF PASS** (28 checks passed) from `signoff run` and **SIGNOFF
+PASS** (29 passed) from `signoff run --release`, so the block is signed
+off; its change order reads SIGNOFF OPEN and, under `--release`,
+SIGNOFF FAIL on the goal of at most 26 rerouted nets (33). Release 1.5's
+change order was made again on run 19's build folder after a failed
+sign-off, so it does not come from one clean run of both
+configurations.
+
+Run 20 is a clean `make signoff` of flow `7f43a9d`. Every stage
+database of its block from the clock tree on is the same file as run
+19's, and its sign-off reads **SIGNOFF PASS** (29 checks passed, the
+committed views equal to the rebuilt ones). Its change order placed the
+new cells clear of held wires and routed 26 nets, the goal, but its
+sign-off read SIGNOFF FAIL (27 passed): `routing` on one M2 corner
+spacing between a held via landing and a moved register's obstruction,
+`rebuilt` on the change order's timing models, and `goals` only on the
+pending row of `nets_rerouted`, which now passes. The fix (`d53f54e`)
+passed a trial of the change order's stages on the same start
+database, with 26 nets rerouted and sign-off's placement, routing, lvs,
+drc, timing and frozen checks passing. No release was made from run 20,
+since a release comes only from one clean run in which both
+configurations sign off.
 
 Of the three manufacturability rules, cell padding and the reserved M7
 tracks are met, and the clock trunk rule is not: the own rule report,
-reading it as the requirements word it, finds 1,435 pieces of trunk
-wire below M5 on run 19's final database, all of them at trunk pins.
-By the requirements' measure the job is therefore not done. The further
-DRC draws on run 19's GDS found no rule broken, but the windows that
-the draws have checked are short of the 90% aimed at.
+which now reads each trunk net's touching lower metal as one merged
+piece, finds 1,516 pieces below M5 on run 20's final database (1,435 on
+the earlier reading of the same wiring), 1,505 of them within 0.5 um
+of a pin of their net. By
+the requirements' measure the job is therefore not done. The eleventh
+attempt, scripted via stacks at the trunk pins after three passes of
+cell moves (`make trunk-stacks-trial`), left 121 pieces with no router
+marker on the trunk stage, but the full route with the stacks held
+stopped on a pin without an access point, so the flow does not use it.
 
-Run 19 holds the clock trunk nets as FIXED wiring from the trunk stage
-on, so the full route and the change orders leave every trunk wire as
-the trunk stage drew it (run 18's full route changed 12 trunk nets and
-added 34 pieces). The change order holds every net it does not clear in
-the same way. The record is `runs/run19_release.rst`. Figures below
-come from run 19 and flow `1e4bf41` (release commit `a28697f`) unless
-the row says otherwise.
+The record is `runs/run20_release.rst`. Figures below come from run 20
+and flow `7f43a9d` unless the row says otherwise; the block's figures
+are run 19's to the digit, since the two runs build the same block.
 
 | Target                        | Limit                  | Measured                          | Run, commit         |
 |-------------------------------|------------------------|-----------------------------------|---------------------|
-| Sustained event rate          | 500 per 1,000 cycles   | 500                               | 19, `1e4bf41`       |
-| Latency, accepted to alert    | at most 11 cycles      | 8                                 | 19, `1e4bf41`       |
-| Setup, every mode and corner  | slack >= 0             | +11.2 ps (func, SS); shift SS +13.5 ps | 19, `1e4bf41`  |
-| Hold, every mode and corner   | slack >= 0             | +7.6 ps (func, FF); shift FF +8.0 ps | 19, `1e4bf41`    |
-| Clock-pin slew at TT          | at most 60 ps          | 21.5 ps                           | 19, `1e4bf41`       |
-| Port register skew            | within 50 ps of mean   | 25.98 ps at SS, 0 of 702 over     | 19, `1e4bf41`       |
-| Slew at cell pins             | Liberty's 320 ps       | pass, worst 282 ps                | 19, `1e4bf41`       |
-| Static IR drop                | at most 2.5% a rail    | 1.68% VDD, 1.10% VSS (estimate)   | 19, `1e4bf41`       |
-| Power on the workload at TT   | none                   | 63.2 mW (estimate)                | 19, `1e4bf41`       |
-| Routing, LVS                  | clean                  | pass                              | 19, `1e4bf41`       |
-| DRC                           | clean                  | pass; 5 further draws pass (140 windows) | 19, `1e4bf41`       |
-| Final netlist against RTL     | equal                  | pass                              | 19, `1e4bf41`       |
-| Outline                       | 24,748.0 to 24,749.4 um2, 2:1 | 24,749 um2, 2.000          | 19, `1e4bf41`       |
-| Coverage, lines and branches  | 90%                    | 100%: 455 of 455, 196 of 196      | 19, `1e4bf41`       |
-| Mutants caught                | 85% and 70%            | 100%: 30 of 30, 20 of 20 (control) | 19, `1e4bf41`       |
-| Rule: cell padding            | every listed cell      | pass                              | 19, `1e4bf41`       |
-| Rule: reserved M7 tracks      | one in four free       | pass                              | 19, `1e4bf41`       |
-| Rule: clock trunk on M5 to M7 | only pin vias below M5 | 1,435 pieces (open)               | 19, `1e4bf41`       |
+| Sustained event rate          | 500 per 1,000 cycles   | 500                               | 20, `7f43a9d`       |
+| Latency, accepted to alert    | at most 11 cycles      | 8                                 | 20, `7f43a9d`       |
+| Setup, every mode and corner  | slack >= 0             | +11.2 ps (func, SS); shift SS +13.5 ps | 20, `7f43a9d`  |
+| Hold, every mode and corner   | slack >= 0             | +7.6 ps (func, FF); shift FF +8.0 ps | 20, `7f43a9d`    |
+| Clock-pin slew at TT          | at most 60 ps          | 21.5 ps                           | 20, `7f43a9d`       |
+| Port register skew            | within 50 ps of mean   | 25.98 ps at SS, 0 of 702 over     | 20, `7f43a9d`       |
+| Slew at cell pins             | Liberty's 320 ps       | pass, worst 282 ps                | 20, `7f43a9d`       |
+| Static IR drop                | at most 2.5% a rail    | 1.68% VDD, 1.10% VSS (estimate)   | 20, `7f43a9d`       |
+| Power on the workload at TT   | none                   | 63.2 mW (estimate)                | 20, `7f43a9d`       |
+| Routing, LVS                  | clean                  | pass                              | 20, `7f43a9d`       |
+| DRC                           | clean                  | pass; 5 further draws pass (145 windows) | 20, `7f43a9d`       |
+| Final netlist against RTL     | equal                  | pass                              | 20, `7f43a9d`       |
+| Outline                       | 24,748.0 to 24,749.4 um2, 2:1 | 24,749 um2, 2.000          | 20, `7f43a9d`       |
+| Coverage, lines and branches  | 90%                    | 100%: 455 of 455, 196 of 196      | 20, `7f43a9d`       |
+| Mutants caught                | 85% and 70%            | 100%: 30 of 30, 20 of 20 (control) | 20, `7f43a9d`       |
+| Rule: cell padding            | every listed cell      | pass                              | 20, `7f43a9d`       |
+| Rule: reserved M7 tracks      | one in four free       | pass                              | 20, `7f43a9d`       |
+| Rule: clock trunk on M5 to M7 | only pin vias below M5 | 1,516 pieces (open)               | 20, `7f43a9d`       |
 
 Figures that involve the memories rest on their typical-only timing
 views and their budgeted power, and are estimates. The specification's
 `cells = 100000` is a ceiling at twice the planned 50,000 instances;
 `make ci` holds the synthesized netlist to a tighter bar of 75,000.
-Sign-off reads 54,682 placed cells on run 19 at 59.5% of the core,
+Sign-off reads 54,682 placed cells on run 20 at 59.5% of the core,
 7,015.4 um2 of cell area and 428,107 um of wire.
 
 ## Open items
 
-Each open item stands in `signoff/pending`.
+The first two open items stand in `signoff/pending`. The third needs
+a clean run and has no row.
 
 - The clock trunk rule of the own rule report, which admits below M5
   only a pin's via stack: the vias, and lower metal on a via no longer
   than the layer's minimum-area pad (0.041 um on M1, 0.047 um on M2 and
-  M3, 0.105 um on M4), with the router's patches read. Run 19's final
-  database holds 1,435 pieces under that reading (M2 399, M3 655, M4
-  381), every one at a trunk pin: links and landings of the router's
+  M3, 0.105 um on M4). The report merges each trunk net's touching
+  wires, patches and via landings on a layer into one piece before it
+  compares them with the pad. Run 20's final database holds 1,516
+  pieces on that reading (M2 279, M3 759, M4 478), 1,505 of them within
+  0.5 um of a pin of their net: links and landings of the router's
   connection from a pin up to M5 where the tracks of M2 to M5 do not
-  line up. The trunk stage leaves them, and with the trunk held the
-  full route and the change order add none. A tenth attempt replaced
-  the router's connection at each trunk pin by a scripted via stack
-  (`make trunk-stacks-trial`): 151 pieces on the trunk stage's
-  database, with 92 pins left to the router, short of the bar for a
-  full route, so the flow does not use it. The attempts and their best
-  figures are in the record of run 19, section 3. Until this rule is
-  met the job is not done by the requirements' measure, whatever
-  sign-off reads.
+  line up. The eleventh attempt (`make trunk-stacks-trial`) moved the
+  cells of blocked pins in three passes after the trunk route and then
+  replaced the router's connection at each pin by a scripted via stack,
+  one pad a layer: 121 pieces on the trunk stage, 76 pins still left to
+  the router, 0 router markers. With the stacks held, the full route
+  stopped on DRT-1231 at a pin whose stack's V1 is not on one of the
+  router's access points, so the flow keeps the router's wiring. The
+  attempts and their best figures are in the record of run 20, section
+  5. Until this rule is met the job is not done by the requirements'
+  measure, whatever sign-off reads.
 - DRC window coverage: sign-off's deck checks 56 of the die's 276
-  windows a draw. Sign-off's draw and five further draws (`--seed`)
-  on run 19's GDS pass and checked 140 distinct windows (50.7%); with
-  run 18's six draws, 151 (54.7%). Run 15's 26 draws, which with run
-  18's had reached 199 windows (72.1%), are no longer on the machine
-  and were not counted with run 19's. The draws favour windows with
-  standard cells, and those over the memories and along the east and
-  west edges come up rarely or never, so the 90% aimed at is not
-  reached.
-- The change order's goal `nets_rerouted`: 33 nets against 26 on run
-  19 (release 1.4: 34). The change order now routes only the nets it
-  clears and holds every other net: the 23 nets whose pins change, the
-  3 nets of its removed cells, and 7 nets whose M2 wires cross the pins
-  or obstructions of the new registers where they are placed, which
-  must move. Placing the new cells where no wire crosses them was not
-  tried.
-- Release 1.5's change order was made again on run 19's build folder
-  after the clean run's own change order failed sign-off (shorts
-  between held wires and the new registers); no second clean run of
-  the whole path followed the fix.
+  windows a draw. Sign-off's draw and five further draws (`--seed` 701
+  to 705) on run 20's GDS pass and checked 145 distinct windows
+  (52.5%). Run 20's layout is run 19's, and with run 19's six draws on
+  it, 160 (58.0%). The draws favour windows with standard cells, and
+  those over the memories and along the east and west edges come up
+  rarely or never, so the 90% aimed at is not reached.
+- The change order's clean run: run 20's change order routed 26 nets,
+  the goal, but failed sign-off on one M2 corner spacing, which the fix
+  `d53f54e` removes on a trial through sign-off. Since the goal
+  `nets_rerouted` passes at 26, its row left `signoff/pending` (release
+  1.5's change order reads 33). No clean run has yet signed off the
+  change order with the fix.
 - The block was analyzed alone. The four copies at the top and their
   shared bump map were not.
+
+## Run 20
+
+Run 20 was `make signoff BUILD=$PWD/build/run20` on a clean clone of
+`7f43a9d` with an empty build folder and 8 threads. Beside its first
+hour ran the change order's second trial and, after its block's
+sign-off, the DRC draws. Every stage database from the trunk stage to
+the final one is byte-identical to run 19's, so the block's figures are
+run 19's. The block's sign-off read SIGNOFF PASS (29 checks passed) and
+its own checks pass but for the clock trunk rule (1,516 pieces on the
+merged reading). The change order placed two registers on clear sites (7.29 and
+1.62 um from the placer's), routed 26 nets with 0 markers and failed
+sign-off's routing on one M2 corner spacing between a held via landing
+and a moved register's obstruction, as its first trial had: it ran the
+code of `7f43a9d`, which predates the fix `d53f54e`. Its timing models
+also differ from release 1.5's at one input (`rebuilt`), and its own
+checks pass but for the rule report.
+
+| Run | Commit    | Configuration           | `signoff run`                                  |
+|-----|-----------|-------------------------|------------------------------------------------|
+| 20  | `7f43a9d` | `huanuco_irt.toml`      | SIGNOFF PASS, 29 passed                        |
+| 20  | `7f43a9d` | `huanuco_irt_eco1.toml` | SIGNOFF FAIL, 27 passed; routing, rebuilt, goals |
 
 ## Release 1.5: run 19
 
@@ -278,8 +309,8 @@ constraints, illegal placement, open supplies), the floorplan and scan
 targets, the bump feed points against the grid, the Vt mix, the scan
 flush through every chain, the failure cases of the own checks, and
 `signoff run --early` on the placed database. `.ci/run` passed on a clean
-clone of the release commit `a28697f` in 879 s with an empty HOME (run
-beside the record run and DRC draws).
+clone of `d53f54e`, the last commit that changes code, in 975 s with an
+empty HOME (niced, beside run 20's change order and DRC draws).
 
 `make backend` continues from the placed database through the clock
 tree (with the free branch balanced against the gated ones on a global
@@ -289,9 +320,9 @@ then slew and hold in each of sign-off's four scenarios, one session
 each, and the port register skew on its routed result), filler and GDS.
 The route stage routes the clock trunk alone first (stage `8_trunk`) and
 the other nets in a new session, with the trunk nets held as FIXED
-wiring (step `8_trunk_hold`). On run 19 the whole run took 101 minutes
-to GDS on 8 threads (trunk 9 minutes, detailed route 50, change order
-22). The route and change order stages stop on
+wiring (step `8_trunk_hold`). On run 20 the whole run took 108 minutes
+to GDS on 8 threads (trunk 11 minutes, detailed route 52, change order
+23), beside a trial in its first hour. The route and change order stages stop on
 any router marker. `make signoff` then builds the views and runs the full
 sign-off and the own checks on the result: the scan flush on the final
 netlist, the four-state reset check, the rule report, the grid pad
@@ -300,5 +331,7 @@ registers, the drop map from the sign-off's voltages, the abstract
 failure cases, the comparison of every trunk net's wires between the
 trunk stage and the final database, and the layout picture. Neither is part of CI. Each stage of the flow has a target of
 its own (`synth`, `floorplan`, `pdn`, `scan`, `gplace`, `place`, `cts`,
-`route` with its steps `8_grt`, `8_trunk` and `9_route`, `eco`, `finish`, `gds`), and a stage is rebuilt only when the
-content of its inputs changes.
+`grt`, `trunk`, `route`, `eco`, `finish`, `gds`), and a stage is rebuilt only when the
+content of its inputs changes. `make trunk-stacks-trial` runs the cell
+moves and scripted via stacks at the trunk pins on a build's trunk
+stage database, in a folder of its own; the flow does not use them.
