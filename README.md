@@ -125,13 +125,13 @@ a clean run and has no row.
 
 Run 20 was `make signoff BUILD=$PWD/build/run20` on a clean clone of
 `7f43a9d` with an empty build folder and 8 threads. Beside its first
-hour ran the change order's second trial and, after its block's
-sign-off, the DRC draws. Every stage database from the trunk stage to
+75 minutes ran the change order's two trials and, after its block's
+sign-off, the DRC draws. Every stage database from the clock tree to
 the final one is byte-identical to run 19's, so the block's figures are
 run 19's. The block's sign-off read SIGNOFF PASS (29 checks passed) and
 its own checks pass but for the clock trunk rule (1,516 pieces on the
-merged reading). The change order placed two registers on clear sites (7.29 and
-1.62 um from the placer's), routed 26 nets with 0 markers and failed
+merged reading). The change order placed two registers on clear
+sites (7.29 and 1.62 um from the placer's), routed 26 nets with 0 markers and failed
 sign-off's routing on one M2 corner spacing between a held via landing
 and a moved register's obstruction, as its first trial had: it ran the
 code of `7f43a9d`, which predates the fix `d53f54e`. Its timing models
