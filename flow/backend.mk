@@ -173,38 +173,55 @@ $(BUILD)/final.gds: $(BUILD)/final.odb
 # Trial: cell moves and scripted via stacks at the trunk pins
 # ----------------------------------------------------------------------
 
-# On a build's trunk stage database, in a folder of its own: up to three
-# passes move the cells whose trunk pins have no clear stack and route
-# their trunk nets again (route.tcl step move), then the stacks replace
-# the router's wiring below M5 (flow/stacks.py) and the router's check
-# and the rule report judge them (step check). The flow does not use
-# it: with the stacks held, the full route of the trial on run 19's
-# folder stopped on DRT-1231 at a leaf buffer's output pin.
+# On a build's trunk stage database, in a folder of its own. Each pass
+# plans a stack from one of the access points of every trunk pin, moves
+# the cells whose pins have none clear to sites where they have one
+# (stacks.py free, which never moves a cell back nor twice for one pin),
+# writes the stacks of every other pin (stacks.py join, cells left
+# unlocked) and holds them FIXED with the rest of the trunk, so that the
+# moved cells' trunk nets, routed again (route.tcl step move), go round
+# them. The passes end when one frees no pin, when none moves a cell, or
+# after three. Then the last stacks are written, the cells locked, and
+# the router's check, the rule report (step check), the stack check
+# (stacks.py check: V1 on an access point, no open pin) and its failure
+# case judge them. The flow does not use it: with the stacks held, the
+# full route of the trial on run 19's folder, whose stacks stood on the
+# pins' M1 and not on their access points, stopped on DRT-1231 at a leaf
+# buffer's output pin.
 TRIAL      := $(BUILD)/trial_stacks
 TRIAL_LOGS := $(TRIAL)/logs
 TRUNK_PASSES := 1 2 3
 
 define trial_step
 echo "trial $(1): running, log in $(TRIAL_LOGS)/$(1).log"; \
-$(2) > $(TRIAL_LOGS)/$(1).log 2>&1 || { tail -30 $(TRIAL_LOGS)/$(1).log; exit 1; }
+start=$$(date +%s); \
+$(2) > $(TRIAL_LOGS)/$(1).log 2>&1 || { tail -30 $(TRIAL_LOGS)/$(1).log; exit 1; }; \
+echo "$(1) $$(( $$(date +%s) - start )) s" >> $(TRIAL_LOGS)/runtimes.txt
 endef
 
 .PHONY: trunk-stacks-trial
 trunk-stacks-trial: $(BUILD)/8_trunk.odb
 	@rm -rf $(TRIAL); mkdir -p $(TRIAL_LOGS) $(TRIAL)/reports/backend
 	cp $(BUILD)/8_trunk.odb $(TRIAL)/8_trunk_r0.odb
-	@last=0; \
+	@last=0; history=; before=; \
 	for pass in $(TRUNK_PASSES); do \
 	    $(call trial_step,free$$pass,openroad -python -no_splash -exit $(ROOT)/flow/stacks.py free \
-	        $(TRIAL)/8_trunk_r$$last.odb $(TRIAL)/8_trunk_moves$$pass.txt $$pass); \
+	        $(TRIAL)/8_trunk_r$$last.odb $(TRIAL)/8_trunk_moves$$pass.txt $$pass $$history); \
 	    grep -e '^stacks: pass' -e '^stacks: [0-9]* pins without' $(TRIAL_LOGS)/free$$pass.log; \
-	    [ -s $(TRIAL)/8_trunk_moves$$pass.txt ] || break; \
+	    blocked=$$(sed -n 's/^stacks: pass [0-9]*, \([0-9]*\) blocked pins .*/\1/p' $(TRIAL_LOGS)/free$$pass.log); \
+	    [ -n "$$blocked" ] || { echo "trial: no blocked pin count in free$$pass.log"; exit 1; }; \
+	    if [ -n "$$before" ] && [ "$$blocked" -ge "$$before" ]; then \
+	        echo "trial: pass $$last freed no pin ($$before blocked before it, $$blocked after); the moves end"; break; fi; \
+	    [ -s $(TRIAL)/8_trunk_moves$$pass.txt ] || { echo "trial: pass $$pass moves no cell; the moves end"; break; }; \
+	    $(call trial_step,join$$pass,openroad -python -no_splash -exit $(ROOT)/flow/stacks.py join \
+	        $(TRIAL)/8_trunk_r$$last.odb $(TRIAL)/8_trunk_j$$pass.odb unlocked); \
+	    grep -e '^stacks: [0-9]* written' $(TRIAL_LOGS)/join$$pass.log; \
 	    $(call trial_step,hold$$pass,openroad -python -no_splash -exit $(ROOT)/flow/hold_wires.py \
-	        $(TRIAL)/8_trunk_r$$last.odb $(TRIAL)/8_trunk_h$$pass.odb FIXED); \
+	        $(TRIAL)/8_trunk_j$$pass.odb $(TRIAL)/8_trunk_h$$pass.odb FIXED); \
 	    $(call trial_step,move$$pass,env IRT_BUILD=$(TRIAL) IRT_ROUTE_STEP=move IRT_TRUNK_PASS=$$pass \
 	        openroad -no_init -no_splash -exit -threads $(THREADS) $(ROOT)/flow/route.tcl); \
 	    cat $(TRIAL)/reports/backend/8_trunk_move$$pass.txt; \
-	    last=$$pass; \
+	    history="$$history $(TRIAL)/8_trunk_moves$$pass.txt.pins"; before=$$blocked; last=$$pass; \
 	done; \
 	$(call trial_step,stacks,openroad -python -no_splash -exit $(ROOT)/flow/stacks.py join \
 	    $(TRIAL)/8_trunk_r$$last.odb $(TRIAL)/8_trunk_stacks.odb)
@@ -212,3 +229,8 @@ trunk-stacks-trial: $(BUILD)/8_trunk.odb
 	@$(call trial_step,check,env IRT_BUILD=$(TRIAL) IRT_ROUTE_STEP=check openroad -no_init -no_splash -exit \
 	    -threads $(THREADS) $(ROOT)/flow/route.tcl)
 	@cat $(TRIAL)/reports/backend/8_trunk_check.txt
+	@$(call trial_step,stack_check,openroad -python -no_splash -exit $(ROOT)/flow/stacks.py check \
+	    $(TRIAL)/8_trunk_stacks.odb)
+	@grep '^stacks: ' $(TRIAL_LOGS)/stack_check.log
+	@$(call trial_step,case_v1,bash $(ROOT)/tests/cases/stacks_v1_off_access_point.sh $(TRIAL)/8_trunk_stacks.odb)
+	@tail -1 $(TRIAL_LOGS)/case_v1.log

@@ -2,17 +2,20 @@
 # stacks.py : scripted via stacks at the clock trunk pins
 # ----------------------------------------------------------------------
 #
-#   openroad -python -exit flow/stacks.py join IN.odb OUT.odb
-#   openroad -python -exit flow/stacks.py free IN.odb MOVES PASS
+#   openroad -python -exit flow/stacks.py join IN.odb OUT.odb [unlocked]
+#   openroad -python -exit flow/stacks.py free IN.odb MOVES PASS [EARLIER.pins ...]
 #   openroad -python -exit flow/stacks.py check IN.odb
 #
 # join replaces the trunk route's M1 to M4 wiring at each trunk pin by a
-# stack, one pad a layer, that lands on the net's own M5 or on an M6
-# bridge to it, keeps a router group where a pin has no clear stack, and
-# locks every cell of the trunk. free makes the same plan without
-# writing it and moves each cell with a blocked pin to the nearest free
-# site where its stacks clear. join and check exit with status 1 on an
-# open trunk pin.
+# stack, one pad a layer, that stands on one of the pin's access points
+# and lands on the net's own M5 or on an M6 bridge to it, keeps a stack
+# written by an earlier pass, keeps a router group where a pin has no
+# clear stack, and locks every cell of the trunk unless told to leave
+# them unlocked. free makes the same plan without writing it and moves
+# each cell with a blocked pin to the nearest free site where its stacks
+# clear from the access points that the cell has there. join and check
+# exit with status 1 on an open trunk pin or on a V1 at a trunk pin that
+# stands on none of the pin's access points.
 
 import bisect
 import math
@@ -323,19 +326,6 @@ def is_low(element):
 # Pins
 # ----------------------------------------------------------------------
 
-def pin_bar(iterm, site=None):
-    """The pin's tallest M1 box, placed."""
-    best = None
-    for mpin in iterm.getMTerm().getMPins():
-        for box in mpin.getGeometry():
-            if box.getTechLayer() is None or box.getTechLayer().getName() != "M1":
-                continue
-            rect = (box.xMin(), box.yMin(), box.xMax(), box.yMax())
-            if best is None or rect[3] - rect[1] > best[3] - best[1]:
-                best = rect
-    return transform(iterm.getInst(), best, site) if best else None
-
-
 def pin_boxes(iterm):
     boxes = []
     for mpin in iterm.getMTerm().getMPins():
@@ -344,6 +334,162 @@ def pin_boxes(iterm):
                 boxes.append((box.getTechLayer().getName(),
                               transform(iterm.getInst(), (box.xMin(), box.yMin(), box.xMax(), box.yMax()))))
     return boxes
+
+
+# ----------------------------------------------------------------------
+# Access points
+# ----------------------------------------------------------------------
+
+# The router checks in each worker of its repair iterations that a pin
+# which the net's wiring touches has one of its access points inside the
+# worker, and stops on DRT-1231 if none is: a V1 away from every access
+# point of its pin stops the route wherever a worker's edge falls
+# between the two. A stack's V1 therefore stands on an access point, one
+# of the list that the pin access step stored for the pin's unique
+# instance class, which the router reads again in later sessions.
+
+def pin_key(iterm):
+    return (iterm.getInst().getName(), iterm.getMTerm().getName())
+
+
+def read_access_points(source, iterms):
+    """Every access point of each pin in iterms, as the pin access step
+    stored it: {(instance, pin): [(x, y), ...]} placed, in dbu, and the
+    class lists {(master, index): {pin: [(x, y) from the origin]}}. The
+    Python interface gives no list by index, so a second copy of the
+    database is read and each (master, index) list is cleared in turn
+    there; the points that go are that list's."""
+    db = odb.dbDatabase.create()
+    odb.read_db(db, source)
+    block = db.getChip().getBlock()
+    masters = {iterm.getInst().getMaster().getName() for iterm in iterms}
+
+    def collect():
+        found = {}
+        for ap in block.getAccessPoints():
+            mpin = ap.getMPin()
+            if mpin is None:
+                continue
+            master = mpin.getMTerm().getMaster().getName()
+            if master in masters:
+                found[ap.getId()] = (master, mpin.getMTerm().getName(), tuple(ap.getPoint()))
+        return found
+
+    indices = {}
+    for iterm in iterms:
+        inst = iterm.getInst()
+        indices.setdefault(inst.getMaster().getName(), set()).add(inst.getPinAccessIdx())
+    present = collect()
+    classes = {}
+    for master in sorted(indices):
+        for index in sorted(indices[master]):
+            if index < 0:
+                continue
+            db.findMaster(master).clearPinAccess(index)
+            after = collect()
+            lists = classes.setdefault((master, index), {})
+            for key in set(present) - set(after):
+                _, term, point = present[key]
+                lists.setdefault(term, []).append(point)
+            present = after
+    points = {}
+    for iterm in iterms:
+        inst = iterm.getInst()
+        ox, oy = inst.getLocation()
+        relative = classes.get((inst.getMaster().getName(), inst.getPinAccessIdx()), {}).get(iterm.getMTerm().getName(), [])
+        points[pin_key(iterm)] = sorted((x + ox, y + oy) for x, y in relative)
+    return points, classes
+
+
+def preferred_point(iterm):
+    prefs = iterm.getPrefAccessPoints()
+    if not prefs:
+        return None
+    x, y = prefs[0].getPoint()
+    ox, oy = iterm.getInst().getLocation()
+    return (x + ox, y + oy)
+
+
+class Classes:
+    """The router's unique instance classes, keyed as its pin access step
+    keys them: master, orientation, and the origin's offset to each
+    preferred-direction track pattern of the pins' layers and the layer
+    above. Gives the access points of a cell at a site of its own from a
+    cell of the same class whose list was read."""
+
+    def __init__(self, block, tech, classes, iterms):
+        self.patterns = []
+        for grid in block.getTrackGrids():
+            layer = grid.getTechLayer()
+            if layer.getDirection() == "VERTICAL":
+                for index in range(grid.getNumGridPatternsX()):
+                    start, count, step = grid.getGridPatternX(index)
+                    self.patterns.append((layer.getRoutingLevel(), "x", start, count, step))
+            else:
+                for index in range(grid.getNumGridPatternsY()):
+                    start, count, step = grid.getGridPatternY(index)
+                    self.patterns.append((layer.getRoutingLevel(), "y", start, count, step))
+        self.ranges = {}
+        self.lists = {}
+        for iterm in iterms:
+            inst = iterm.getInst()
+            lists = classes.get((inst.getMaster().getName(), inst.getPinAccessIdx()))
+            if lists:
+                self.lists.setdefault(self.key(inst.getMaster(), inst.getOrient(), inst.getLocation()), lists)
+
+    def layer_range(self, master):
+        if master.getName() not in self.ranges:
+            levels = [box.getTechLayer().getRoutingLevel()
+                      for mterm in master.getMTerms() if mterm.getSigType() not in ("POWER", "GROUND")
+                      for mpin in mterm.getMPins() for box in mpin.getGeometry()
+                      if box.getTechLayer() is not None and box.getTechLayer().getRoutingLevel() > 0]
+            self.ranges[master.getName()] = (min(levels), max(levels) + 1)
+        return self.ranges[master.getName()]
+
+    def key(self, master, orient, origin):
+        low, high = self.layer_range(master)
+        x, y = origin
+        width, height = master.getWidth(), master.getHeight()
+        offsets = []
+        for level, axis, start, count, step in self.patterns:
+            end = start + step * (count - 1)
+            if axis == "x":
+                inside = not (start > x + width or end < x)
+            else:
+                inside = not (start > y + height or end < y)
+            if low <= level <= high and inside:
+                offsets.append((x if axis == "x" else y) % step)
+            else:
+                offsets.append(step)
+        return (master.getName(), str(orient), tuple(offsets))
+
+    def points(self, iterm, site):
+        """Access points of the pin with its cell at site, a location and
+        orientation, or None where no cell of that class was read."""
+        (x, y), orient = site
+        lists = self.lists.get(self.key(iterm.getInst().getMaster(), orient, (x, y)))
+        if lists is None:
+            return None
+        return sorted((px + x, py + y) for px, py in lists.get(iterm.getMTerm().getName(), []))
+
+
+def v1_off_points(block, trunks, points):
+    """Each V1 of a trunk net that lands on a pin of the net away from
+    every access point of that pin, as (pin, x, y)."""
+    found = []
+    for net in trunks:
+        bars = [(iterm, [rect for layer, rect in pin_boxes(iterm) if layer == "M1"]) for iterm in net.getITerms()]
+        for path in decode_paths(net):
+            for kind, layer, data in path_elements(path):
+                if kind != "via" or data[0].getName() != "VIA12":
+                    continue
+                via, x, y = data
+                cut = via_cuts(via, x, y)[0][1]
+                for iterm, rects in bars:
+                    if any(overlaps(cut, rect) for rect in rects) and (x, y) not in points.get(pin_key(iterm), ()):
+                        name = f"{iterm.getInst().getName()}/{iterm.getMTerm().getName()}"
+                        found.append((name, x, y))
+    return found
 
 
 # ----------------------------------------------------------------------
@@ -503,12 +649,13 @@ def reach(spans, y):
     return best
 
 
-def candidates(grid, bar, targets):
-    """Stacks for a pin bar, cheapest first. targets: M5 x to a list of
+def candidates(grid, points, targets, pref=None):
+    """Stacks for a pin, cheapest first, each with its V1 on one of the
+    pin's access points (points, placed, in dbu; pref the router's
+    preferred one, taken first at equal cost). targets: M5 x to a list of
     (low, high) spans of the net's M5, or None for a landing of its own."""
-    x1 = (bar[0] + bar[2]) // 2
     found = []
-    for y2 in grid.m2[bisect.bisect_left(grid.m2, bar[1] + 11):bisect.bisect_right(grid.m2, bar[3] - 11)]:
+    for x1, y2 in points:
         for x2 in Grid.near(grid.m3, x1, 29):
             for y4 in Grid.near(grid.m4, y2, 29):
                 for x5 in Grid.near(grid.m5, x2, 81):
@@ -530,10 +677,11 @@ def candidates(grid, bar, targets):
                         shapes = stack_shapes(x1, y2, x2, y4, x5, span, bridge)
                         if not one_pad(shapes):
                             continue
+                        shapes["ap"] = (x1, y2)
                         cost = join + abs(x2 - x1) + abs(y4 - y2) + abs(x5 - x2)
-                        found.append((cost, shapes))
-    found.sort(key=lambda item: item[0])
-    return found
+                        found.append((cost, (x1, y2) != pref, shapes))
+    found.sort(key=lambda item: item[:2])
+    return [(cost, shapes) for cost, other, shapes in found]
 
 
 def bridge_options(grid, xa, ya, targets):
@@ -699,9 +847,26 @@ def blocker_kind(block, trunk_names, stack_rects, found):
     return "cell obstruction"
 
 
-def plan_stacks(block, tech, trunks, mode):
+def is_stack(elements, points):
+    """Whether a router group or an earlier pass's stack is a stack by the
+    rule report's merged reading: one pad a layer on M2 to M4, a VIA45,
+    and its V1 on an access point of the pin."""
+    extents = {}
+    for element in elements:
+        for layer, rect in element_boxes(element):
+            box = extents.get(layer, rect)
+            extents[layer] = (min(box[0], rect[0]), min(box[1], rect[1]), max(box[2], rect[2]), max(box[3], rect[3]))
+    if any(max(box[2] - box[0], box[3] - box[1]) > PAD[layer] for layer, box in extents.items() if layer in PAD):
+        return False
+    names = [data[0].getName() for kind, layer, data in elements if kind == "via"]
+    v1 = [data[1:] for kind, layer, data in elements if kind == "via" and data[0].getName() == "VIA12"]
+    return "VIA45" in names and len(v1) == 1 and tuple(v1[0]) in points
+
+
+def plan_stacks(block, tech, trunks, mode, points, count_clear=False):
     """Stacks for every trunk pin, greedy by pin, and the router groups
-    below M5 that they replace."""
+    below M5 that they replace. points: each pin's access points. A pin
+    whose group is already a stack keeps it."""
     trunk_names = {net.getName() for net in trunks}
     # A router group kept in one pass is held from the start of the next,
     # so that no stack is placed against it
@@ -767,15 +932,24 @@ def plan_stacks(block, tech, trunks, mode):
                            for bterm in plan["net"].getBTerms() for bpin in bterm.getBPins() for box in bpin.getBoxes()
                            for i in members for layer, rect in boxes[i])
                 plan["groups"][-1]["port"] = port
-                if not pins or pins & held:
+                existing = False
+                if len(pins) == 1:
+                    pin = next(t for t in plan["net"].getITerms() if t.getId() in pins)
+                    existing = is_stack([element for i in members for element in low[i][1]],
+                                        set(points.get(pin_key(pin), ())))
+                plan["groups"][-1]["existing"] = existing
+                if existing:
+                    plan["existing"] = plan.get("existing", set()) | pins
+                if not pins or pins & held or existing:
                     for i in members:
                         for element in low[i][1]:
                             for layer, rect in element_boxes(element) + element_cuts(element):
                                 clearance.add(layer, rect, plan["net"].getName())
 
         # Stacks, greedy by pin
-        counts = {"pins": 0, "stacked": 0, "no_candidate": 0, "blocked": 0}
+        counts = {"pins": 0, "stacked": 0, "kept": 0, "no_candidate": 0, "no_point": 0, "blocked": 0}
         failures = []
+        access = []
         for plan in plans.values():
             net = plan["net"]
             targets = m5_targets(plan) if mode == "join" else None
@@ -783,29 +957,46 @@ def plan_stacks(block, tech, trunks, mode):
             for iterm in net.getITerms():
                 counts["pins"] += 1
                 name = f"{iterm.getInst().getName()}/{iterm.getMTerm().getName()}"
+                if iterm.getId() in plan.get("existing", ()):
+                    counts["stacked"] += 1
+                    counts["kept"] += 1
+                    continue
                 if iterm.getId() in held:
                     counts["blocked"] += 1
                     failures.append({"iterm": iterm, "name": name, "reason": "held", "kind": "router group"})
                     continue
-                bar = pin_bar(iterm)
+                pin_points = points.get(pin_key(iterm), [])
                 # A net that the router kept below M5 gets a landing at its first stack
-                options = candidates(grid, bar, targets or None) if bar else []
+                options = candidates(grid, pin_points, targets or None, preferred_point(iterm)) if pin_points else []
+                if not pin_points:
+                    counts["no_point"] += 1
+                    failures.append({"iterm": iterm, "name": name, "reason": "no access point", "kind": "none"})
+                    continue
                 if not options:
                     counts["no_candidate"] += 1
                     failures.append({"iterm": iterm, "name": name, "reason": "no position", "kind": "none"})
                     continue
                 chosen = None
                 found = None
+                clear_points = set()
                 for cost, shapes in options:
+                    if chosen is not None and (not count_clear or shapes["ap"] in clear_points):
+                        continue
                     blocker = None
                     for layer, rect in shapes["clear"]:
                         blocker = clearance.blocker(layer, rect, net.getName())
                         if blocker:
-                            found = blocker
                             break
                     if blocker is None:
-                        chosen = shapes
+                        clear_points.add(shapes["ap"])
+                        if chosen is None:
+                            chosen = shapes
+                    elif chosen is None:
+                        found = blocker
+                    if chosen is not None and not count_clear:
                         break
+                access.append((name, len(pin_points), len(clear_points), chosen["ap"] if chosen else None,
+                               preferred_point(iterm)))
                 if chosen is None:
                     counts["blocked"] += 1
                     failures.append({"iterm": iterm, "name": name, "reason": "blocked", "found": found,
@@ -886,7 +1077,8 @@ def plan_stacks(block, tech, trunks, mode):
 
         if attempt == 0:
             first_failures = {failure["iterm"].getId(): failure for failure in failures}
-        kept_pins = {pin for plan in plans.values() for group in plan["groups"] if group["keep"] for pin in group["pins"]}
+        kept_pins = {pin for plan in plans.values() for group in plan["groups"]
+                     if group["keep"] and not group["existing"] for pin in group["pins"]}
         if kept_pins <= held:
             break
         held |= kept_pins
@@ -899,7 +1091,7 @@ def plan_stacks(block, tech, trunks, mode):
             failures[index] = dict(first, reason="held, " + first["reason"])
 
     return {"grid": grid, "clearance": clearance, "cells": cells, "plans": plans, "counts": counts,
-            "failures": failures, "away_groups": away_groups, "stack_rects": stack_rects,
+            "failures": failures, "away_groups": away_groups, "stack_rects": stack_rects, "access": access,
             "groups": (removed, kept_groups, away, reverted)}
 
 
@@ -959,7 +1151,8 @@ def area_patches(plans, clearance):
 def print_failures(state):
     counts = state["counts"]
     removed, kept_groups, away, reverted = state["groups"]
-    print(f"stacks: {counts['no_candidate']} pins without a position, {counts['blocked']} with every position blocked")
+    print(f"stacks: {counts['no_point']} pins without an access point, {counts['no_candidate']} without a position, "
+          f"{counts['blocked']} with every position blocked, {counts['kept']} with a stack already (router group or earlier pass)")
     print(f"stacks: router groups below M5 removed {removed}, kept {kept_groups} ({away} away from pins, "
           f"{reverted} kept to hold the net together)")
     kinds = {}
@@ -1078,10 +1271,31 @@ class Placement:
                 yield distance, ((sx, sy), orient)
 
 
-def free_pins(block, tech, trunks, state, moves_file, label):
+def read_history(files):
+    """Earlier passes' moves: each cell's earlier sites and the pins that
+    it was moved for."""
+    history = {}
+    for path in files:
+        with open(path) as handle:
+            for line in handle:
+                fields = line.split()
+                if len(fields) != 6:
+                    raise SystemExit(f"stacks: unparsed history line in {path}: {line.strip()}")
+                name, x0, y0, x1, y1, pins = fields
+                entry = history.setdefault(name, {"sites": set(), "pins": set()})
+                entry["sites"].update({(int(x0), int(y0)), (int(x1), int(y1))})
+                entry["pins"].update(pins.split(","))
+    return history
+
+
+def free_pins(block, tech, trunks, state, classes, moves_file, label, history):
     """Moves each cell with a blocked trunk pin to the nearest legal free
-    site where every trunk pin of the cell has a stack, and writes the
-    moves, one cell a line: name, x, y (dbu) and orientation."""
+    site where every trunk pin of the cell has a clear stack from one of
+    the access points that it has at that site, and writes the moves, one
+    cell a line: name, x, y (dbu) and orientation; beside them, in
+    MOVES.pins, where each cell came from and the pins it was moved for.
+    A cell is never moved back to a site that it held before, nor moved
+    again for a pin that it was moved for in an earlier pass."""
     grid, clearance, plans = state["grid"], state["clearance"], state["plans"]
     placement = Placement(block)
     net_plans = {plan["net"].getId(): plan for plan in plans.values()}
@@ -1090,11 +1304,18 @@ def free_pins(block, tech, trunks, state, moves_file, label):
         if failure["reason"] == "held":
             continue
         inst = failure["iterm"].getInst()
-        blocked.setdefault(inst.getName(), (inst, failure["kind"]))
+        entry = blocked.setdefault(inst.getName(), [inst, failure["kind"], []])
+        entry[2].append(failure["iterm"].getMTerm().getName())
     moves, unmoved = [], []
-    for name, (inst, kind) in sorted(blocked.items()):
+    unknown_sites = 0
+    for name, (inst, kind, blocked_pins) in sorted(blocked.items()):
         if inst.getPlacementStatus() not in ("PLACED", "SUGGESTED"):
             unmoved.append(f"{name} has placement status {inst.getPlacementStatus()}")
+            continue
+        earlier = history.get(name, {"sites": set(), "pins": set()})
+        again = sorted(set(blocked_pins) & earlier["pins"])
+        if again:
+            unmoved.append(f"{name} ({inst.getMaster().getName()}): moved in an earlier pass for pin {','.join(again)}")
             continue
         pins = [iterm for iterm in inst.getITerms()
                 if iterm.getNet() is not None and iterm.getNet().getId() in net_plans]
@@ -1107,18 +1328,24 @@ def free_pins(block, tech, trunks, state, moves_file, label):
         tried = 0
         last = None
         for distance, site in placement.sites(inst):
+            if site[0] in earlier["sites"]:
+                continue
             tried += 1
             local = Clearance()
             chosen = []
             for iterm in pins:
                 plan = net_plans[iterm.getNet().getId()]
                 owner = plan["net"].getName()
-                bar = pin_bar(iterm, site)
+                site_points = classes.points(iterm, site)
+                if site_points is None:
+                    unknown_sites += 1
+                    last = iterm.getMTerm().getName() + " (no class read for the site)"
+                    break
                 # The net's trunk is routed again to the moved cell, so a
                 # stack with an M5 landing of its own is enough here
                 pick = None
                 for targets in (plan["targets"] or None, None):
-                    for cost, shapes in candidates(grid, bar, targets) if bar else []:
+                    for cost, shapes in candidates(grid, site_points, targets):
                         if not any(clearance.blocked(layer, rect, owner, ignore) or local.blocked(layer, rect, owner)
                                    for layer, rect in shapes["clear"]):
                             pick = shapes
@@ -1144,24 +1371,30 @@ def free_pins(block, tech, trunks, state, moves_file, label):
                 clearance.add(layer, rect, owner)
         placement.release(inst)
         placement.take(inst, sx, sy)
-        moves.append((name, sx, sy, orient, distance, kind, inst.getMaster().getName()))
+        x0, y0 = inst.getLocation()
+        moves.append((name, sx, sy, orient, distance, kind, inst.getMaster().getName(), x0, y0, blocked_pins))
 
     with open(moves_file, "w") as handle:
-        for name, sx, sy, orient, distance, kind, master in moves:
+        for name, sx, sy, orient, distance, kind, master, x0, y0, pins in moves:
             handle.write(f"{name} {sx} {sy} {orient}\n")
+    with open(moves_file + ".pins", "w") as handle:
+        for name, sx, sy, orient, distance, kind, master, x0, y0, pins in moves:
+            handle.write(f"{name} {x0} {y0} {sx} {sy} {','.join(pins)}\n")
     bins = {"up to 0.5 um": 0, "0.5 to 1 um": 0, "1 to 2 um": 0, "over 2 um": 0}
     kinds = {}
-    for name, sx, sy, orient, distance, kind, master in moves:
+    for name, sx, sy, orient, distance, kind, master, x0, y0, pins in moves:
         microns = distance / 1000
         key = "up to 0.5 um" if microns <= 0.5 else "0.5 to 1 um" if microns <= 1 else "1 to 2 um" if microns <= 2 else "over 2 um"
         bins[key] += 1
         kinds[kind] = kinds.get(kind, 0) + 1
-    print(f"stacks: pass {label}, {len(blocked)} cells with a blocked trunk pin, {len(moves)} moved, {len(unmoved)} not moved")
+    blocked_count = sum(len(entry[2]) for entry in blocked.values())
+    print(f"stacks: pass {label}, {blocked_count} blocked pins on {len(blocked)} cells, {len(moves)} cells moved, "
+          f"{len(unmoved)} not moved, {unknown_sites} sites skipped without a class read")
     print(f"stacks: pass {label} moves by distance: " + ", ".join(f"{key} {count}" for key, count in bins.items()))
     print(f"stacks: pass {label} moves by blocker: " + ", ".join(f"{kind} {count}" for kind, count in sorted(kinds.items())))
-    for name, sx, sy, orient, distance, kind, master in moves:
-        print(f"stacks:   move pass {label} {name} {master} to {sx / 1000:.3f} {sy / 1000:.3f} {orient}, "
-              f"{distance / 1000:.3f} um, {kind}")
+    for name, sx, sy, orient, distance, kind, master, x0, y0, pins in moves:
+        print(f"stacks:   move pass {label} {name} {master} from {x0 / 1000:.3f} {y0 / 1000:.3f} "
+              f"to {sx / 1000:.3f} {sy / 1000:.3f} {orient}, {distance / 1000:.3f} um, {kind}, pins {','.join(pins)}")
     for line in unmoved:
         print(f"stacks:   unmoved {line}")
 
@@ -1171,11 +1404,14 @@ def free_pins(block, tech, trunks, state, moves_file, label):
 # ----------------------------------------------------------------------
 
 def main():
-    usage = "usage: stacks.py join IN.odb OUT.odb | free IN.odb MOVES PASS | check IN.odb"
+    usage = ("usage: stacks.py join IN.odb OUT.odb [unlocked] | free IN.odb MOVES PASS [EARLIER_MOVES.pins ...] "
+             "| check IN.odb")
     if len(sys.argv) < 3 or sys.argv[1] not in ("join", "free", "check"):
         raise SystemExit(usage)
     mode, source = sys.argv[1], sys.argv[2]
-    if (mode == "join" and len(sys.argv) != 4) or (mode == "free" and len(sys.argv) != 5):
+    if (mode == "join" and len(sys.argv) not in (4, 5)) or (mode == "free" and len(sys.argv) < 5) \
+            or (mode == "check" and len(sys.argv) != 3) \
+            or (mode == "join" and len(sys.argv) == 5 and sys.argv[4] != "unlocked"):
         raise SystemExit(usage)
     db = odb.dbDatabase.create()
     odb.read_db(db, source)
@@ -1184,18 +1420,41 @@ def main():
     trunks = trunk_nets(block)
     for name in ("VIA12", "VIA23", "VIA34", "VIA45", "VIA56"):
         VIAS[name] = tech.findVia(name)
+    iterms = [iterm for net in trunks for iterm in net.getITerms()]
+    points, class_lists = read_access_points(source, iterms)
+    with_points = sum(1 for iterm in iterms if points.get(pin_key(iterm)))
+    print(f"stacks: access points read for {with_points} of {len(iterms)} trunk pins, "
+          f"{sum(len(points.get(pin_key(iterm), ())) for iterm in iterms)} points, {len(class_lists)} classes")
 
     if mode == "check":
+        off = v1_off_points(block, trunks, points)
+        print(f"stacks: V1 on trunk pins away from every access point of the pin {len(off)}")
+        for name, x, y in off[:20]:
+            print(f"stacks:   off {name} V1 at {x / 1000:.3f} {y / 1000:.3f}")
         report_opens(trunks)
+        if off:
+            sys.exit(1)
         return
 
-    state = plan_stacks(block, tech, trunks, "join")
+    state = plan_stacks(block, tech, trunks, "join", points, count_clear=(mode == "join"))
     counts = state["counts"]
     print(f"stacks: mode {mode}, {len(trunks)} trunk nets, {counts['pins']} pins, {counts['stacked']} stacks placed")
     print_failures(state)
     if mode == "free":
-        free_pins(block, tech, trunks, state, sys.argv[3], sys.argv[4])
+        classes = Classes(block, tech, class_lists, iterms)
+        free_pins(block, tech, trunks, state, classes, sys.argv[3], sys.argv[4], read_history(sys.argv[5:]))
         return
+
+    # Each pin's access points, those with a clear stack one pad a layer
+    # when its turn came, and the one chosen
+    chosen_pref = chosen_other = 0
+    for name, count, clear, chosen, pref in state["access"]:
+        which = "none" if chosen is None else "preferred" if chosen == pref else "other"
+        chosen_pref += which == "preferred"
+        chosen_other += which == "other"
+        where = f" at {chosen[0] / 1000:.3f} {chosen[1] / 1000:.3f}" if chosen else ""
+        print(f"stacks:   pin {name} access points {count}, clear {clear}, chosen {which}{where}")
+    print(f"stacks: new stacks on the preferred access point {chosen_pref}, on another {chosen_other}")
 
     plans = state["plans"]
     patches = area_patches(plans, state["clearance"])
@@ -1211,17 +1470,25 @@ def main():
     longest = {layer: max([shapes["lengths"][layer] for plan in plans.values() for shapes in plan["used"].values()] or [0])
                for layer in PAD}
 
-    # Nothing after the stacks moves a cell of the trunk
+    # Nothing after the last stacks moves a cell of the trunk; the stacks
+    # written inside a pass of moves leave the cells movable
     locked = 0
-    for net in trunks:
-        for iterm in net.getITerms():
-            inst = iterm.getInst()
-            if inst.getPlacementStatus() in ("PLACED", "SUGGESTED"):
-                inst.setPlacementStatus("LOCKED")
-                locked += 1
-    print(f"stacks: {stacked} written, {one_pad_count} of them one pad a layer, {bridged} M6 bridges, "
-          f"{patches} M5 area patches, {locked} trunk cells locked")
+    if len(sys.argv) == 4:
+        for net in trunks:
+            for iterm in net.getITerms():
+                inst = iterm.getInst()
+                if inst.getPlacementStatus() in ("PLACED", "SUGGESTED"):
+                    inst.setPlacementStatus("LOCKED")
+                    locked += 1
+    print(f"stacks: {stacked} written, {counts['kept']} kept from an earlier pass, {one_pad_count} of them one pad "
+          f"a layer, {bridged} M6 bridges, {patches} M5 area patches, {locked} trunk cells locked")
     print(f"stacks: longest " + ", ".join(f"{layer} {longest[layer] / 1000:.3f} um" for layer in PAD))
+    off = v1_off_points(block, trunks, points)
+    print(f"stacks: V1 on trunk pins away from every access point of the pin {len(off)}")
+    for name, x, y in off[:20]:
+        print(f"stacks:   off {name} V1 at {x / 1000:.3f} {y / 1000:.3f}")
+    if off:
+        sys.exit(1)
     odb.write_db(db, sys.argv[3])
     report_opens(trunks)
 
