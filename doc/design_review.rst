@@ -654,3 +654,69 @@ stacks are out of the flow. RV-59 is answered by run 20's draws, which
 are counted alone. RV-38 stays open: run 20 is one clean ``make
 signoff`` of both configurations, but its change order failed sign-off
 on the fault that RV-63 names.
+
+12 Findings from the review of release 1.6 and of the twelfth trunk attempt
+===========================================================================
+
+The plans of release 1.6 and of the twelfth attempt at the trunk rule
+were read against what landed through ``9e7e776`` (RV-64 to RV-68), and
+run 21 and the trunk trial added RV-69 to RV-72. The records are
+``runs/run21_release.rst`` and ``runs/trunk12_trial.rst``.
+
+===== ======== ============================================================ ============================================ ==================================
+Item  Verdict  Case                                                         Change                                       Covered by
+===== ======== ============================================================ ============================================ ==================================
+RV-64 serious  The change order cannot read SIGNOFF PASS in ``make          ``rebuilt`` is the one failure expected of   Run 21's change order: SIGNOFF
+               signoff`` before its views are committed: they are compared  the change order in ``make signoff``; the    FAIL on ``rebuilt`` alone (29
+               with release 1.5's, made with no cell moved, so run 21's     release commit holds run 21's views, and     passed); on the release commit
+               change order fails ``rebuilt``, and a rule that any failure  ``--record`` and ``--release`` on it,        ``a998d21`` both configurations
+               needs a further clean run would repeat run 21 to the same    rebuilding no stage, carry the verdict       read SIGNOFF PASS under
+               end.                                                                                                      ``--record`` and ``--release``
+                                                                                                                         (closed)
+RV-65 serious  The confirming run tested only the preferred access point,   Two confirming routes: the stack at          Both routes passed that pin and
+               while most stacks stand on other ones.                       ``clkbuf_leaf_1_clk/Y`` on a non-preferred   stopped at the next stacked pin
+                                                                            access point, and on the preferred one       whose V1 is off its access points;
+                                                                                                                         new stacks on the trunk route: 248
+                                                                                                                         on the preferred access point, 712
+                                                                                                                         on another (closed)
+RV-66 serious  The trunk trial (about 3.5 hours) and run 22 (about 3 hours) Run 22 starts only on a trial that passes,   The trial stopped at the hold
+               do not fit in one stretch of machine time beside each other. as the first job of a stretch of its own     repair, so run 22 was not started
+                                                                                                                         (answered)
+RV-67 serious  A flow change of other work could land between run 21 and    The trunk work stayed on a branch of its own ``git diff 9e7e776 a998d21``:
+               its release commit, which would then hold stage inputs that  until the release commit was on main; the    three timing models of
+               did not build its views.                                     release commit changes views only            ``views/eco1`` and nothing else
+                                                                                                                         (closed)
+RV-68 moderate The trial's full route would route the router's own trunk,   The stacks database is copied over the trial Trial's full route: 280 trunk nets
+               since the moves and stacks wrote a database beside the trunk folder's trunk stage database before the     held FIXED, 93 pieces after the
+               stage's.                                                     full route                                   route, the stage's count with the
+                                                                                                                         stacks (closed)
+RV-69 serious  The eleventh attempt's stacks took V1 from the pin's shape:  Stacks start only from the pin's access      Trial: 0 V1 off an access point,
+               100 of its 1,361 V1 stood on none of the pin's access        points as the pin access step stored them    the full route took the 1,379
+               points, and the router's own wiring had none.                (``flow/stacks.py``); join and check fail on stacks with 0 markers and no
+                                                                            a V1 off them; failure case                  DRT-1231 (closed)
+                                                                            ``stacks_v1_off_access_point.sh``
+RV-70 serious  The hold repair's fallback, which routes every signal net    None in this work; the trial's record names  Trial's hold repair: the fallback
+               again around the held trunk, had never been routed with the  the markers                                  left 144 markers after 20
+               trunk held: ``eco_trunk_changed.sh`` clears and compares                                                  iterations, with the trunk
+               without routing.                                                                                          unchanged (open)
+RV-71 serious  The trial's hold repair stopped its incremental route on     None in this work                            Trial's hold repair log (open)
+               DRT-1231 at a flop's scan enable pin, which is no trunk pin
+               and did not move, and whose access points and wiring are the
+               router's own.
+RV-72 minor    Run 21's placement database differs from run 20's:           None needed: the tree stage puts both back   ``cmp`` of run 21's databases with
+               ``optimize_mirroring`` mirrored a different one of two level in their rows' orientation                   run 20's: the same files from the
+               store buffers.                                                                                            clock tree on; the GDS differs
+                                                                                                                         only in 199 time stamps (answered)
+===== ======== ============================================================ ============================================ ==================================
+
+RV-38, RV-49 and RV-50 are closed on run 21: it is one clean ``make
+signoff`` of both configurations (RV-38), its change order placed the
+new cells clear of held wires and routed 26 nets, the goal, with
+sign-off's routing passing (RV-49), and release 1.6 was made only after
+that clean run and its fix's trial had passed their checks (RV-50).
+RV-62 is closed by RV-65 and RV-69: the cause of DRT-1231 is confirmed,
+and the trial's full route took every stack on an access point. RV-51
+stays open with the trunk rule (RV-41): the moves now end on their own, but 58
+pins keep the router's wiring. RV-64, RV-65, RV-67, RV-68 and RV-69 are
+closed, RV-66 and RV-72 are answered, and RV-70 and RV-71, found by the
+trial's hold repair, stay open with the trunk rule.

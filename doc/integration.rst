@@ -15,11 +15,13 @@ accelerator places four times. It runs at 1.0 GHz at the slow corner
 (SS, 0.63 V, 100 C), takes events from the feed decoder on its south edge
 and is controlled over an AXI4-Lite port on its west edge. Its behaviour
 at the ports is given in the interface manual. Every figure here comes
-from run 19, the run of release 1.5, unless it names another run. Run
-19 repeats run 18's placement, clock tree and trunk wiring and differs
-from it in the routed signal wires only, so the tables that name run 18
-(release 1.3) stand for it within the differences given with them.
-Sign-off of run 19 on the release commit is given in the README. The
+from run 19, the run of release 1.5, unless it names another run; run
+21, the run of release 1.6, builds the same block, every stage database
+from the clock tree on being the same file. Run 19 repeats run 18's
+placement, clock tree and trunk wiring and differs from it in the
+routed signal wires only, so the tables that name run 18 (release 1.3)
+stand for it within the differences given with them. Sign-off of run
+21 on the release commit is given in the README. The
 clock trunk rule of the own rule report stays open (README, open
 items).
 
@@ -50,9 +52,9 @@ report of run 19 passes the padding and reserved-track rules and fails the
 clock trunk rule, an open item. It now merges each trunk net's touching
 lower metal on a layer into one piece before comparing it with the
 pad, and reads 1,516 pieces of trunk wire below M5 on run 19's final
-database (1,435 on the earlier reading, run 18: 1,469). Run 20 builds
-the same block from flow ``7f43a9d``: its final database is the same
-file as run 19's.
+database (1,435 on the earlier reading, run 18: 1,469). Runs 20 and 21
+build the same block from flows ``7f43a9d`` and ``9e7e776``: their final
+databases are the same file as run 19's.
 The report reads the rule as the requirements word it and admits below
 M5 only the via stack of a pin. Read that way, the final database of run
 15 holds 1,546 pieces (159 under the older reading).
@@ -65,9 +67,12 @@ execute reads bit 0 set and bit 3 clear, and an error alert keeps bits
 3 to 0 clear. Up to release 1.3 the bit reads 0. The outline, pins,
 ports, latency and throughput are unchanged. Its abstract and timing
 models are kept in ``views/eco1/``. Release 1.5 carries the same change
-order on run 19's layout, with its own abstract and models in
-``views/eco1/`` (record of run 19, section 4); its figures against the
-block's are in that record, section 5.
+order on run 19's layout (record of run 19, sections 4 and 5). Release
+1.6 carries it on run 21's layout, with the two new registers of the
+refill-by-add flag moved 7.29 and 1.674 um from the placer's sites,
+clear of held wires, and its own timing models in ``views/eco1/``
+(record of run 21, section 4): func SS setup +11.7 ps against the
+block's +11.2 ps, 26 nets rerouted.
 
 2 Outline and orientation
 =========================
@@ -377,7 +382,8 @@ A few arcs of run 18 are given below, outputs at 10 fF. They agree with
 the block's own timing under the same conditions within 0.6 ps at every
 corner (views flow's arc reports of run 18, model conditions). Release
 1.5's models come from run 19, whose tables differ from release 1.3's,
-so the figures below are release 1.3's and were not measured again.
+and release 1.6's block models are run 19's, so the figures below are
+release 1.3's and were not measured again.
 
 ================================= ======== ======== ========
 Arc                               SS ps    TT ps    FF ps

@@ -525,15 +525,20 @@ The router's connection from a pin up to M5 steps along M2 to M4 where
 the tracks of M2 to M5 do not line up, and those steps are the rule's
 pieces. ``make trunk-stacks-trial`` replaces the router's wiring below
 M5 at each trunk pin by a scripted via stack (``flow/stacks.py``): V1
-on the pin, one pad a layer on M2 to M4, landing on the net's own M5 or
-on an M6 bridge to it. Before the stacks are written, up to three
-passes move each cell with a blocked pin to the nearest legal free site
-where its stacks clear, and route the moved cells' trunk nets again with
-the others held FIXED. On run 19's trunk this left 121 pieces with no
-router marker, but the full route with the stacks held stopped on a pin
-without an access point, most likely because a stack's V1 does not
-stand on one of the router's access points (record of run 20, section 2). The flow
-therefore keeps the router's own trunk wiring.
+on one of the pin's access points as the pin access step stored them,
+one pad a layer on M2 to M4, landing on the net's own M5 or on an M6
+bridge to it. Up to three passes move each cell with a blocked pin to
+the nearest legal free site where its stacks clear from the access
+points it has there, write every other pin's stack, and route the moved
+cells' trunk nets again around the trunk held FIXED with its stacks; a
+cell is never moved back nor twice for one pin. A stack whose V1 stood
+off the access points had stopped the eleventh attempt's full route on
+DRT-1231, which two confirming routes showed. On run 20's trunk the
+twelfth attempt left 93 pieces with no router marker, and the full
+route took the stacks with 0 markers, but the hold repair's route
+stopped on DRT-1231 at a flop's scan enable pin and its fallback left
+144 markers (``runs/trunk12_trial.rst``). The flow therefore keeps the
+router's own trunk wiring.
 
 The other nets are routed around the trunk in a session of its own,
 since in the same session the router runs on the design that it read
@@ -552,9 +557,9 @@ lower metal on a via no longer than the layer's minimum-area pad (0.041
 to 0.105 um). It measures each trunk net's touching wires, patches and
 via landings on a layer as one merged piece, so a stack whose V3 and V4
 stand apart is read with its whole M4. Run 20's final database, the
-same file as run 19's, holds 1,516 pieces on that reading (1,435 on the
-earlier one), 1,505 of them within 0.5 um of a pin of their net, and
-the rule is not met.
+same file as run 19's and run 21's, holds 1,516 pieces on that reading
+(1,435 on the earlier one), 1,505 of them within 0.5 um of a pin of
+their net, and the rule is not met.
 
 11 RTL freeze
 =============

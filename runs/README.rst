@@ -49,6 +49,9 @@ e2    patched   final    +11.7    +7.6       0         pass            7,016.7  
 20    47a561e   final    +11.2    +7.6       0         pass            7,015.4    `run20_release.rst`
 e3    patched   final    +11.7    +7.6       0         pass            7,016.7    `run20_release.rst`
 e4    patched   final    +11.7    +7.6       0         pass            7,016.7    `run20_release.rst`
+21    47a561e   final    +11.2    +7.6       0         pass            7,015.4    `run21_release.rst`
+e5    patched   final    +11.7    +7.6       0         pass            7,016.7    `run21_release.rst`
+21t   47a561e   eco      n/a      n/a        0         144 markers     n/a        `trunk12_trial.rst`
 ===== ========= ======== ======== ========== ========= =============== ========== =========================
 
 RTL "a" is the first complete RTL at ``RANK_DEPTH`` 48 (42,314 cells and
@@ -80,7 +83,12 @@ the head with the stacks withdrawn, and its block is run 19's, file for
 file. Rows e3 and e4 are the change order on sites clear of held wires,
 tried on run 19's final database: e3 failed sign-off's routing check on
 one M2 corner spacing, which run 20's own change order repeated, and
-e4, with the fix ``d53f54e``, passed it.
+e4, with the fix ``d53f54e``, passed it. Run 21 (``9e7e776``) is the
+clean run of release 1.6, whose block is run 20's from the clock tree
+on, file for file, and row e5 is its change order, with the fix. Row
+21t is the twelfth trunk trial, restarted from run 20's global route
+with stacks on the pins' access points: its full route ran clean, and
+its hold repair stopped with 144 markers.
 
 2 Stage times
 =============

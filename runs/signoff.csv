@@ -28,8 +28,8 @@ huanuco_irt_eco1,exceptions,12
 huanuco_irt_eco1,hold_slack_ns,0.007583
 huanuco_irt_eco1,max_delays_ns,0.5
 huanuco_irt_eco1,period_ns,1
-huanuco_irt_eco1,power_mw,63.2031
-huanuco_irt_eco1,setup_slack_ns,0.011667
+huanuco_irt_eco1,power_mw,63.2035
+huanuco_irt_eco1,setup_slack_ns,0.011748
 huanuco_irt_eco1,synth_cells,43368
 huanuco_irt_eco1,timed_endpoints,30600
-huanuco_irt_eco1,wire_length_um,428184
+huanuco_irt_eco1,wire_length_um,428205

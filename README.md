@@ -8,140 +8,168 @@ infers each order's hidden quantity, ranks the 48 largest reserves and
 returns alerts to the decoder. It is a hard macro in the ASAP7 kit at
 1.0 GHz (SS, 0.63 V, 100 C), placed four times in the accelerator.
 
-![Run 19: outline, the eight macros (blue), placed cells (grey) and the M9 straps (VDD red, VSS green)](runs/run19_layout.png)
+![Run 19, whose block runs 20 and 21 repeat: outline, the eight macros (blue), placed cells (grey) and the M9 straps (VDD red, VSS green)](runs/run19_layout.png)
 
 ## Status
 
-The RTL is frozen at commit `47a561e`. Release 1.5 (release commit
-`a28697f`, run 19) is still the current release: its block reads
-**SIGNOFF PASS** (28 checks passed) from `signoff run` and **SIGNOFF
-PASS** (29 passed) from `signoff run --release`, so the block is signed
-off; its change order reads SIGNOFF OPEN and, under `--release`,
-SIGNOFF FAIL on the goal of at most 26 rerouted nets (33). Release 1.5's
-change order was made again on run 19's build folder after a failed
-sign-off, so it does not come from one clean run of both
-configurations.
+The RTL is frozen at commit `47a561e`. Release 1.6 (release commit
+`a998d21`, run 21) is the current release, and both of its
+configurations are signed off from one clean run:
 
-Run 20 is a clean `make signoff` of flow `7f43a9d`. Every stage
-database of its block from the clock tree on is the same file as run
-19's, and its sign-off reads **SIGNOFF PASS** (29 checks passed, the
-committed views equal to the rebuilt ones). Its change order placed the
-new cells clear of held wires and routed 26 nets, the goal, but its
-sign-off read SIGNOFF FAIL (27 passed): `routing` on one M2 corner
-spacing between a held via landing and a moved register's obstruction,
-`rebuilt` on the change order's timing models, and `goals` only on the
-pending row of `nets_rerouted`, which now passes. The fix (`d53f54e`)
-passed a trial of the change order's stages on the same start
-database, with 26 nets rerouted and sign-off's placement, routing, lvs,
-drc, timing and frozen checks passing. No release was made from run 20,
-since a release comes only from one clean run in which both
-configurations sign off.
+| Configuration           | `signoff run --record`         | `signoff run --release`        |
+|-------------------------|--------------------------------|--------------------------------|
+| `huanuco_irt.toml`      | SIGNOFF PASS, 28 passed        | SIGNOFF PASS, 30 passed        |
+| `huanuco_irt_eco1.toml` | SIGNOFF PASS, 29 passed        | SIGNOFF PASS, 31 passed        |
+
+Run 21 was one clean `make signoff` of `9e7e776` with an empty build
+folder and 8 threads. Its block is run 20's: every stage database from
+the clock tree on is the same file. The block's sign-off in that run
+read SIGNOFF PASS (29 checks passed). The alert reason change order
+moved two new registers clear of held wires (7.29 and 1.674 um from the
+placer's sites) and routed 26 nets with 0 router markers. Its sign-off
+in that run read SIGNOFF FAIL on `rebuilt` alone, which compares its
+rebuilt timing models with the committed ones, still release 1.5's; the
+29 other checks passed, the goal of at most 26 rerouted nets among
+them. The release commit holds run 21's change order models and
+changes no stage input; with run 21's build folder and no stage
+rebuilt, both configurations then read SIGNOFF PASS, as in the table.
 
 Of the three manufacturability rules, cell padding and the reserved M7
 tracks are met, and the clock trunk rule is not: the own rule report,
-which now reads each trunk net's touching lower metal as one merged
-piece, finds 1,516 pieces below M5 on run 20's final database (1,435 on
-the earlier reading of the same wiring), 1,505 of them within 0.5 um
-of a pin of their net. By
-the requirements' measure the job is therefore not done. The eleventh
-attempt, scripted via stacks at the trunk pins after three passes of
-cell moves (`make trunk-stacks-trial`), left 121 pieces with no router
-marker on the trunk stage, but the full route with the stacks held
-stopped on a pin without an access point, so the flow does not use it.
+which reads each trunk net's touching lower metal as one merged piece,
+finds 1,516 pieces below M5 on run 21's final database, 1,505 of them
+within 0.5 um of a pin of their net. By the requirements' measure the
+job is therefore not done. The twelfth attempt, via stacks standing on
+the router's access points after moves that end on their own, took the trunk
+stage to 93 pieces and through the full route with 0 markers, but the
+hold repair after it stopped with 144 router markers, so the flow keeps
+the router's trunk wiring (`runs/trunk12_trial.rst`).
 
-The record is `runs/run20_release.rst`. Figures below come from run 20
-and flow `7f43a9d` unless the row says otherwise; the block's figures
-are run 19's to the digit, since the two runs build the same block.
+The records are `runs/run21_release.rst` and `runs/trunk12_trial.rst`.
+Figures below come from run 21 and flow `9e7e776` unless the row says
+otherwise; the block's figures are run 20's and run 19's to the digit,
+since the three runs build the same block.
 
 | Target                        | Limit                  | Measured                          | Run, commit         |
 |-------------------------------|------------------------|-----------------------------------|---------------------|
-| Sustained event rate          | 500 per 1,000 cycles   | 500                               | 20, `7f43a9d`       |
-| Latency, accepted to alert    | at most 11 cycles      | 8                                 | 20, `7f43a9d`       |
-| Setup, every mode and corner  | slack >= 0             | +11.2 ps (func, SS); shift SS +13.5 ps | 20, `7f43a9d`  |
-| Hold, every mode and corner   | slack >= 0             | +7.6 ps (func, FF); shift FF +8.0 ps | 20, `7f43a9d`    |
-| Clock-pin slew at TT          | at most 60 ps          | 21.5 ps                           | 20, `7f43a9d`       |
-| Port register skew            | within 50 ps of mean   | 25.98 ps at SS, 0 of 702 over     | 20, `7f43a9d`       |
-| Slew at cell pins             | Liberty's 320 ps       | pass, worst 282 ps                | 20, `7f43a9d`       |
-| Static IR drop                | at most 2.5% a rail    | 1.68% VDD, 1.10% VSS (estimate)   | 20, `7f43a9d`       |
-| Power on the workload at TT   | none                   | 63.2 mW (estimate)                | 20, `7f43a9d`       |
-| Routing, LVS                  | clean                  | pass                              | 20, `7f43a9d`       |
-| DRC                           | clean                  | pass; 5 further draws pass (145 windows) | 20, `7f43a9d`       |
-| Final netlist against RTL     | equal                  | pass                              | 20, `7f43a9d`       |
-| Outline                       | 24,748.0 to 24,749.4 um2, 2:1 | 24,749 um2, 2.000          | 20, `7f43a9d`       |
-| Coverage, lines and branches  | 90%                    | 100%: 455 of 455, 196 of 196      | 20, `7f43a9d`       |
-| Mutants caught                | 85% and 70%            | 100%: 30 of 30, 20 of 20 (control) | 20, `7f43a9d`       |
-| Rule: cell padding            | every listed cell      | pass                              | 20, `7f43a9d`       |
-| Rule: reserved M7 tracks      | one in four free       | pass                              | 20, `7f43a9d`       |
-| Rule: clock trunk on M5 to M7 | only pin vias below M5 | 1,516 pieces (open)               | 20, `7f43a9d`       |
+| Sustained event rate          | 500 per 1,000 cycles   | 500                               | 21, `9e7e776`       |
+| Latency, accepted to alert    | at most 11 cycles      | 8                                 | 21, `9e7e776`       |
+| Setup, every mode and corner  | slack >= 0             | +11.2 ps (func, SS); shift SS +13.5 ps | 21, `9e7e776`  |
+| Hold, every mode and corner   | slack >= 0             | +7.6 ps (func, FF); shift FF +8.0 ps | 21, `9e7e776`    |
+| Clock-pin slew at TT          | at most 60 ps          | 21.5 ps                           | 21, `9e7e776`       |
+| Port register skew            | within 50 ps of mean   | 25.98 ps at SS, 0 of 702 over     | 21, `9e7e776`       |
+| Slew at cell pins             | Liberty's 320 ps       | pass, worst 282 ps                | 21, `9e7e776`       |
+| Static IR drop                | at most 2.5% a rail    | 1.68% VDD, 1.10% VSS (estimate)   | 21, `9e7e776`       |
+| Power on the workload at TT   | none                   | 63.2 mW (estimate)                | 21, `9e7e776`       |
+| Routing, LVS                  | clean                  | pass                              | 21, `9e7e776`       |
+| DRC                           | clean                  | pass; 5 further draws pass (136 windows) | 21, `9e7e776`       |
+| Final netlist against RTL     | equal                  | pass                              | 21, `9e7e776`       |
+| Outline                       | 24,748.0 to 24,749.4 um2, 2:1 | 24,749 um2, 2.000          | 21, `9e7e776`       |
+| Coverage, lines and branches  | 90%                    | 100%: 455 of 455, 196 of 196      | 21, `9e7e776`       |
+| Mutants caught                | 85% and 70%            | 100%: 30 of 30, 20 of 20 (control) | 21, `9e7e776`       |
+| Change order: nets rerouted   | at most 26             | 26                                | 21, `9e7e776`       |
+| Change order: cells added     | at most 16             | 8                                 | 21, `9e7e776`       |
+| Change order: start cells moved | 0                    | 0                                 | 21, `9e7e776`       |
+| Rule: cell padding            | every listed cell      | pass                              | 21, `9e7e776`       |
+| Rule: reserved M7 tracks      | one in four free       | pass                              | 21, `9e7e776`       |
+| Rule: clock trunk on M5 to M7 | only pin vias below M5 | 1,516 pieces (open); trial 93     | 21, `9e7e776`; trial 21t |
 
 Figures that involve the memories rest on their typical-only timing
 views and their budgeted power, and are estimates. The specification's
 `cells = 100000` is a ceiling at twice the planned 50,000 instances;
 `make ci` holds the synthesized netlist to a tighter bar of 75,000.
-Sign-off reads 54,682 placed cells on run 20 at 59.5% of the core,
+Sign-off reads 54,682 placed cells on run 21 at 59.5% of the core,
 7,015.4 um2 of cell area and 428,107 um of wire.
 
 ## Open items
 
-The first two open items stand in `signoff/pending`. The third needs
-a clean run and has no row.
+The first two open items stand in `signoff/pending`.
 
 - The clock trunk rule of the own rule report, which admits below M5
   only a pin's via stack: the vias, and lower metal on a via no longer
   than the layer's minimum-area pad (0.041 um on M1, 0.047 um on M2 and
   M3, 0.105 um on M4). The report merges each trunk net's touching
   wires, patches and via landings on a layer into one piece before it
-  compares them with the pad. Run 20's final database holds 1,516
+  compares them with the pad. Run 21's final database holds 1,516
   pieces on that reading (M2 279, M3 759, M4 478), 1,505 of them within
   0.5 um of a pin of their net: links and landings of the router's
   connection from a pin up to M5 where the tracks of M2 to M5 do not
-  line up. The eleventh attempt (`make trunk-stacks-trial`) moved the
-  cells of blocked pins in three passes after the trunk route and then
-  replaced the router's connection at each pin by a scripted via stack,
-  one pad a layer: 121 pieces on the trunk stage, 76 pins still left to
-  the router, 0 router markers. With the stacks held, the full route
-  stopped on DRT-1231 at a pin whose stack's V1 is not on one of the
-  router's access points, so the flow keeps the router's wiring. The
-  attempts and their best figures are in the record of run 20, section
-  5. Until this rule is met the job is not done by the requirements'
-  measure, whatever sign-off reads.
+  line up. The twelfth attempt (`make trunk-stacks-trial`) found the
+  cause of the eleventh's stop (a stack's V1 off the pin's access
+  points), put every stack on an access point, made the moves end on
+  their own, and reached 93 pieces on the trunk stage, 58 pins left to
+  the router, 0 router markers. The full route took the stacks with 0
+  markers, but the hold repair's route then stopped on DRT-1231 at a
+  flop's scan enable pin, and its fallback, routing every other net
+  again around the held trunk, left 144 markers, so the flow keeps the
+  router's wiring. The attempts and their best figures are in
+  `runs/trunk12_trial.rst`. Until this rule is met the job is not done
+  by the requirements' measure, whatever sign-off reads.
 - DRC window coverage: sign-off's deck checks 56 of the die's 276
-  windows a draw. Sign-off's draw and five further draws (`--seed` 701
-  to 705) on run 20's GDS pass and checked 145 distinct windows
-  (52.5%). Run 20's layout is run 19's, and with run 19's six draws on
-  it, 160 (58.0%). The draws favour windows with standard cells, and
-  those over the memories and along the east and west edges come up
-  rarely or never, so the 90% aimed at is not reached.
-- The change order's clean run: run 20's change order routed 26 nets,
-  the goal, but failed sign-off on one M2 corner spacing, which the fix
-  `d53f54e` removes on a trial through sign-off. Since the goal
-  `nets_rerouted` passes at 26, its row left `signoff/pending` (release
-  1.5's change order reads 33). No clean run has yet signed off the
-  change order with the fix.
+  windows a draw. Sign-off's draw and five further draws (`--seed` 711
+  to 715) on run 21's GDS pass and checked 136 distinct windows
+  (49.3%). Runs 19, 20 and 21 build one layout, and their eighteen
+  draws on it pass and checked 168 (60.9%). The draws favour windows
+  with standard cells, and those over the memories and along the east
+  and west edges come up rarely or never, so the 90% aimed at is not
+  reached.
 - The block was analyzed alone. The four copies at the top and their
   shared bump map were not.
 
+## Release 1.6: run 21
+
+Release 1.6 is commit `a998d21`. It commits the timing models of the
+alert reason change order that run 21 built; the block's abstract and
+models, and the change order's abstract, equalled the committed ones.
+It changes no input of any stage: its only difference from run 21's
+commit `9e7e776` is the three files in `views/eco1/`.
+
+Run 21 was `make signoff BUILD=$PWD/build/run21 THREADS=8` on a clean
+clone of `9e7e776` with an empty build folder, started before any
+other job: 116 minutes to the block's GDS and 191 to the end of both
+sign-off runs and own checks. Beside it ran the trunk trial's two
+confirming routes (3 threads each) and then its trunk stage and full
+route (8 threads), each in a folder of its own, so its stage times are
+not the flow's own.
+
+- Against run 20: the placement database differs only in two level
+  store buffers that `optimize_mirroring` mirrored the other way round,
+  which the tree stage's detailed placement puts back in their rows'
+  orientation; every database from the clock tree to the final one is
+  the same file as run 20's, and the GDS differs only in the 199 time
+  stamps of its library and structure headers.
+- Block: SIGNOFF PASS, 29 checks passed, committed views equal to the
+  rebuilt ones; own checks pass but for the rule report (1,516 pieces).
+- Change order: 8 cells added, 3 removed, no start cell moved; the two
+  new registers of the refill-by-add flag moved from the placer's sites
+  because a held net's M2 wire lay within spacing, the add flag's
+  register 7.29 um and the result register 1.674 um; 0 covered nets;
+  26 nets with other wiring (13 of the new cone, 1 removed input, 3
+  clock leaves, 6 scan nets, 3 nets of removed cells); 0 router
+  markers. Func SS setup +11.7 ps against the block's +11.2 ps, FF hold
+  +7.6 ps on both. Sign-off: SIGNOFF FAIL on `rebuilt` alone (models
+  differ from release 1.5's at `event_data[71]`, SS setup constraint
+  175.9 against 159.3 ps), 29 passed, goals 9 of 9; own checks pass but
+  for the rule report.
+
+On the release commit, `make signoff SIGNOFF_FLAGS=--record
+BUILD=$PWD/build/run21` (with outputs of its own) rebuilt no stage and
+read SIGNOFF PASS for both configurations, and `signoff run --release`
+on each, with its own `--out`, read SIGNOFF PASS (30 checks passed, the locked limits compared) for the block and
+SIGNOFF PASS (31 passed) for the change order.
+
+| Release | Commit    | Run | Configuration           | `signoff run`               | `signoff run --release`     |
+|---------|-----------|-----|-------------------------|-----------------------------|-----------------------------|
+| 1.6     | `a998d21` | 21  | `huanuco_irt.toml`      | SIGNOFF PASS, 28 passed     | SIGNOFF PASS, 30 passed     |
+| 1.6     | `a998d21` | 21  | `huanuco_irt_eco1.toml` | SIGNOFF PASS, 29 passed     | SIGNOFF PASS, 31 passed     |
+
 ## Run 20
 
-Run 20 was `make signoff BUILD=$PWD/build/run20` on a clean clone of
-`7f43a9d` with an empty build folder and 8 threads. Beside its first
-75 minutes ran the change order's two trials and, after its block's
-sign-off, the DRC draws. Every stage database from the clock tree to
-the final one is byte-identical to run 19's, so the block's figures are
-run 19's. The block's sign-off read SIGNOFF PASS (29 checks passed) and
-its own checks pass but for the clock trunk rule (1,516 pieces on the
-merged reading). The change order placed two registers on clear
-sites (7.29 and 1.62 um from the placer's), routed 26 nets with 0 markers and failed
-sign-off's routing on one M2 corner spacing between a held via landing
-and a moved register's obstruction, as its first trial had: it ran the
-code of `7f43a9d`, which predates the fix `d53f54e`. Its timing models
-also differ from release 1.5's at one input (`rebuilt`), and its own
-checks pass but for the rule report.
-
-| Run | Commit    | Configuration           | `signoff run`                                  |
-|-----|-----------|-------------------------|------------------------------------------------|
-| 20  | `7f43a9d` | `huanuco_irt.toml`      | SIGNOFF PASS, 29 passed                        |
-| 20  | `7f43a9d` | `huanuco_irt_eco1.toml` | SIGNOFF FAIL, 27 passed; routing, rebuilt, goals |
+Run 20 was a clean `make signoff` of `7f43a9d`. Its block signed off
+(SIGNOFF PASS, 29 passed) and is the block of runs 19 and 21; its change
+order ran the code before the fix `d53f54e` and failed sign-off's
+routing on one M2 corner spacing, so no release came from it
+(`runs/run20_release.rst`).
 
 ## Release 1.5: run 19
 
@@ -267,10 +295,10 @@ spacing, both closed in 1.1, and the clock trunk rule.
 and without supply pins, SPEF, Liberty timing models at SS, TT and FF,
 the SDC of each mode and the rule report of the same database. `make
 signoff` builds them first. The abstract LEF and the three Liberty files
-are committed in `views/` (generated by `flow/views.tcl`, from run 19),
-and sign-off checks that they equal the rebuilt ones. The change
-order's abstract and models (release 1.5, run 19) are in `views/eco1/`, built by
-`make eco1-views`. `doc/integration.rst` is the datasheet for placing
+are committed in `views/` (generated by `flow/views.tcl`, from run 19,
+equal to run 21's), and sign-off checks that they equal the rebuilt
+ones. The change order's abstract and models (release 1.6, run 21) are
+in `views/eco1/`, built by `make eco1-views`. `doc/integration.rst` is the datasheet for placing
 the block.
 
 ## Layout of the repository
@@ -309,8 +337,10 @@ constraints, illegal placement, open supplies), the floorplan and scan
 targets, the bump feed points against the grid, the Vt mix, the scan
 flush through every chain, the failure cases of the own checks, and
 `signoff run --early` on the placed database. `.ci/run` passed on a clean
-clone of `d53f54e`, the last commit that changes code, in 975 s with an
-empty HOME (niced, beside run 20's change order and DRC draws).
+clone of the release commit `a998d21` in 1,032 s with an empty HOME,
+beside the release's sign-off runs and DRC draws. The commits after it
+change the trunk trial's script and make target, which no stage
+hashes, a failure case, a picture script and documents.
 
 `make backend` continues from the placed database through the clock
 tree (with the free branch balanced against the gated ones on a global
@@ -320,9 +350,9 @@ then slew and hold in each of sign-off's four scenarios, one session
 each, and the port register skew on its routed result), filler and GDS.
 The route stage routes the clock trunk alone first (stage `8_trunk`) and
 the other nets in a new session, with the trunk nets held as FIXED
-wiring (step `8_trunk_hold`). On run 20 the whole run took 108 minutes
-to GDS on 8 threads (trunk 11 minutes, detailed route 52, change order
-23), beside a trial in its first hour. The route and change order stages stop on
+wiring (step `8_trunk_hold`). On run 21 the whole run took 116 minutes
+to GDS on 8 threads (trunk 10 minutes, detailed route 58, change order
+24), beside the trunk trial's routes. The route and change order stages stop on
 any router marker. `make signoff` then builds the views and runs the full
 sign-off and the own checks on the result: the scan flush on the final
 netlist, the four-state reset check, the rule report, the grid pad
@@ -333,5 +363,7 @@ trunk stage and the final database, and the layout picture. Neither is part of C
 its own (`synth`, `floorplan`, `pdn`, `scan`, `gplace`, `place`, `cts`,
 `grt`, `trunk`, `route`, `eco`, `finish`, `gds`), and a stage is rebuilt only when the
 content of its inputs changes. `make trunk-stacks-trial` runs the cell
-moves and scripted via stacks at the trunk pins on a build's trunk
-stage database, in a folder of its own; the flow does not use them.
+moves and the scripted via stacks, each standing on one of its pin's
+access points, on a build's trunk stage database, in a folder of its
+own, with the stack check and its failure case; the flow does not use
+them.
