@@ -38,6 +38,7 @@ OWN_CHECKS := \
     "scripts/trunk_wires $(BUILD)/8_trunk.odb $(BUILD)/final.odb --report $(OWN_REPORTS)/trunk_wires.txt" \
     "bash tests/cases/trunk_hold_missing.sh $(BUILD)/8_trunk.odb" \
     "bash tests/cases/eco_trunk_changed.sh $(BUILD)/9_route.odb" \
+    "bash tests/cases/pin_joints_split_on_pin.sh $(BUILD)/final.odb" \
     "scripts/grid_pads $(BUILD)/final.odb" \
     "scripts/vt_mix $(BUILD)/final.odb" \
     "scripts/utilization $(BUILD)/final.odb" \

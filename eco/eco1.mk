@@ -45,7 +45,7 @@ endef
 $(eval $(call eco_hash,1_synth,$(ECO_SOURCES)))
 $(eval $(call eco_hash,2_patch,$(ECO_BUILD)/1_synth.v $(ECO_START) $(ROOT)/eco/netlist_patch.tcl $(ROOT)/eco/netlist_patch.py $(BACKEND) $(SETUP)))
 $(eval $(call eco_hash,3_physical,$(ECO_BUILD)/2_patch.odb $(ECO_BUILD)/2_patch.nets.txt $(ECO_BUILD)/2_patch.estimate.txt \
-    $(BUILD)/final.odb $(ROOT)/eco/physical.tcl $(ROOT)/eco/wire_changes.py $(ROOT)/eco/covered_nets.py $(ROOT)/eco/clear_sites.py $(ROOT)/flow/hold_wires.py $(BACKEND) \
+    $(BUILD)/final.odb $(ROOT)/eco/physical.tcl $(ROOT)/eco/wire_changes.py $(ROOT)/eco/covered_nets.py $(ROOT)/eco/clear_sites.py $(ROOT)/flow/hold_wires.py $(ROOT)/flow/pin_joints.py $(ROOT)/flow/stacks.py $(BACKEND) \
     $(ROOT)/flow/finish.tcl $(ROOT)/flow/markers.tcl $(ROOT)/flow/trunk.tcl \
     $(ROOT)/scripts/rules.tcl $(ROOT)/flow/timing.tcl $(SETUP) $(CONSTRAINTS)))
 

@@ -209,6 +209,10 @@ proc route_round {round} {
         } else {
             file copy -force $out/eco_place.odb $out/eco_hold.odb
         }
+        if {[run_python joints_$label $root/flow/pin_joints.py \
+                 [list join $out/eco_hold.odb $out/eco_hold.odb]]} {
+            stop "a wire joint on a pin shape away from the pin's access points is left (round $round, attempt $attempt)"
+        }
         set code [run_step route_$label route [list ECO_ROUND $round]]
         if {$code == 0} {
             if {[llength [read_names $held_nets]]} {
@@ -801,11 +805,25 @@ if {$failed} {
     set handle [open $route_log]
     set stopped [stopped_nets [read $handle]]
     close $handle
-    foreach {pin name} $stopped {
-        puts "eco: DRT-1231 at pin $pin, net $name cleared for the next attempt"
-    }
     if {![llength $stopped]} {
         error "eco: detailed route stopped on DRT-1231 and no net could be read from $route_log"
+    }
+
+    # A trunk net is never cleared, since its held stacks would go with
+    # its wiring
+    set trunk_pins {}
+    foreach net [trunk_nets] {
+        dict for {pin name} $stopped {
+            if {$name eq [$net getName]} {
+                lappend trunk_pins "$pin ($name)"
+            }
+        }
+    }
+    if {[llength $trunk_pins]} {
+        error "eco: detailed route stopped on DRT-1231 at trunk pins [join $trunk_pins {, }]"
+    }
+    foreach {pin name} $stopped {
+        puts "eco: DRT-1231 at pin $pin, net $name cleared for the next attempt"
     }
     write_names $cleared_nets [dict values $stopped] a
     exit $stop_code

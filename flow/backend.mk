@@ -46,7 +46,7 @@ $(eval $(call stage_hash,7_cts,$(BUILD)/6_place.odb $(ROOT)/flow/cts.tcl $(ROOT)
 $(eval $(call stage_hash,8_grt,$(BUILD)/7_cts.odb $(ROOT)/flow/route.tcl $(ROOT)/flow/markers.tcl $(ROOT)/flow/clock_tree.tcl $(ROOT)/flow/trunk.tcl $(ROOT)/scripts/rules.tcl $(BACKEND) $(ROOT)/flow/timing.tcl $(SETUP) $(CONSTRAINTS)))
 $(eval $(call stage_hash,8_trunk,$(BUILD)/8_grt.odb $(ROOT)/flow/route.tcl $(ROOT)/flow/markers.tcl $(ROOT)/flow/trunk.tcl $(ROOT)/scripts/rules.tcl $(BACKEND) $(SETUP) $(CONSTRAINTS)))
 $(eval $(call stage_hash,9_route,$(BUILD)/8_trunk.odb $(ROOT)/flow/route.tcl $(ROOT)/flow/markers.tcl $(ROOT)/flow/trunk.tcl $(ROOT)/flow/hold_wires.py $(ROOT)/scripts/rules.tcl $(BACKEND) $(SETUP) $(CONSTRAINTS)))
-$(eval $(call stage_hash,10_eco,$(BUILD)/9_route.odb $(ROOT)/flow/eco.tcl $(ROOT)/flow/timing.tcl $(ROOT)/flow/markers.tcl $(ROOT)/flow/scan_enable.tcl $(ROOT)/flow/trunk.tcl $(ROOT)/scripts/rules.tcl $(BACKEND) $(SETUP) $(CONSTRAINTS)))
+$(eval $(call stage_hash,10_eco,$(BUILD)/9_route.odb $(ROOT)/flow/eco.tcl $(ROOT)/flow/pin_joints.py $(ROOT)/flow/stacks.py $(ROOT)/flow/timing.tcl $(ROOT)/flow/markers.tcl $(ROOT)/flow/scan_enable.tcl $(ROOT)/flow/trunk.tcl $(ROOT)/scripts/rules.tcl $(BACKEND) $(SETUP) $(CONSTRAINTS)))
 $(eval $(call stage_hash,final,$(BUILD)/10_eco.odb $(ROOT)/flow/finish.tcl $(BACKEND) $(ROOT)/flow/timing.tcl $(SETUP) $(CONSTRAINTS)))
 
 # ----------------------------------------------------------------------
@@ -101,7 +101,9 @@ define eco_round
 	$(call run_backend,10_eco_shift_fast_r$(1),eco.tcl,IRT_ECO_STEP=scenario IRT_MODE=shift IRT_CORNER=fast IRT_ECO_SOURCE=$(2) IRT_ECO_ROUND=$(1))
 	$(call run_backend,10_eco_func_slow_r$(1),eco.tcl,IRT_ECO_STEP=scenario IRT_MODE=func IRT_CORNER=slow IRT_ECO_SOURCE=$(2) IRT_ECO_ROUND=$(1))
 	$(call run_backend,10_eco_shift_slow_r$(1),eco.tcl,IRT_ECO_STEP=scenario IRT_MODE=shift IRT_CORNER=slow IRT_ECO_SOURCE=$(2) IRT_ECO_ROUND=$(1))
+	$(call run_python,10_eco_joints_r$(1),pin_joints.py,join $(BUILD)/10_eco_edit.odb $(BUILD)/10_eco_edit.odb)
 	$(call run_backend,10_eco_route_r$(1),eco.tcl,IRT_ECO_STEP=route IRT_ECO_SOURCE=$(2) IRT_ECO_ROUND=$(1))
+	$(call run_python,10_eco_stacks_r$(1),stacks.py,check $(BUILD)/10_eco.odb)
 	$(call run_backend,10_eco_check_r$(1),eco.tcl,IRT_ECO_STEP=extract IRT_ECO_SOURCE=10_eco IRT_ECO_ROUND=0)
 	$(call report_timing,10_eco)
 	cp $(BACKEND_REPORTS)/10_eco_timing.txt $(BACKEND_REPORTS)/10_eco_timing_round$(1).txt

@@ -89,6 +89,47 @@ proc read_cell_state {file} {
     return $state
 }
 
+# Cells within 2 um of the cell of a pin that stopped the route, each with
+# its master, place and what the round did to it (added, resized, moved,
+# nets changed or unchanged), nearest first
+proc stop_neighbours {block pin before} {
+    set split [string last / $pin]
+    set inst [expr {$split < 0 ? "NULL" : [$block findInst [string range $pin 0 [expr {$split - 1}]]]}]
+    if {$inst eq "NULL"} {
+        return [list "cell of $pin not found"]
+    }
+    set reach 2000
+    set box [$inst getBBox]
+    set rows {}
+    foreach other [$block getInsts] {
+        set other_box [$other getBBox]
+        set dx [expr {max(0, max([$box xMin] - [$other_box xMax], [$other_box xMin] - [$box xMax]))}]
+        set dy [expr {max(0, max([$box yMin] - [$other_box yMax], [$other_box yMin] - [$box yMax]))}]
+        if {$dx > $reach || $dy > $reach} continue
+        set name [$other getName]
+        set master [[$other getMaster] getName]
+        if {[[$other getMaster] getType] ne "CORE"} continue
+        if {![dict exists $before $name]} {
+            set what added
+        } else {
+            lassign [dict get $before $name] old_master old_place old_nets
+            if {$old_master ne $master} {
+                set what "resized from $old_master"
+            } elseif {$old_place ne [$other getLocation]} {
+                set what "moved from [lmap v $old_place {format %.3f [microns $v]}]"
+            } elseif {$old_nets ne [cell_nets $other]} {
+                set what "nets changed"
+            } else {
+                set what unchanged
+            }
+        }
+        lappend rows [list [expr {hypot($dx, $dy)}] [format "%s %s at %.3f %.3f %s, %.3f um away: %s" \
+            $name $master {*}[lmap v [$other getLocation] {microns $v}] [$other getOrient] \
+            [microns [expr {hypot($dx, $dy)}]] $what]]
+    }
+    lmap row [lsort -real -index 0 $rows] {lindex $row 1}
+}
+
 # Each port register as {name before leaf}: how far its clock arrival at
 # SS lies before the mean over all registers of its clock (negative when
 # after), in ps, and the leaf net that clocks it. This is the quantity
@@ -174,39 +215,6 @@ proc scene_slacks {corner} {
 
 proc trunk_pieces {} {
     llength [dict get [rule_clock_trunk clk M5 M7] offenders]
-}
-
-# Types of a wire's paths, shorts, junctions and virtual wires, from the
-# top three bits of each opcode
-proc wire_path_types {wire} {
-    set names {0 NONE 32 COVER 64 FIXED 96 ROUTED 128 NOSHIELD}
-    set types [dict create]
-    for {set index 0} {$index < [$wire length]} {incr index} {
-        set opcode [$wire getOpcode $index]
-        if {($opcode & 31) <= 2 || ($opcode & 31) == 13} {
-            set bits [expr {$opcode & 224}]
-            dict set types [expr {[dict exists $names $bits] ? [dict get $names $bits] : $bits}] 1
-        }
-    }
-    lsort [dict keys $types]
-}
-
-# A signal net whose paths are all ROUTED loses its wire, and any other
-# keeps it whole. Returns the count cleared and the kept nets by type.
-proc clear_routed_wires {block} {
-    set cleared 0
-    set kept [dict create]
-    foreach net [$block getNets] {
-        if {[$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} continue
-        set types [wire_path_types [$net getWire]]
-        if {$types eq "ROUTED"} {
-            odb::dbWire_destroy [$net getWire]
-            incr cleared
-        } else {
-            dict incr kept [join $types +]
-        }
-    }
-    list $cleared $kept
 }
 
 # Shapes of each trunk net as sorted text in microns, so that a wire
@@ -744,14 +752,12 @@ if {[llength $unguided]} {
 }
 
 # Only the touched nets are routed again, so the clock trunks and every
-# other wire keep their routes. An incremental route stopped twice on
-# run 08 on a pin left without an access point (DRT-1231), each time on
-# an unchanged flop beside the new cells, so that error falls back to
-# routing the whole block again from its guides. The fallback clears
-# ROUTED wiring only and the trunk keeps its FIXED wires, because the
-# rule report reads the trunk stage's via stacks, and a route of the
-# trunk among the other nets loses them (run 18's full route changed 12
-# trunk nets and added 34 pieces).
+# other wire keep their routes. The incremental route stops on DRT-1231
+# where a kept wire ends on a pin's shape inside a worker that holds none
+# of the pin's access points; pin_joints.py joins those wires before this
+# step. A stop here is not routed round: the whole-block route that
+# answered it up to run 21 left 144 markers with the trunk held on the
+# twelfth trunk trial, after an hour.
 set_routing_layers -signal M2-M7 -clock M5-M7
 set touched_trunks 0
 foreach net [trunk_nets] {
@@ -761,28 +767,39 @@ foreach net [trunk_nets] {
 }
 puts $log "trunk nets routed again $touched_trunks"
 file delete -force {*}[glob -nocomplain $backend_reports/10_eco_drc.rpt*]
-if {[catch {
+set route_log $backend_reports/10_eco_route.log
+utl::teeFileBegin $route_log
+set failed [catch {
     detailed_route \
         -output_drc $backend_reports/10_eco_drc.rpt \
         -drc_report_iter_step 5 \
         -droute_end_iter $route_iterations \
         -verbose 1
-} message]} {
+} message]
+utl::teeFileEnd
+if {$failed} {
     if {![string match *DRT-1231* $message]} {
+        close $log
         error $message
     }
-    lassign [clear_routed_wires $block] cleared kept
-    set kept_text [join [lmap {types count} $kept {format "%s %d" $types $count}] {, }]
-    puts $log "incremental route stopped ($message), whole block routed again"
-    puts $log "fallback: ROUTED wiring cleared on $cleared nets, wiring kept on [expr {$kept_text eq "" ? "no net" : $kept_text}]"
-    detailed_route \
-        -output_drc $backend_reports/10_eco_drc.rpt \
-        -drc_report_iter_step 5 \
-        -droute_end_iter $route_iterations \
-        -verbose 1
-} else {
-    puts $log "incremental route of the touched nets"
+    # The stop names its pin in the router's log only; the database is
+    # kept as it was when the route started, so that the stop repeats
+    # with detailed_route alone
+    set handle [open $route_log]
+    set text [read $handle]
+    close $handle
+    set pins [lsort -unique [lmap {line pin} [regexp -all -inline -line {DRT-1231\] Pin (.+) does not have access point} $text] {set pin}]]
+    save_stage 10_eco_stop
+    foreach pin $pins {
+        puts $log "incremental route stopped on DRT-1231 at $pin"
+        foreach line [stop_neighbours $block $pin $before] {
+            puts $log "  $line"
+        }
+    }
+    close $log
+    error "eco: incremental route stopped on DRT-1231 at [join $pins {, }] (database at the route's start kept as 10_eco_stop.odb)"
 }
+puts $log "incremental route of the touched nets"
 global_connect
 
 # No database with a router marker goes on: run 12's change order left 16

@@ -1509,4 +1509,5 @@ def report_opens(trunks):
         sys.exit(1)
 
 
-main()
+if __name__ == "__main__":
+    main()

@@ -14,10 +14,10 @@ work=$(mktemp -d)
 trap 'rm -rf "$work"' EXIT
 
 # Checks on the routed database, in memory
-# The procs come from flow/eco.tcl as written. One session runs the
-# fallback's clearing, then shifts the first trunk net by name one M5
-# track, adds a 1 um M4 wire to the second and last clears every trunk
-# wire, checking the trunk against its start after each.
+# The procs come from flow/eco.tcl as written. One session shifts the
+# first trunk net by name one M5 track, adds a 1 um M4 wire to the
+# second and last clears every trunk wire, checking the trunk against its
+# start after each.
 cat > "$work/trunk_changed.tcl" <<'TCL'
 source $::env(CASE_ROOT)/flow/trunk.tcl
 source $::env(CASE_ROOT)/scripts/rules.tcl
@@ -34,7 +34,7 @@ foreach line [split $text \n] {
     set body ""
   }
 }
-foreach name {trunk_pieces clear_routed_wires trunk_shapes trunk_hold_check} {
+foreach name {trunk_pieces trunk_shapes trunk_hold_check} {
   if {[info procs $name] eq ""} {
     error "no proc $name in flow/eco.tcl"
   }
@@ -143,17 +143,8 @@ if {[llength $chosen] < 2} {
 }
 lassign $chosen shifted extended
 
-# 1. The fallback's clearing must keep every trunk wire
-lassign [clear_routed_wires $block] cleared kept
-puts "case eco_trunk_changed: fallback cleared $cleared nets, kept $kept"
-set fallback [report fallback [trunk_hold_check $start {} $pieces]]
-set kept_trunk [expr {[dict exists $kept FIXED] && [dict get $kept FIXED] == $trunks && [dict size $kept] == 1}]
-
-foreach net [list $shifted $extended] {
-  if {[$net getWire] eq "NULL"} {
-    error "the fallback's clearing took the wire of trunk net [$net getName]"
-  }
-}
+# 1. Unchanged trunk
+set unchanged [report unchanged [trunk_hold_check $start {} $pieces]]
 
 # 2. One trunk net shifted one M5 track, then left out as touched
 set grid [$block findTrackGrid [$tech findLayer M5]]
@@ -195,8 +186,10 @@ foreach net [trunk_nets] {
     odb::dbWire_destroy [$net getWire]
   }
 }
-set all [report "every wire cleared" [trunk_hold_check $start {} $pieces]]
-puts "results $fallback $kept_trunk $moved $named $touched $added $rose [expr {$all == $trunks}]"
+set check [trunk_hold_check $start {} $pieces]
+report "every wire cleared" $check
+set all [llength [lsearch -all [dict get $check failures] "trunk net * changed: *"]]
+puts "results $unchanged $moved $named $touched $added $rose [expr {$all == $trunks}]"
 TCL
 
 CASE_ROOT=$root CASE_SOURCE=$database \
@@ -208,8 +201,8 @@ if [ $status -ne 0 ]; then
   exit 1
 fi
 line=$(grep '^results' "$work/trunk_changed.log")
-if [ "$line" != "results 0 1 1 1 0 2 1 1" ]; then
-  echo "case eco_trunk_changed: FAIL: expected 'results 0 1 1 1 0 2 1 1', got '$line'"
+if [ "$line" != "results 0 1 1 0 2 1 1" ]; then
+  echo "case eco_trunk_changed: FAIL: expected 'results 0 1 1 0 2 1 1', got '$line'"
   exit 1
 fi
-echo "case eco_trunk_changed: the fallback kept the held trunk, and the check failed on a shifted wire, an added M4 wire with its piece and a cleared trunk"
+echo "case eco_trunk_changed: the check passed the unchanged trunk and failed on a shifted wire, an added M4 wire with its piece and a cleared trunk"
