@@ -496,8 +496,13 @@ def v1_off_points(block, trunks, points):
 # Connectivity walk
 # ----------------------------------------------------------------------
 
+# Wires and vias only: the extractor joins a wire to the rest of its net
+# through wires and vias, not through area patches, and run 21's trunk
+# trial left 11 trunk nets open in its extraction where a stack's M5 met
+# the router's M5 through a patch alone.
 def wiring_boxes(net):
-    return [element_boxes(element) for path in decode_paths(net) for element in path_elements(path)]
+    return [element_boxes(element) for path in decode_paths(net) for element in path_elements(path)
+            if element[0] != "rect"]
 
 
 def open_terms(net, nodes):
@@ -726,6 +731,51 @@ def stack_boxes(shapes):
 # Encoding
 # ----------------------------------------------------------------------
 
+# A new wire is written only where no wire of the net on its layer and
+# centre line lies already. Over the net's own wire it draws no new
+# metal, and the extractor's order breaks the loop that it closes (run
+# 21's trunk trial: an M6 bridge over the net's M6 left a stack's pin in
+# a piece of its own).
+def cover(covered, path):
+    """Adds the centre line spans of a path's wires to covered."""
+    layer = path[0][1][0]
+    last = None
+    for kind, value in path[1:]:
+        if kind == "point":
+            point = value[:2]
+            if last is not None and last != point:
+                if last[0] == point[0]:
+                    covered.setdefault((layer.getName(), "x", point[0]), []).append(
+                        (min(last[1], point[1]), max(last[1], point[1])))
+                else:
+                    covered.setdefault((layer.getName(), "y", point[1]), []).append(
+                        (min(last[0], point[0]), max(last[0], point[0])))
+            last = point
+        elif kind in ("via", "techvia"):
+            lower, upper = value.getBottomLayer(), value.getTopLayer()
+            layer = upper if layer.getName() == lower.getName() else lower
+
+
+def uncovered(covered, layer, a, b):
+    """The parts of the wire from a to b that no covered span of its
+    layer and centre line holds, as point pairs."""
+    if a[0] == b[0]:
+        key, low, high = (layer, "x", a[0]), min(a[1], b[1]), max(a[1], b[1])
+    else:
+        key, low, high = (layer, "y", a[1]), min(a[0], b[0]), max(a[0], b[0])
+    parts = [(low, high)]
+    for start, end in covered.get(key, []):
+        parts = [piece for lo, hi in parts
+                 for piece in ((lo, min(hi, start)), (max(lo, end), hi)) if piece[1] > piece[0]]
+    cover_span = (low, high)
+    covered.setdefault(key, []).append(cover_span)
+    if low == high:
+        parts = [(low, high)]
+    if key[1] == "x":
+        return [((key[2], lo), (key[2], hi)) for lo, hi in parts]
+    return [((lo, key[2]), (hi, key[2])) for lo, hi in parts]
+
+
 def encode(net, kept_paths, stacks, tech, rule):
     written = {(data[0].getName(), data[1], data[2]) for path in kept_paths
                for kind, layer, data in path_elements(path) if kind == "via"}
@@ -762,11 +812,15 @@ def encode(net, kept_paths, stacks, tech, rule):
         else:
             encoder.newPath(layer, "ROUTED")
 
+    covered = {}
+    for path in kept_paths:
+        cover(covered, path)
     for shapes in stacks:
         for name, a, b in shapes["wires"]:
-            new_path(name)
-            encoder.addPoint(*a)
-            encoder.addPoint(*b)
+            for start, end in uncovered(covered, name, a, b):
+                new_path(name)
+                encoder.addPoint(*start)
+                encoder.addPoint(*end)
         for name, x, y in shapes["vias"]:
             if (name, x, y) in written:
                 continue
@@ -1096,14 +1150,16 @@ def plan_stacks(block, tech, trunks, mode, points, count_clear=False):
 
 
 def m5_targets(plan):
-    """M5 of a net by track, as x to (low, high) spans."""
+    """M5 wires of a net by track, as x to (low, high) spans of their
+    centre lines, and the net's vias to M5 as spans of one point. A patch
+    is no target (wiring_boxes)."""
     targets = {}
     for path in plan["kept"]:
         for kind, layer, data in path_elements(path):
-            for name, rect in element_boxes((kind, layer, data)):
-                if name == "M5" and rect[2] - rect[0] <= 24:
-                    x = (rect[0] + rect[2]) // 2
-                    targets.setdefault(x, []).append((rect[1] + 12, rect[3] - 12))
+            if kind == "wire" and layer == "M5" and data[2] - data[0] <= 24:
+                targets.setdefault((data[0] + data[2]) // 2, []).append((data[1] + 12, data[3] - 12))
+            elif kind == "via" and "M5" in (data[0].getBottomLayer().getName(), data[0].getTopLayer().getName()):
+                targets.setdefault(data[1], []).append((data[2], data[2]))
     return targets
 
 
@@ -1431,7 +1487,7 @@ def main():
         print(f"stacks: V1 on trunk pins away from every access point of the pin {len(off)}")
         for name, x, y in off[:20]:
             print(f"stacks:   off {name} V1 at {x / 1000:.3f} {y / 1000:.3f}")
-        report_opens(trunks)
+        report_opens(trunks, source)
         if off:
             sys.exit(1)
         return
@@ -1490,10 +1546,10 @@ def main():
     if off:
         sys.exit(1)
     odb.write_db(db, sys.argv[3])
-    report_opens(trunks)
+    report_opens(trunks, sys.argv[3])
 
 
-def report_opens(trunks):
+def report_opens(trunks, source):
     opens = []
     for net in trunks:
         if net.getWire() is None:
@@ -1505,8 +1561,51 @@ def report_opens(trunks):
     print(f"stacks: connectivity walk, {len(trunks)} trunk nets, {len(opens)} open pins")
     for line in opens[:20]:
         print(f"stacks:   open {line}")
-    if opens:
+    split = extraction_pieces(source, {net.getName() for net in trunks})
+    print(f"stacks: wiring in the extractor's order, {len(trunks)} trunk nets, {len(split)} in more than one piece")
+    for name, roots in split[:20]:
+        print(f"stacks:   pieces {name} starts at {', '.join(roots)}")
+    if opens or split:
         sys.exit(1)
+
+
+# The extractor orders each net's wiring into a tree from its pins before
+# it makes resistors, and a wire that the order does not reach stays a
+# piece of its own with no resistor to the rest. Run 21's trunk trial had
+# 11 such trunk nets, which the walk above took as joined: a stack met the
+# router's M5 through an area patch alone, or an M6 bridge lay over the
+# net's own M6 and closed a loop. A copy of the database is ordered and
+# each trunk net's paths that start from no junction counted.
+def extraction_pieces(source, names):
+    import openroad
+    db = odb.dbDatabase.create()
+    odb.read_db(db, source)
+    block = db.getChip().getBlock()
+    tech = openroad.Tech()
+    design = openroad.Design(tech)
+    odb.orderWires(design.getLogger(), block)
+    split = []
+    for name in sorted(names):
+        net = block.findNet(name)
+        if net is None or net.getWire() is None:
+            split.append((name, ["no wiring"]))
+            continue
+        paths = odb.dbWirePathItr()
+        path = odb.dbWirePath()
+        shape = odb.dbWirePathShape()
+        paths.begin(net.getWire())
+        roots = []
+        while paths.getNextPath(path):
+            if not path.is_branch and not path.is_short:
+                where = (f"{path.iterm.getInst().getName()}/{path.iterm.getMTerm().getName()}" if path.iterm
+                         else path.bterm.getName() if path.bterm
+                         else f"{path.point.x() / 1000:.3f} {path.point.y() / 1000:.3f}")
+                roots.append(where)
+            while paths.getNextShape(shape):
+                pass
+        if len(roots) != 1:
+            split.append((name, roots))
+    return split
 
 
 if __name__ == "__main__":
