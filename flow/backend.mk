@@ -44,8 +44,8 @@ endef
 
 $(eval $(call stage_hash,7_cts,$(BUILD)/6_place.odb $(ROOT)/flow/cts.tcl $(ROOT)/flow/balance.tcl $(ROOT)/flow/clock_tree.tcl $(ROOT)/flow/repair.tcl $(BACKEND) $(ROOT)/flow/timing.tcl $(SETUP) $(CONSTRAINTS)))
 $(eval $(call stage_hash,8_grt,$(BUILD)/7_cts.odb $(ROOT)/flow/route.tcl $(ROOT)/flow/markers.tcl $(ROOT)/flow/clock_tree.tcl $(ROOT)/flow/trunk.tcl $(ROOT)/scripts/rules.tcl $(BACKEND) $(ROOT)/flow/timing.tcl $(SETUP) $(CONSTRAINTS)))
-$(eval $(call stage_hash,8_trunk,$(BUILD)/8_grt.odb $(ROOT)/flow/route.tcl $(ROOT)/flow/markers.tcl $(ROOT)/flow/trunk.tcl $(ROOT)/scripts/rules.tcl $(BACKEND) $(SETUP) $(CONSTRAINTS)))
-$(eval $(call stage_hash,9_route,$(BUILD)/8_trunk.odb $(ROOT)/flow/route.tcl $(ROOT)/flow/markers.tcl $(ROOT)/flow/trunk.tcl $(ROOT)/flow/hold_wires.py $(ROOT)/scripts/rules.tcl $(BACKEND) $(SETUP) $(CONSTRAINTS)))
+$(eval $(call stage_hash,8_trunk,$(BUILD)/8_grt.odb $(ROOT)/flow/route.tcl $(ROOT)/flow/markers.tcl $(ROOT)/flow/trunk.tcl $(ROOT)/flow/stacks.py $(ROOT)/flow/hold_wires.py $(ROOT)/tests/cases/stacks_v1_off_access_point.sh $(ROOT)/tests/cases/stacks_patch_joint.sh $(ROOT)/scripts/rules.tcl $(BACKEND) $(SETUP) $(CONSTRAINTS)))
+$(eval $(call stage_hash,9_route,$(BUILD)/8_trunk.odb $(ROOT)/flow/route.tcl $(ROOT)/flow/markers.tcl $(ROOT)/flow/trunk.tcl $(ROOT)/flow/hold_wires.py $(ROOT)/flow/stacks.py $(ROOT)/scripts/rules.tcl $(BACKEND) $(SETUP) $(CONSTRAINTS)))
 $(eval $(call stage_hash,10_eco,$(BUILD)/9_route.odb $(ROOT)/flow/eco.tcl $(ROOT)/flow/pin_joints.py $(ROOT)/flow/stacks.py $(ROOT)/flow/timing.tcl $(ROOT)/flow/markers.tcl $(ROOT)/flow/scan_enable.tcl $(ROOT)/flow/trunk.tcl $(ROOT)/scripts/rules.tcl $(BACKEND) $(SETUP) $(CONSTRAINTS)))
 $(eval $(call stage_hash,final,$(BUILD)/10_eco.odb $(ROOT)/flow/finish.tcl $(BACKEND) $(ROOT)/flow/timing.tcl $(SETUP) $(CONSTRAINTS)))
 
@@ -80,13 +80,18 @@ $(BUILD)/8_grt.odb: $(BUILD)/8_grt.hash
 	$(call run_backend,8_grt,route.tcl,IRT_ROUTE_STEP=global)
 	$(call report_timing,8_grt)
 
-# The trunk nets are routed first and alone (route.tcl, trunk.tcl)
+# The trunk nets are routed first and alone (route.tcl, trunk.tcl), and
+# each trunk pin then gets a via stack (stacks.py), which the stage's
+# database holds
 $(BUILD)/8_trunk.odb: $(BUILD)/8_trunk.hash
 	$(call run_backend,8_trunk,route.tcl,IRT_ROUTE_STEP=trunk)
+	$(trunk_stacks)
+	cp $(STACKS)/8_trunk_stacks.odb $(BUILD)/8_trunk.odb
 
 $(BUILD)/9_route.odb: $(BUILD)/9_route.hash
 	$(call run_python,8_trunk_hold,hold_wires.py,$(BUILD)/8_trunk.odb $(BUILD)/8_trunk_held.odb FIXED)
 	$(call run_backend,9_route,route.tcl,IRT_ROUTE_STEP=detail)
+	$(call run_python,9_route_stacks,stacks.py,check $(BUILD)/9_route.odb)
 
 # Hold left after routing is repaired on the routed database, in each of
 # sign-off's four scenarios, one session each (eco.tcl), and the result is
@@ -172,67 +177,66 @@ $(BUILD)/final.gds: $(BUILD)/final.odb
 	mv $(BUILD)/final.tmp.gds $@
 
 # ----------------------------------------------------------------------
-# Trial: cell moves and scripted via stacks at the trunk pins
+# Via stacks at the trunk pins
 # ----------------------------------------------------------------------
 
-# On a build's trunk stage database, in a folder of its own. Each pass
-# plans a stack from one of the access points of every trunk pin, moves
-# the cells whose pins have none clear to sites where they have one
-# (stacks.py free, which never moves a cell back nor twice for one pin),
-# writes the stacks of every other pin (stacks.py join, cells left
-# unlocked) and holds them FIXED with the rest of the trunk, so that the
-# moved cells' trunk nets, routed again (route.tcl step move), go round
-# them. The passes end when one frees no pin, when none moves a cell, or
-# after three. Then the last stacks are written, the cells locked, and
-# the router's check, the rule report (step check), the stack check
-# (stacks.py check: V1 on an access point, no open pin) and its failure
-# case judge them. The flow does not use it: with the stacks held, the
-# full route of the trial on run 19's folder, whose stacks stood on the
-# pins' M1 and not on their access points, stopped on DRT-1231 at a leaf
-# buffer's output pin.
-TRIAL      := $(BUILD)/trial_stacks
-TRIAL_LOGS := $(TRIAL)/logs
+# On the trunk route, in a folder of its own. Each pass plans a stack
+# from one of the access points of every trunk pin, moves the cells whose
+# pins have none clear to sites where they have one (stacks.py free,
+# which never moves a cell back nor twice for one pin), writes the stacks
+# of every other pin (stacks.py join, cells left unlocked) and holds them
+# FIXED with the rest of the trunk, so that the moved cells' trunk nets,
+# routed again (route.tcl step move), go round them. The passes end when
+# one frees no pin, when none moves a cell, or after three. Then the last
+# stacks are written, the cells locked, and the router's check, the rule
+# report (step check), the stack check (stacks.py check: V1 on an access
+# point, no open pin, one piece in the extractor's order) and its failure
+# cases judge them.
+STACKS      := $(BUILD)/trunk_stacks
+STACKS_LOGS := $(STACKS)/logs
 TRUNK_PASSES := 1 2 3
 
-define trial_step
-echo "trial $(1): running, log in $(TRIAL_LOGS)/$(1).log"; \
+define stacks_step
+echo "trunk stacks $(1): running, log in $(STACKS_LOGS)/$(1).log"; \
 start=$$(date +%s); \
-$(2) > $(TRIAL_LOGS)/$(1).log 2>&1 || { tail -30 $(TRIAL_LOGS)/$(1).log; exit 1; }; \
-echo "$(1) $$(( $$(date +%s) - start )) s" >> $(TRIAL_LOGS)/runtimes.txt
+$(2) > $(STACKS_LOGS)/$(1).log 2>&1 || { tail -30 $(STACKS_LOGS)/$(1).log; exit 1; }; \
+echo "$(1) $$(( $$(date +%s) - start )) s" >> $(STACKS_LOGS)/runtimes.txt
 endef
 
-.PHONY: trunk-stacks-trial
-trunk-stacks-trial: $(BUILD)/8_trunk.odb
-	@rm -rf $(TRIAL); mkdir -p $(TRIAL_LOGS) $(TRIAL)/reports/backend
-	cp $(BUILD)/8_trunk.odb $(TRIAL)/8_trunk_r0.odb
-	@last=0; history=; before=; \
-	for pass in $(TRUNK_PASSES); do \
-	    $(call trial_step,free$$pass,openroad -python -no_splash -exit $(ROOT)/flow/stacks.py free \
-	        $(TRIAL)/8_trunk_r$$last.odb $(TRIAL)/8_trunk_moves$$pass.txt $$pass $$history); \
-	    grep -e '^stacks: pass' -e '^stacks: [0-9]* pins without' $(TRIAL_LOGS)/free$$pass.log; \
-	    blocked=$$(sed -n 's/^stacks: pass [0-9]*, \([0-9]*\) blocked pins .*/\1/p' $(TRIAL_LOGS)/free$$pass.log); \
-	    [ -n "$$blocked" ] || { echo "trial: no blocked pin count in free$$pass.log"; exit 1; }; \
-	    if [ -n "$$before" ] && [ "$$blocked" -ge "$$before" ]; then \
-	        echo "trial: pass $$last freed no pin ($$before blocked before it, $$blocked after); the moves end"; break; fi; \
-	    [ -s $(TRIAL)/8_trunk_moves$$pass.txt ] || { echo "trial: pass $$pass moves no cell; the moves end"; break; }; \
-	    $(call trial_step,join$$pass,openroad -python -no_splash -exit $(ROOT)/flow/stacks.py join \
-	        $(TRIAL)/8_trunk_r$$last.odb $(TRIAL)/8_trunk_j$$pass.odb unlocked); \
-	    grep -e '^stacks: [0-9]* written' $(TRIAL_LOGS)/join$$pass.log; \
-	    $(call trial_step,hold$$pass,openroad -python -no_splash -exit $(ROOT)/flow/hold_wires.py \
-	        $(TRIAL)/8_trunk_j$$pass.odb $(TRIAL)/8_trunk_h$$pass.odb FIXED); \
-	    $(call trial_step,move$$pass,env IRT_BUILD=$(TRIAL) IRT_ROUTE_STEP=move IRT_TRUNK_PASS=$$pass \
-	        openroad -no_init -no_splash -exit -threads $(THREADS) $(ROOT)/flow/route.tcl); \
-	    cat $(TRIAL)/reports/backend/8_trunk_move$$pass.txt; \
-	    history="$$history $(TRIAL)/8_trunk_moves$$pass.txt.pins"; before=$$blocked; last=$$pass; \
-	done; \
-	$(call trial_step,stacks,openroad -python -no_splash -exit $(ROOT)/flow/stacks.py join \
-	    $(TRIAL)/8_trunk_r$$last.odb $(TRIAL)/8_trunk_stacks.odb)
-	@grep '^stacks: ' $(TRIAL_LOGS)/stacks.log | grep -v '^stacks:   '
-	@$(call trial_step,check,env IRT_BUILD=$(TRIAL) IRT_ROUTE_STEP=check openroad -no_init -no_splash -exit \
-	    -threads $(THREADS) $(ROOT)/flow/route.tcl)
-	@cat $(TRIAL)/reports/backend/8_trunk_check.txt
-	@$(call trial_step,stack_check,openroad -python -no_splash -exit $(ROOT)/flow/stacks.py check \
-	    $(TRIAL)/8_trunk_stacks.odb)
-	@grep '^stacks: ' $(TRIAL_LOGS)/stack_check.log
-	@$(call trial_step,case_v1,bash $(ROOT)/tests/cases/stacks_v1_off_access_point.sh $(TRIAL)/8_trunk_stacks.odb)
-	@tail -1 $(TRIAL_LOGS)/case_v1.log
+define trunk_stacks
+@rm -rf $(STACKS); mkdir -p $(STACKS_LOGS) $(STACKS)/reports/backend
+cp $(BUILD)/8_trunk.odb $(STACKS)/8_trunk_r0.odb
+@last=0; history=; before=; \
+for pass in $(TRUNK_PASSES); do \
+    $(call stacks_step,free$$pass,openroad -python -no_splash -exit $(ROOT)/flow/stacks.py free \
+        $(STACKS)/8_trunk_r$$last.odb $(STACKS)/8_trunk_moves$$pass.txt $$pass $$history); \
+    grep -e '^stacks: pass' -e '^stacks: [0-9]* pins without' $(STACKS_LOGS)/free$$pass.log; \
+    blocked=$$(sed -n 's/^stacks: pass [0-9]*, \([0-9]*\) blocked pins .*/\1/p' $(STACKS_LOGS)/free$$pass.log); \
+    [ -n "$$blocked" ] || { echo "trunk stacks: no blocked pin count in free$$pass.log"; exit 1; }; \
+    if [ -n "$$before" ] && [ "$$blocked" -ge "$$before" ]; then \
+        echo "trunk stacks: pass $$last freed no pin ($$before blocked before it, $$blocked after); the moves end"; break; fi; \
+    [ -s $(STACKS)/8_trunk_moves$$pass.txt ] || { echo "trunk stacks: pass $$pass moves no cell; the moves end"; break; }; \
+    $(call stacks_step,join$$pass,openroad -python -no_splash -exit $(ROOT)/flow/stacks.py join \
+        $(STACKS)/8_trunk_r$$last.odb $(STACKS)/8_trunk_j$$pass.odb unlocked); \
+    grep -e '^stacks: [0-9]* written' $(STACKS_LOGS)/join$$pass.log; \
+    $(call stacks_step,hold$$pass,openroad -python -no_splash -exit $(ROOT)/flow/hold_wires.py \
+        $(STACKS)/8_trunk_j$$pass.odb $(STACKS)/8_trunk_h$$pass.odb FIXED); \
+    $(call stacks_step,move$$pass,env IRT_BUILD=$(STACKS) IRT_ROUTE_STEP=move IRT_TRUNK_PASS=$$pass \
+        openroad -no_init -no_splash -exit -threads $(THREADS) $(ROOT)/flow/route.tcl); \
+    cat $(STACKS)/reports/backend/8_trunk_move$$pass.txt; \
+    history="$$history $(STACKS)/8_trunk_moves$$pass.txt.pins"; before=$$blocked; last=$$pass; \
+done; \
+$(call stacks_step,stacks,openroad -python -no_splash -exit $(ROOT)/flow/stacks.py join \
+    $(STACKS)/8_trunk_r$$last.odb $(STACKS)/8_trunk_stacks.odb)
+@grep '^stacks: ' $(STACKS_LOGS)/stacks.log | grep -v '^stacks:   '
+@$(call stacks_step,check,env IRT_BUILD=$(STACKS) IRT_ROUTE_STEP=check openroad -no_init -no_splash -exit \
+    -threads $(THREADS) $(ROOT)/flow/route.tcl)
+@cat $(STACKS)/reports/backend/8_trunk_check.txt
+@$(call stacks_step,stack_check,openroad -python -no_splash -exit $(ROOT)/flow/stacks.py check \
+    $(STACKS)/8_trunk_stacks.odb)
+@grep '^stacks: ' $(STACKS_LOGS)/stack_check.log
+@$(call stacks_step,case_v1,bash $(ROOT)/tests/cases/stacks_v1_off_access_point.sh $(STACKS)/8_trunk_stacks.odb)
+@tail -1 $(STACKS_LOGS)/case_v1.log
+@$(call stacks_step,case_patch,bash $(ROOT)/tests/cases/stacks_patch_joint.sh $(STACKS)/8_trunk_stacks.odb)
+@tail -1 $(STACKS_LOGS)/case_patch.log
+endef

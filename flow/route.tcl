@@ -147,10 +147,10 @@ save_stage 8_trunk
 # Cells moved for their stacks, and their trunk nets routed again
 # ----------------------------------------------------------------------
 
-# Used by make trunk-stacks-trial only. flow/stacks.py free names each
-# cell whose trunk pin has no clear stack on the last pass's route and a
-# free site where it has one. The moved
-# cells' nets get an incremental global route, and their trunk nets are
+# A pass of the trunk stage's stacks (backend.mk). flow/stacks.py free
+# names each cell whose trunk pin has no clear stack on the last pass's
+# route and a free site where it has one. The moved cells' nets get an
+# incremental global route, and their trunk nets are
 # routed again among the others, which come FIXED from the hold step.
 set pass $::env(IRT_TRUNK_PASS)
 load_stage 8_trunk_h$pass
@@ -213,7 +213,7 @@ save_stage 8_trunk_r$pass
 # Stacks checked
 # ----------------------------------------------------------------------
 
-# Used by make trunk-stacks-trial only. The router's own check on the
+# The last step of the trunk stage's stacks. The router's own check on the
 # trunk with its stacks (the other nets have guides only), and the rule
 # report. A marker stops the flow; the
 # pieces left are counted here and named by flow/stacks.py.
