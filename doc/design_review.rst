@@ -720,3 +720,63 @@ stays open with the trunk rule (RV-41): the moves now end on their own, but 58
 pins keep the router's wiring. RV-64, RV-65, RV-67, RV-68 and RV-69 are
 closed, RV-66 and RV-72 are answered, and RV-70 and RV-71, found by the
 trial's hold repair, stay open with the trunk rule.
+
+13 Findings from the review of the twelfth attempt's sign-off plan
+==================================================================
+
+The plan to carry the twelfth attempt's stacks through the hold repair
+and sign-off was read against what landed through ``55419d3`` (RV-73 to
+RV-78), and its trials added RV-79 to RV-82. The record is
+``runs/trunk12_signoff.rst``.
+
+===== ======== ============================================================ ============================================ ==================================
+Item  Verdict  Case                                                         Change                                       Covered by
+===== ======== ============================================================ ============================================ ==================================
+RV-73 serious  An edit to ``flow/route.tcl`` in a trial's checkout makes    Each trial is built from a checkout of its   Trial A: stage hashes of
+               make route the trunk again over stacks copied onto the trunk own at a fixed commit; trial B runs the      ``1_synth`` to ``9_route``
+               stage database, and the later stages then run on the         stacks inside the trunk stage, so make       unchanged, ``8_trunk.odb`` the
+               router's own trunk.                                          builds them itself                           twelfth trial's stacks database,
+                                                                                                                         93 pieces in the full route's
+                                                                                                                         report; trial B: the stage built
+                                                                                                                         its stacks, 87 pieces in the full
+                                                                                                                         route's report (closed)
+RV-74 serious  The change order has no net to spare for a DRT-1231 answer:  Wire joints on pin shapes away from access   Trial A's change order: 26 nets, 0
+               clearing the stopped pin's net makes 27, and at a trunk pin  points are joined before each route attempt; markers, no joint left to join;
+               the cleared net's stacks go with it.                         at a trunk pin the change order stops and    trial B's: 26 nets, 0 markers,
+                                                                            names the pin                                goals 9 of 9 (closed)
+RV-75 serious  ``rebuilt`` fails by construction on a trial whose block     ``rebuilt`` is the one failure expected of   Trial B's change order: SIGNOFF
+               differs from release 1.6's.                                  the trial's change order and of run 22       FAIL on ``rebuilt`` alone, 29
+                                                                            before its views are committed               passed (answered)
+RV-76 serious  Run 22 needs about four hours with the stacks, more than     Run 22 starts only with its stage times      Not started in this work: the
+               a late start leaves.                                         plus half an hour left before the            trials took the stretch (open)
+                                                                            eight-hour stop
+RV-77 moderate Reproducing the stop through the route step runs the         The route step keeps ``10_eco_stop.odb`` at  The route alone on the stop's
+               fallback each time, for about an hour.                       a DRT-1231 stop and fails; the fallback is   database stopped at the same pin
+                                                                            removed                                      in 6 min 31 s; after the joins it
+                                                                                                                         ran clean (closed)
+RV-78 moderate Stack changes tried on the trunk stage alone could reach     Only files whose trial passed enter main     The trunk stage trial of the
+               run 22 untried.                                                                                           record's section 5 (7 pieces)
+                                                                                                                         stays on branch ``trunk14``; main
+                                                                                                                         takes trial B's files (closed)
+RV-79 serious  The hold repair's incremental route stops on DRT-1231 where  ``flow/pin_joints.py`` joins such pieces     Route alone on the stop's
+               a kept wire ends on a pin's M2 bar inside a worker that      before the hold repair's and the change      database: DRT-1231 at the flop;
+               holds none of the pin's access points; 43 such joints on     order's routes and fails on any other joint  the same after the joins: 0
+               the twelfth trial's full route, 47 on run 21's final         on a pin shape away from the access points;  markers; trial A's hold repair: 0
+               database, all on SDFHx1 D, SE and SI bars at gcell edges.    failure case ``pin_joints_split_on_pin.sh``  markers (closed)
+RV-80 serious  The stacks' connectivity walk read 11 trunk nets as joined   Stacks land on wires and vias only, a new    Twelfth trial's stack database:
+               that the extraction left in two parts: a stack met the       wire is written only where the net has none, the check names the 11; trial B's
+               router's M5 through a patch alone, or an M6 bridge over the  and the stack check orders the wiring as the trunk stage: 0 (closed with
+               net's own M6 closed a loop; sign-off's parasitics check      extractor does; failure case                 trial B's sign-off)
+               failed trial A.                                              ``stacks_patch_joint.sh``
+RV-81 minor    ``make -n`` lists every stage, since each stage's hash       The stage hashes are computed by their make  Trial A's hash targets (answered)
+               target runs on every call, so it cannot show that a trial    targets and compared, which is what make
+               starts at the stage wanted.                                  does before a build
+RV-82 minor    Comments in ``flow/route.tcl`` are inputs of the global      None needed: the rebuilt stage gave the      ``cmp`` of trial B's
+               route, so trial B built that stage again.                    same file                                    ``8_grt.odb`` with run 21's: the
+                                                                                                                         same file (answered)
+===== ======== ============================================================ ============================================ ==================================
+
+RV-70 is closed: the fallback is removed, and the stop it answered is
+fixed at its cause (RV-79). RV-71 is closed by RV-79. RV-41, RV-51 and
+RV-76 stay open with the trunk rule until run 22, a clean run of the
+head, signs off with the stacks.

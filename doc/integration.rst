@@ -23,7 +23,10 @@ routed signal wires only, so the tables that name run 18 (release 1.3)
 stand for it within the differences given with them. Sign-off of run
 21 on the release commit is given in the README. The
 clock trunk rule of the own rule report stays open (README, open
-items).
+items). The flow after release 1.6 writes via stacks at the trunk pins
+and changes the trunk wiring below M5 and the cells next to some trunk
+pins; no release of it has been made, and the views below are release
+1.6's.
 
 The views handed over for each run are listed below. The abstract and the
 three timing models are also kept in the repository's ``views/`` folder,

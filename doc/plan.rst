@@ -523,22 +523,23 @@ points alone left router markers that stopped the full route on run
 
 The router's connection from a pin up to M5 steps along M2 to M4 where
 the tracks of M2 to M5 do not line up, and those steps are the rule's
-pieces. ``make trunk-stacks-trial`` replaces the router's wiring below
-M5 at each trunk pin by a scripted via stack (``flow/stacks.py``): V1
-on one of the pin's access points as the pin access step stored them,
-one pad a layer on M2 to M4, landing on the net's own M5 or on an M6
-bridge to it. Up to three passes move each cell with a blocked pin to
-the nearest legal free site where its stacks clear from the access
-points it has there, write every other pin's stack, and route the moved
-cells' trunk nets again around the trunk held FIXED with its stacks; a
-cell is never moved back nor twice for one pin. A stack whose V1 stood
-off the access points had stopped the eleventh attempt's full route on
-DRT-1231, which two confirming routes showed. On run 20's trunk the
-twelfth attempt left 93 pieces with no router marker, and the full
-route took the stacks with 0 markers, but the hold repair's route
-stopped on DRT-1231 at a flop's scan enable pin and its fallback left
-144 markers (``runs/trunk12_trial.rst``). The flow therefore keeps the
-router's own trunk wiring.
+pieces. After the trunk route, the trunk stage therefore replaces the
+router's wiring below M5 at each trunk pin by a scripted via stack
+(``flow/stacks.py``): V1 on one of the pin's access points as the pin
+access step stored them, one pad a layer on M2 to M4, landing on the
+net's own M5 wire or via, or on an M6 bridge to it. Up to three passes
+move each cell with a blocked pin to the nearest legal free site where
+its stacks clear from the access points it has there, write every other
+pin's stack, and route the moved cells' trunk nets again around the
+trunk held FIXED with its stacks; a cell is never moved back nor twice
+for one pin. A new wire is written only where the net has none on its
+layer and centre line, and the stage fails on a V1 off the access
+points, on an open pin, and on a trunk net that the extractor's order of
+its wiring leaves in more than one piece (a stack joined through an area
+patch alone, or a bridge over the net's own M6, had left 11 trunk nets
+without full parasitics on the twelfth trial). On run 21's global route
+the stage leaves 87 pieces, against 1,516 with the router's wiring
+(``runs/trunk12_signoff.rst``).
 
 The other nets are routed around the trunk in a session of its own,
 since in the same session the router runs on the design that it read
@@ -546,11 +547,16 @@ for the trunk and the route slowed over tenfold. Between the two, a
 hold step writes the trunk nets' wiring again as
 FIXED (``flow/hold_wires.py``), which the detailed router neither rips
 up nor routes again, and the full route fails on a trunk net that is
-not held. The trunk stays FIXED to the end: the hold repair's route,
-including its fallback after a pin access stop, clears only ROUTED
-wiring and fails if a trunk wire changes, the change order does the
-same, and the own checks compare every trunk net's wires on the final
-database with the trunk stage's.
+not held. The trunk stays FIXED to the end: the hold repair's route fails if
+a trunk wire changes, the change order does the same, and the own checks
+compare every trunk net's wires on the final database with the trunk
+stage's. Both incremental routes stop on DRT-1231 where a kept wire ends
+on a pin's shape inside a worker that holds none of the pin's access
+points, which the router's own M2 wires to the M2 bars of SDFHx1 pins
+do where a worker's edge fell on the bar (47 on run 21's final
+database). ``flow/pin_joints.py`` joins each such pair of collinear
+pieces before either route, and a stop that is left fails the stage
+with the pin named.
 
 The rule report admits below M5 only a pin's via stack: the vias, and
 lower metal on a via no longer than the layer's minimum-area pad (0.041

@@ -52,6 +52,10 @@ e4    patched   final    +11.7    +7.6       0         pass            7,016.7  
 21    47a561e   final    +11.2    +7.6       0         pass            7,015.4    `run21_release.rst`
 e5    patched   final    +11.7    +7.6       0         pass            7,016.7    `run21_release.rst`
 21t   47a561e   eco      n/a      n/a        0         144 markers     n/a        `trunk12_trial.rst`
+21a   47a561e   final    +13.5    +8.0       0         pass            7,022.1    `trunk12_signoff.rst`
+e6    patched   final    +13.6    +8.0       0         not run         n/a        `trunk12_signoff.rst`
+21b   47a561e   final    +7.2     +7.6       0         pass            7,020.3    `trunk12_signoff.rst`
+e7    patched   final    +7.9     +7.6       0         pass            7,021.5    `trunk12_signoff.rst`
 ===== ========= ======== ======== ========== ========= =============== ========== =========================
 
 RTL "a" is the first complete RTL at ``RANK_DEPTH`` 48 (42,314 cells and
@@ -88,7 +92,13 @@ clean run of release 1.6, whose block is run 20's from the clock tree
 on, file for file, and row e5 is its change order, with the fix. Row
 21t is the twelfth trunk trial, restarted from run 20's global route
 with stacks on the pins' access points: its full route ran clean, and
-its hold repair stopped with 144 markers.
+its hold repair stopped with 144 markers. Rows 21a and 21b continue
+it (``runs/trunk12_signoff.rst``): 21a is the twelfth trial's folder
+built on from its full route with the wire joints on pin bars joined
+(``d8b4abb``), whose sign-off failed on 11 trunk nets that the
+extraction left in pieces, and e6 its change order; 21b is the flow of
+``a10cccf``, with the stacks in the trunk stage, built from run 21's
+global route, and e7 its change order.
 
 2 Stage times
 =============

@@ -39,13 +39,27 @@ tracks are met, and the clock trunk rule is not: the own rule report,
 which reads each trunk net's touching lower metal as one merged piece,
 finds 1,516 pieces below M5 on run 21's final database, 1,505 of them
 within 0.5 um of a pin of their net. By the requirements' measure the
-job is therefore not done. The twelfth attempt, via stacks standing on
-the router's access points after moves that end on their own, took the trunk
-stage to 93 pieces and through the full route with 0 markers, but the
-hold repair after it stopped with 144 router markers, so the flow keeps
-the router's trunk wiring (`runs/trunk12_trial.rst`).
+job is therefore not done.
 
-The records are `runs/run21_release.rst` and `runs/trunk12_trial.rst`.
+The flow at the head has changed since release 1.6 and has not yet been
+built by a clean run. The trunk stage now writes a via stack, standing
+on one of the pin's access points, at every trunk pin that has a clear
+one after up to three passes of cell moves, and fails on a trunk net
+that the extractor would read in pieces. The hold repair and the change
+order join the router's wire pieces that end on a pin's shape away from
+its access points before their incremental routes, the cause of the
+twelfth attempt's stop, and a stop that is left fails the stage with the
+pin named; the hold repair's whole-block fallback is gone. Trial B of
+that flow, built at 8 threads from run 21's global route, left 87 trunk
+pieces; its block passed sign-off's placement, routing, LVS, DRC and
+timing checks (12 passed, func SS setup +7.2 ps), and its change order
+routed its 26 nets with 0 markers and failed only `rebuilt`, the
+expected failure against release 1.6's views, with 29 checks passed
+(`runs/trunk12_signoff.rst`). Release 1.7 needs run 22, a clean `make
+signoff` of the head, which was not started here.
+
+The records are `runs/run21_release.rst`, `runs/trunk12_trial.rst` and
+`runs/trunk12_signoff.rst`.
 Figures below come from run 21 and flow `9e7e776` unless the row says
 otherwise; the block's figures are run 20's and run 19's to the digit,
 since the three runs build the same block.
@@ -72,7 +86,7 @@ since the three runs build the same block.
 | Change order: start cells moved | 0                    | 0                                 | 21, `9e7e776`       |
 | Rule: cell padding            | every listed cell      | pass                              | 21, `9e7e776`       |
 | Rule: reserved M7 tracks      | one in four free       | pass                              | 21, `9e7e776`       |
-| Rule: clock trunk on M5 to M7 | only pin vias below M5 | 1,516 pieces (open); trial 93     | 21, `9e7e776`; trial 21t |
+| Rule: clock trunk on M5 to M7 | only pin vias below M5 | 1,516 pieces (open); trial B 87   | 21, `9e7e776`; trial B, `a10cccf` |
 
 Figures that involve the memories rest on their typical-only timing
 views and their budgeted power, and are estimates. The specification's
@@ -94,16 +108,19 @@ The first two open items stand in `signoff/pending`.
   pieces on that reading (M2 279, M3 759, M4 478), 1,505 of them within
   0.5 um of a pin of their net: links and landings of the router's
   connection from a pin up to M5 where the tracks of M2 to M5 do not
-  line up. The twelfth attempt (`make trunk-stacks-trial`) found the
-  cause of the eleventh's stop (a stack's V1 off the pin's access
-  points), put every stack on an access point, made the moves end on
-  their own, and reached 93 pieces on the trunk stage, 58 pins left to
-  the router, 0 router markers. The full route took the stacks with 0
-  markers, but the hold repair's route then stopped on DRT-1231 at a
-  flop's scan enable pin, and its fallback, routing every other net
-  again around the held trunk, left 144 markers, so the flow keeps the
-  router's wiring. The attempts and their best figures are in
-  `runs/trunk12_trial.rst`. Until this rule is met the job is not done
+  line up. The twelfth attempt put a via stack on one of the access
+  points of every trunk pin it could; its continuation fixed the hold
+  repair's stop (wire joints on pin bars) and the stacks that the
+  extractor read in pieces, and trial B of the head's flow left 87
+  pieces on run 21's global route with every sign-off check that it ran
+  passing. The flow at the head writes the stacks; run 22 will give the
+  figure of the flow that signs off. A further trial on the trunk stage
+  alone (branch `trunk14`) reached 7 pieces, with 6 of them router jogs
+  between M5 tracks 48 nm apart, too close for an M6 bridge, but has not
+  been routed, repaired or signed off, and its stacks leave 13 trunk nets
+  in pieces in the extractor's order. The attempts and their best
+  figures are in `runs/trunk12_trial.rst` and
+  `runs/trunk12_signoff.rst`. Until this rule is met the job is not done
   by the requirements' measure, whatever sign-off reads.
 - DRC window coverage: sign-off's deck checks 56 of the die's 276
   windows a draw. Sign-off's draw and five further draws (`--seed` 711
@@ -113,6 +130,9 @@ The first two open items stand in `signoff/pending`.
   with standard cells, and those over the memories and along the east
   and west edges come up rarely or never, so the 90% aimed at is not
   reached.
+- Run 22 and release 1.7: a clean `make signoff` of the head with both
+  configurations, then the release made as release 1.6 was. The head's
+  trunk stage adds about 22 minutes to run 21's stage times.
 - The block was analyzed alone. The four copies at the top and their
   shared bump map were not.
 
@@ -348,11 +368,13 @@ route of its own), global and detailed routing, the change order on the
 routed database (stage `10_eco`: clock leaves, port register leaves,
 then slew and hold in each of sign-off's four scenarios, one session
 each, and the port register skew on its routed result), filler and GDS.
-The route stage routes the clock trunk alone first (stage `8_trunk`) and
-the other nets in a new session, with the trunk nets held as FIXED
-wiring (step `8_trunk_hold`). On run 21 the whole run took 116 minutes
-to GDS on 8 threads (trunk 10 minutes, detailed route 58, change order
-24), beside the trunk trial's routes. The route and change order stages stop on
+The route stage routes the clock trunk alone first (stage `8_trunk`),
+writes the via stacks at its pins, and routes the other nets in a new
+session, with the trunk nets held as FIXED wiring (step `8_trunk_hold`).
+On run 21, before the stacks, the whole run took 116 minutes to GDS on 8
+threads (trunk 10 minutes, detailed route 58, change order 24), beside
+the trunk trial's routes; trial B's trunk stage with the stacks took 32
+minutes, its detailed route 49 and its change order 23. The route and change order stages stop on
 any router marker. `make signoff` then builds the views and runs the full
 sign-off and the own checks on the result: the scan flush on the final
 netlist, the four-state reset check, the rule report, the grid pad
@@ -362,8 +384,6 @@ failure cases, the comparison of every trunk net's wires between the
 trunk stage and the final database, and the layout picture. Neither is part of CI. Each stage of the flow has a target of
 its own (`synth`, `floorplan`, `pdn`, `scan`, `gplace`, `place`, `cts`,
 `grt`, `trunk`, `route`, `eco`, `finish`, `gds`), and a stage is rebuilt only when the
-content of its inputs changes. `make trunk-stacks-trial` runs the cell
-moves and the scripted via stacks, each standing on one of its pin's
-access points, on a build's trunk stage database, in a folder of its
-own, with the stack check and its failure case; the flow does not use
-them.
+content of its inputs changes. The trunk stage runs the cell moves and
+the via stacks after the trunk route, in a folder of its own
+(`trunk_stacks`), with the stack check and its two failure cases.
