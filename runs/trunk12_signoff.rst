@@ -338,6 +338,10 @@ Wire, vias                     428,107 um, 586,537  428,488 um, 588,007
 Trunk pieces (rule report)     1,516                87
 ============================== ==================== ====================
 
+Sign-off's DRC draw and five further draws (``--seed`` 716 to 720) on
+trial B's GDS passed and checked 137 of the die's 276 windows (49.6%,
+``scripts/drc_windows.py``).
+
 Setup at func SS lost 4.0 ps, within the 5 ps that would call for its
 path to be read; the trial's clock trunk arrives later on the longer M5
 and M6 of the stacks (clk_core mean arrival at SS 336.9 ps against
