@@ -756,7 +756,8 @@ RV-77 moderate Reproducing the stop through the route step runs the         The 
                                                                                                                          ran clean (closed)
 RV-78 moderate Stack changes tried on the trunk stage alone could reach     Only files whose trial passed enter main     The trunk stage trial of the
                run 22 untried.                                                                                           record's section 5 (7 pieces)
-                                                                                                                         stays on branch ``trunk14``; main
+                                                                                                                         and its merge stay on branches
+                                                                                                                         ``trunk14`` and ``trunk15``; main
                                                                                                                          takes trial B's files (closed)
 RV-79 serious  The hold repair's incremental route stops on DRT-1231 where  ``flow/pin_joints.py`` joins such pieces     Route alone on the stop's
                a kept wire ends on a pin's M2 bar inside a worker that      before the hold repair's and the change      database: DRT-1231 at the flop;

@@ -43,8 +43,9 @@ Outcome, at 8 threads, each trial in a folder of its own:
   failure against release 1.6's views (29 passed, goals 9 of 9).
 - The 93 pieces were worked by cause on the trunk stage alone (section
   5) down to 7, 6 of them router jogs between M5 tracks too close for a
-  bridge; that trial has not been routed or signed off and does not
-  enter the flow.
+  bridge. Merged with the checks of trial A's fix (trial C, branch
+  ``trunk15``), the trunk stage reads 7 with every stack check passing;
+  it has not been through the later stages and does not enter the flow.
 
 The stacks enter the flow with the files of trial B. Run 22, a clean
 run of the head, and release 1.7 were not made in this work, so release
@@ -458,12 +459,30 @@ clk_core mean, spread  309.7, 90.2 ps 310.8, 88.9 ps 310.9, 92.2 ps
 clk_ctrl mean, spread  345.7, 34.6 ps 346.6, 35.3 ps 347.4, 35.3 ps
 ====================== ============== ============== ==============
 
-Trial 7 has not been through the full route, the hold repair or
-sign-off, and its trunk stage database, read by the stack check of
+Trial 7's trunk stage database, read by the stack check of
 ``3c3de1f``, has 13 trunk nets in more than one piece in the
-extractor's order (15 pins open on the walk without patches), so it
-must take section 3's fix before it can go further. It does not enter
-the flow.
+extractor's order (15 pins open on the walk without patches). Branch
+``trunk15`` (``7aa5f3c``) merges ``trunk14`` into the head's trunk
+stage, with section 3's fix, and its trunk stage on run 21's global
+route (trial C, 8 threads) read:
+
+::
+
+    stacks: pass 1, 23 blocked pins on 23 cells, 22 cells moved, 1 not moved, 3 sites skipped without a class read
+    stacks: moves applied 21 of 22
+    trunk pieces off M5 to M7 after pass 1 10
+    trunk pieces off M5 to M7 after pass 2 7
+    stacks: connectivity walk, 280 trunk nets, 0 open pins
+    stacks: wiring in the extractor's order, 280 trunk nets, 0 in more than one piece
+    router markers on the stacks 0
+    7 pieces of trunk off M5 to M7, first clknet_0_u_rank\/cell_clk\[3\] M3 0.178 um at 105.912 83.899, 5746 pin via pieces admitted, longest 0.100 um
+    case stacks_v1_off_access_point: the check failed the copy as expected
+    case stacks_patch_joint: the check failed the copy as expected
+
+The stacks took 704 s, against 1,411 s in trial B. Trial C's full
+route, hold repair and sign-off were not finished in this work, so
+branch ``trunk15`` does not enter the flow; it is the next candidate for
+the steps that trial B passed.
 
 6 Attempts at the trunk rule
 ============================
@@ -473,8 +492,8 @@ Attempt                                            Record             Best figur
 ================================================== ================== ==========================================
 Stacks on the pins' access points, moves with the  this record        87 on the final database of trial B, every
 other stacks held, wire joints on pin bars joined,                    sign-off check run passing (flow at the
-stacks read in the extractor's order (twelfth,                        head); 7 on the trunk stage of a further
-continued)                                                            trial, not routed
+stacks read in the extractor's order (twelfth,                        head); 7 on the trunk stage of trial C
+continued)                                                            (branch ``trunk15``), not yet routed
 ================================================== ================== ==========================================
 
 7 Not done, and weaknesses

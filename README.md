@@ -114,11 +114,11 @@ The first two open items stand in `signoff/pending`.
   extractor read in pieces, and trial B of the head's flow left 87
   pieces on run 21's global route with every sign-off check that it ran
   passing. The flow at the head writes the stacks; run 22 will give the
-  figure of the flow that signs off. A further trial on the trunk stage
-  alone (branch `trunk14`) reached 7 pieces, with 6 of them router jogs
-  between M5 tracks 48 nm apart, too close for an M6 bridge, but has not
-  been routed, repaired or signed off, and its stacks leave 13 trunk nets
-  in pieces in the extractor's order. The attempts and their best
+  figure of the flow that signs off. Branch `trunk15` (trial C) reaches
+  7 pieces on the trunk stage with every stack check passing, 6 of them
+  router jogs between M5 tracks 48 nm apart, too close for an M6 bridge;
+  it has not yet been through the full route, the hold repair or
+  sign-off. The attempts and their best
   figures are in `runs/trunk12_trial.rst` and
   `runs/trunk12_signoff.rst`. Until this rule is met the job is not done
   by the requirements' measure, whatever sign-off reads.
