@@ -357,8 +357,8 @@ constraints, illegal placement, open supplies), the floorplan and scan
 targets, the bump feed points against the grid, the Vt mix, the scan
 flush through every chain, the failure cases of the own checks, and
 `signoff run --early` on the placed database. `.ci/run` passed on a clean
-clone of `9ccbea6` in 910 s with an empty HOME; the commit after it
-changes documents only.
+clone of `9ccbea6` in 910 s with an empty HOME; the commits after it
+change documents only.
 
 `make backend` continues from the placed database through the clock
 tree (with the free branch balanced against the gated ones on a global
