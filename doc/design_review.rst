@@ -781,3 +781,43 @@ RV-70 is closed: the fallback is removed, and the stop it answered is
 fixed at its cause (RV-79). RV-71 is closed by RV-79. RV-41, RV-51 and
 RV-76 stay open with the trunk rule until run 22, a clean run of the
 head, signs off with the stacks.
+
+14 Findings from the review of the plan for release 1.7
+=======================================================
+
+The plan for run 22, release 1.7 and the last trunk pieces was read
+against what landed through ``7c12108`` (RV-83 to RV-88). The records
+are ``runs/run22_release.rst`` and ``runs/trunk12_last_pieces.rst``.
+
+===== ======== ============================================================ ============================================ ==================================
+Item  Verdict  Case                                                         Change                                       Covered by
+===== ======== ============================================================ ============================================ ==================================
+RV-83 serious  Sign-off names its files ``build/$build/...`` and            Every run is built in ``build/<name>`` of    Run 22, built in ``build/run22``
+               ``signoff.mk`` passes ``-D build=$(notdir $(BUILD))``, so a  its own checkout, with ``build`` a link to   of its clone: every check of both
+               run built in a folder outside the checkout's ``build``       an empty cache folder                        configurations read its files
+               fails every check that reads the netlist, database, GDS or                                                (closed)
+               views, about 2 h 15 min in.
+RV-84 serious  ``scripts/rule_report`` is an own check of both              The rule report and ``rebuilt``, before a    Run 22: ``rebuilt`` and the rule
+               configurations and fails on any trunk piece, so a run held   run's views are committed, are the expected  report (87) the only misses of
+               to ``rebuilt`` as its one miss fails, and no trial enters    misses of a run and of a trial; any other    both configurations; trial D's
+               main.                                                        failure is fixed at its cause                block: ``rebuilt`` alone (answered)
+RV-85 serious  Run 23, started as soon as any trial enters main, would      Run 23 waits until the trial in main reads   Run 23 not started in this work;
+               spend a machine's first four hours on a known figure, and    0, or trial D is closed without reaching it  trial D reads 0 (open)
+               a later trial at 0 would have no run to release it.
+RV-86 moderate Fixed thread counts put the jobs over 15 cores: the four     Run 22 at 8 threads, trial D at 4 on the     Stated in each record; sign-off,
+               2-thread timing sessions of ``flow/backend.mk`` and the      trunk stage and at 6 for its later stages,   which takes the machine's cores,
+               change order's ``ECO_THREADS`` ignore ``THREADS``.           only while no other trial ran;               brought the load to about 20, and
+                                                                            ``ECO_THREADS`` set on the command line      one ``--release`` run was killed
+                                                                                                                         for memory and run again (open)
+RV-87 moderate A stage whose recipe fails or is killed after writing its    A stage's hash is set aside while its        ``stage_interrupted.sh``: 2
+               database counts as built: the tree, trunk, full route and    recipe runs and put back after its last      floorplan sessions with the
+               hold repair stages write their databases before their own    check, so a stage without one is rebuilt;    guard, 1 without it; on branch
+               checks, and the Makefile has no ``.DELETE_ON_ERROR``.        no stage hash changes                        ``trunk17`` with trial D (open)
+RV-88 moderate ``CLOCK_TRUNK`` is made in ``flow/backend.tcl``, an input    Trial D changes only ``flow/stacks.py`` and  Trial D's ``8_grt.hash`` and
+               of the tree stage, and only when absent, so a change to the  its cases, so it starts from run 21's        ``8_grt.odb`` the same as trial
+               trunk's routing rule takes effect only from a new tree.      global route with trial C as its reference   C's (closed)
+===== ======== ============================================================ ============================================ ==================================
+
+RV-76 is closed: run 22 started first, at the start of a working
+stretch, and ended within it. RV-41 and RV-51 stay open with the trunk
+rule until run 23, a clean run of trial D's flow, signs off with it.

@@ -56,6 +56,10 @@ e5    patched   final    +11.7    +7.6       0         pass            7,016.7  
 e6    patched   final    +13.6    +8.0       0         not run         n/a        `trunk12_signoff.rst`
 21b   47a561e   final    +7.2     +7.6       0         pass            7,020.3    `trunk12_signoff.rst`
 e7    patched   final    +7.9     +7.6       0         pass            7,021.5    `trunk12_signoff.rst`
+22    47a561e   final    +7.2     +7.6       0         pass            7,020.3    `run22_release.rst`
+e8    patched   final    +7.9     +7.6       0         pass            7,021.5    `run22_release.rst`
+22d   47a561e   final    +7.4     +8.0       0         pass            7,016.0    `trunk12_last_pieces.rst`
+e9    patched   final    +7.9     +8.0       0         not ended       n/a        `trunk12_last_pieces.rst`
 ===== ========= ======== ======== ========== ========= =============== ========== =========================
 
 RTL "a" is the first complete RTL at ``RANK_DEPTH`` 48 (42,314 cells and
@@ -98,7 +102,13 @@ built on from its full route with the wire joints on pin bars joined
 (``d8b4abb``), whose sign-off failed on 11 trunk nets that the
 extraction left in pieces, and e6 its change order; 21b is the flow of
 ``a10cccf``, with the stacks in the trunk stage, built from run 21's
-global route, and e7 its change order.
+global route, and e7 its change order. Run 22 (``7c12108``) is the
+clean run of release 1.7, the first with the via stacks in the trunk
+stage, whose block is trial B's from the trunk stage on, file for file,
+and row e8 is its change order.
+Row 22d is trial D of the trunk rule (branch ``trunk17``, ``94b6d9a``),
+built from run 21's global route, whose trunk stage and final database
+read 0 trunk pieces, and e9 its change order.
 
 2 Stage times
 =============

@@ -8,12 +8,12 @@ infers each order's hidden quantity, ranks the 48 largest reserves and
 returns alerts to the decoder. It is a hard macro in the ASAP7 kit at
 1.0 GHz (SS, 0.63 V, 100 C), placed four times in the accelerator.
 
-![Run 19, whose block runs 20 and 21 repeat: outline, the eight macros (blue), placed cells (grey) and the M9 straps (VDD red, VSS green)](runs/run19_layout.png)
+![Run 22: outline, the eight macros (blue), placed cells (grey) and the M9 straps (VDD red, VSS green)](runs/run22_layout.png)
 
 ## Status
 
-The RTL is frozen at commit `47a561e`. Release 1.6 (release commit
-`a998d21`, run 21) is the current release, and both of its
+The RTL is frozen at commit `47a561e`. Release 1.7 (release commit
+`0b28be3`, run 22) is the current release, and both of its
 configurations are signed off from one clean run:
 
 | Configuration           | `signoff run --record`         | `signoff run --release`        |
@@ -21,79 +21,71 @@ configurations are signed off from one clean run:
 | `huanuco_irt.toml`      | SIGNOFF PASS, 28 passed        | SIGNOFF PASS, 30 passed        |
 | `huanuco_irt_eco1.toml` | SIGNOFF PASS, 29 passed        | SIGNOFF PASS, 31 passed        |
 
-Run 21 was one clean `make signoff` of `9e7e776` with an empty build
-folder and 8 threads. Its block is run 20's: every stage database from
-the clock tree on is the same file. The block's sign-off in that run
-read SIGNOFF PASS (29 checks passed). The alert reason change order
-moved two new registers clear of held wires (7.29 and 1.674 um from the
-placer's sites) and routed 26 nets with 0 router markers. Its sign-off
-in that run read SIGNOFF FAIL on `rebuilt` alone, which compares its
-rebuilt timing models with the committed ones, still release 1.5's; the
-29 other checks passed, the goal of at most 26 rerouted nets among
-them. The release commit holds run 21's change order models and
-changes no stage input; with run 21's build folder and no stage
-rebuilt, both configurations then read SIGNOFF PASS, as in the table.
+Run 22 was one clean `make signoff` of `7c12108` with an empty build
+folder and 8 threads, the first clean run of the flow that writes a via
+stack at every trunk pin in the trunk stage. Its block is trial B's of
+the twelfth trunk attempt, file for file from the trunk stage on. The
+block's sign-off in that run read SIGNOFF FAIL on `rebuilt` alone,
+which compares its rebuilt timing models with the committed ones, still
+release 1.6's; the 28 other checks passed. The alert reason change
+order moved three new registers clear of held wires (up to 8.586 um
+from the placer's sites), routed 26 nets with 0 router markers and
+read SIGNOFF FAIL on `rebuilt` alone as well, with 29 checks passed,
+the goals among them. The release commit holds run 22's timing models
+of both configurations and changes no stage input; with run 22's build
+folder and no stage rebuilt, both configurations then read as in the
+table.
 
 Of the three manufacturability rules, cell padding and the reserved M7
 tracks are met, and the clock trunk rule is not: the own rule report,
 which reads each trunk net's touching lower metal as one merged piece,
-finds 1,516 pieces below M5 on run 21's final database, 1,505 of them
-within 0.5 um of a pin of their net. By the requirements' measure the
-job is therefore not done.
+finds 87 pieces below M5 on run 22's final database, against 1,516 on
+release 1.6's. By the requirements' measure the job is therefore not
+done. Trial D of the trunk rule lays the router's jogs between neighbouring M5
+tracks on one track and moves an M5 run that blocks every stack of a
+pin a track aside. Built from run 21's global route, its trunk stage
+and final database read 0 pieces, and its block passed every
+sign-off check and own check but `rebuilt`, the rule report among
+them. Its change order's sign-off had not ended when this release was
+recorded, so its flow (branch `trunk17`, `94b6d9a`) has not entered
+main.
 
-The flow at the head has changed since release 1.6 and has not yet been
-built by a clean run. The trunk stage now writes a via stack, standing
-on one of the pin's access points, at every trunk pin that has a clear
-one after up to three passes of cell moves, and fails on a trunk net
-that the extractor would read in pieces. The hold repair and the change
-order join the router's wire pieces that end on a pin's shape away from
-its access points before their incremental routes, the cause of the
-twelfth attempt's stop, and a stop that is left fails the stage with the
-pin named; the hold repair's whole-block fallback is gone. Trial B of
-that flow, built at 8 threads from run 21's global route, left 87 trunk
-pieces; its block passed sign-off's placement, routing, LVS, DRC and
-timing checks (12 passed, func SS setup +7.2 ps), and its change order
-routed its 26 nets with 0 markers and failed only `rebuilt`, the
-expected failure against release 1.6's views, with 29 checks passed
-(`runs/trunk12_signoff.rst`). Release 1.7 needs run 22, a clean `make
-signoff` of the head, which was not started here.
-
-The records are `runs/run21_release.rst`, `runs/trunk12_trial.rst` and
-`runs/trunk12_signoff.rst`.
-Figures below come from run 21 and flow `9e7e776` unless the row says
-otherwise; the block's figures are run 20's and run 19's to the digit,
-since the three runs build the same block.
+The records are `runs/run22_release.rst` and
+`runs/trunk12_last_pieces.rst`.
+Figures below come from run 22 and flow `7c12108` unless the row says
+otherwise; the block's figures are those of trial B of the twelfth
+trunk attempt to the digit, since the two build the same block.
 
 | Target                        | Limit                  | Measured                          | Run, commit         |
 |-------------------------------|------------------------|-----------------------------------|---------------------|
-| Sustained event rate          | 500 per 1,000 cycles   | 500                               | 21, `9e7e776`       |
-| Latency, accepted to alert    | at most 11 cycles      | 8                                 | 21, `9e7e776`       |
-| Setup, every mode and corner  | slack >= 0             | +11.2 ps (func, SS); shift SS +13.5 ps | 21, `9e7e776`  |
-| Hold, every mode and corner   | slack >= 0             | +7.6 ps (func, FF); shift FF +8.0 ps | 21, `9e7e776`    |
-| Clock-pin slew at TT          | at most 60 ps          | 21.5 ps                           | 21, `9e7e776`       |
-| Port register skew            | within 50 ps of mean   | 25.98 ps at SS, 0 of 702 over     | 21, `9e7e776`       |
-| Slew at cell pins             | Liberty's 320 ps       | pass, worst 282 ps                | 21, `9e7e776`       |
-| Static IR drop                | at most 2.5% a rail    | 1.68% VDD, 1.10% VSS (estimate)   | 21, `9e7e776`       |
-| Power on the workload at TT   | none                   | 63.2 mW (estimate)                | 21, `9e7e776`       |
-| Routing, LVS                  | clean                  | pass                              | 21, `9e7e776`       |
-| DRC                           | clean                  | pass; 5 further draws pass (136 windows) | 21, `9e7e776`       |
-| Final netlist against RTL     | equal                  | pass                              | 21, `9e7e776`       |
-| Outline                       | 24,748.0 to 24,749.4 um2, 2:1 | 24,749 um2, 2.000          | 21, `9e7e776`       |
-| Coverage, lines and branches  | 90%                    | 100%: 455 of 455, 196 of 196      | 21, `9e7e776`       |
-| Mutants caught                | 85% and 70%            | 100%: 30 of 30, 20 of 20 (control) | 21, `9e7e776`       |
-| Change order: nets rerouted   | at most 26             | 26                                | 21, `9e7e776`       |
-| Change order: cells added     | at most 16             | 8                                 | 21, `9e7e776`       |
-| Change order: start cells moved | 0                    | 0                                 | 21, `9e7e776`       |
-| Rule: cell padding            | every listed cell      | pass                              | 21, `9e7e776`       |
-| Rule: reserved M7 tracks      | one in four free       | pass                              | 21, `9e7e776`       |
-| Rule: clock trunk on M5 to M7 | only pin vias below M5 | 1,516 pieces (open); trial B 87   | 21, `9e7e776`; trial B, `a10cccf` |
+| Sustained event rate          | 500 per 1,000 cycles   | 500                               | 22, `7c12108`       |
+| Latency, accepted to alert    | at most 11 cycles      | 8                                 | 22, `7c12108`       |
+| Setup, every mode and corner  | slack >= 0             | +7.2 ps (func, SS); shift SS +13.0 ps | 22, `7c12108`   |
+| Hold, every mode and corner   | slack >= 0             | +7.6 ps (func, FF); shift FF +7.6 ps | 22, `7c12108`    |
+| Clock-pin slew at TT          | at most 60 ps          | 20.5 ps                           | 22, `7c12108`       |
+| Port register skew            | within 50 ps of mean   | 27.27 ps at SS, 0 of 702 over     | 22, `7c12108`       |
+| Slew at cell pins             | Liberty's 320 ps       | pass, worst 285 ps                | 22, `7c12108`       |
+| Static IR drop                | at most 2.5% a rail    | 1.68% VDD, 1.10% VSS (estimate)   | 22, `7c12108`       |
+| Power on the workload at TT   | none                   | 63.2 mW (estimate)                | 22, `7c12108`       |
+| Routing, LVS                  | clean                  | pass                              | 22, `7c12108`       |
+| DRC                           | clean                  | pass; 5 further draws pass (136 windows) | 22, `7c12108`       |
+| Final netlist against RTL     | equal                  | pass                              | 22, `7c12108`       |
+| Outline                       | 24,748.0 to 24,749.4 um2, 2:1 | 24,749 um2, 2.000          | 22, `7c12108`       |
+| Coverage, lines and branches  | 90%                    | 100%: 455 of 455, 196 of 196      | 22, `7c12108`       |
+| Mutants caught                | 85% and 70%            | 100%: 30 of 30, 20 of 20 (control) | 22, `7c12108`       |
+| Change order: nets rerouted   | at most 26             | 26                                | 22, `7c12108`       |
+| Change order: cells added     | at most 16             | 8                                 | 22, `7c12108`       |
+| Change order: start cells moved | 0                    | 0                                 | 22, `7c12108`       |
+| Rule: cell padding            | every listed cell      | pass                              | 22, `7c12108`       |
+| Rule: reserved M7 tracks      | one in four free       | pass                              | 22, `7c12108`       |
+| Rule: clock trunk on M5 to M7 | only pin vias below M5 | 87 pieces (open); trial D 0       | 22, `7c12108`; trial D, `94b6d9a` |
 
 Figures that involve the memories rest on their typical-only timing
 views and their budgeted power, and are estimates. The specification's
 `cells = 100000` is a ceiling at twice the planned 50,000 instances;
 `make ci` holds the synthesized netlist to a tighter bar of 75,000.
-Sign-off reads 54,682 placed cells on run 21 at 59.5% of the core,
-7,015.4 um2 of cell area and 428,107 um of wire.
+Sign-off reads 54,748 placed cells on run 22 at 59.5% of the core,
+7,020.3 um2 of cell area and 428,488 um of wire.
 
 ## Open items
 
@@ -104,37 +96,72 @@ The first two open items stand in `signoff/pending`.
   than the layer's minimum-area pad (0.041 um on M1, 0.047 um on M2 and
   M3, 0.105 um on M4). The report merges each trunk net's touching
   wires, patches and via landings on a layer into one piece before it
-  compares them with the pad. Run 21's final database holds 1,516
-  pieces on that reading (M2 279, M3 759, M4 478), 1,505 of them within
-  0.5 um of a pin of their net: links and landings of the router's
-  connection from a pin up to M5 where the tracks of M2 to M5 do not
-  line up. The twelfth attempt put a via stack on one of the access
-  points of every trunk pin it could; its continuation fixed the hold
-  repair's stop (wire joints on pin bars) and the stacks that the
-  extractor read in pieces, and trial B of the head's flow left 87
-  pieces on run 21's global route with every sign-off check that it ran
-  passing. The flow at the head writes the stacks; run 22 will give the
-  figure of the flow that signs off. Branch `trunk15` (trial C) reaches
-  7 pieces on the trunk stage with every stack check passing, 6 of them
-  router jogs between M5 tracks 48 nm apart, too close for an M6 bridge;
-  it has not yet been through the full route, the hold repair or
-  sign-off. The attempts and their best
-  figures are in `runs/trunk12_trial.rst` and
-  `runs/trunk12_signoff.rst`. Until this rule is met the job is not done
-  by the requirements' measure, whatever sign-off reads.
+  compares them with the pad. Run 22's final database, the flow that
+  signs off, holds 87 pieces on that reading, against 1,516 on run 21's:
+  the trunk stage writes a via stack on one of the access points of
+  every trunk pin that has a clear one after up to three passes of cell
+  moves. Trial D (`runs/trunk12_last_pieces.rst`, branch `trunk17`) reads 0
+  pieces on its trunk stage and final database from run 21's global
+  route, with every block check passing but `rebuilt`; it is not yet
+  in main, and no clean run of it has been made. The attempts and their best figures are in
+  `runs/trunk12_trial.rst`, `runs/trunk12_signoff.rst` and
+  `runs/trunk12_last_pieces.rst`. Until this rule is met on a clean run
+  the job is not done by the requirements' measure, whatever sign-off
+  reads.
 - DRC window coverage: sign-off's deck checks 56 of the die's 276
-  windows a draw. Sign-off's draw and five further draws (`--seed` 711
-  to 715) on run 21's GDS pass and checked 136 distinct windows
-  (49.3%). Runs 19, 20 and 21 build one layout, and their eighteen
-  draws on it pass and checked 168 (60.9%). The draws favour windows
-  with standard cells, and those over the memories and along the east
-  and west edges come up rarely or never, so the 90% aimed at is not
-  reached.
-- Run 22 and release 1.7: a clean `make signoff` of the head with both
-  configurations, then the release made as release 1.6 was. The head's
-  trunk stage adds about 22 minutes to run 21's stage times.
+  windows a draw. Sign-off's draw and five further draws (`--seed` 721
+  to 725) on run 22's GDS pass and checked 136 distinct windows
+  (49.3%); with the six draws on trial B's GDS, the same layout, they
+  checked 153 (55.4%). The draws favour windows with standard cells,
+  and those over the memories and along the east and west edges come up
+  rarely or never, so the 90% aimed at is not reached.
 - The block was analyzed alone. The four copies at the top and their
   shared bump map were not.
+
+## Release 1.7: run 22
+
+Release 1.7 is commit `0b28be3`. It commits the timing models of the
+block and of the alert reason change order that run 22 built; both
+abstracts equalled the committed ones. It changes no input of any
+stage: its only difference from run 22's commit `7c12108` is the six
+Liberty files in `views/` and `views/eco1/`.
+
+Run 22 was `make signoff BUILD=$PWD/build/run22 THREADS=8` on a clean
+clone of `7c12108` with an empty build folder, started before any other
+job: 159 minutes to the block's GDS and 251 to the end of both sign-off
+runs and own checks. Trial D's trunk stage (4 threads) and later stages
+(6 threads) ran beside it, each in a folder of its own, so its stage
+times are not the flow's own.
+
+- Against run 21 and trial B: every database through the global route
+  is the same file as run 21's, and the trunk stage, full route, hold
+  repair and final databases are the same files as trial B's; the GDS
+  differs from trial B's only in the 199 time stamps of its library and
+  structure headers.
+- Block: 87 trunk pieces, 0 router markers; func SS setup +7.2 ps
+  against run 21's +11.2 ps, traced to one path (the memory read clock's
+  branch buffer `wire6856`, moved 0.054 um by the stacks, and a data net
+  laid differently by the full route). Sign-off: SIGNOFF FAIL on
+  `rebuilt` alone (models differ from release 1.6's), 28 passed; own
+  checks pass but for the rule report (87 pieces).
+- Change order: 8 cells added, 3 removed, no start cell moved; three new
+  registers moved from the placer's sites because held M2 wires lay
+  within spacing (3.996, 8.586 and 1.674 um); 26 nets with other wiring;
+  0 router markers; func SS setup +7.9 ps, FF hold +7.6 ps. Sign-off:
+  SIGNOFF FAIL on `rebuilt` alone, 29 passed, goals 9 of 9; own checks
+  pass but for the rule report.
+
+On the release commit, `make signoff SIGNOFF_FLAGS=--record
+BUILD=$PWD/build/run22` (with outputs of its own) rebuilt no stage and
+read SIGNOFF PASS for both configurations, and
+`signoff run --release` on each, with its own `--out`, read SIGNOFF PASS (30 checks passed, the locked
+limits compared) for the block and SIGNOFF PASS (31 passed) for the
+change order.
+
+| Release | Commit    | Run | Configuration           | `signoff run`               | `signoff run --release`     |
+|---------|-----------|-----|-------------------------|-----------------------------|-----------------------------|
+| 1.7     | `0b28be3` | 22  | `huanuco_irt.toml`      | SIGNOFF PASS, 28 passed     | SIGNOFF PASS, 30 passed     |
+| 1.7     | `0b28be3` | 22  | `huanuco_irt_eco1.toml` | SIGNOFF PASS, 29 passed     | SIGNOFF PASS, 31 passed     |
 
 ## Release 1.6: run 21
 
@@ -315,9 +342,10 @@ spacing, both closed in 1.1, and the clock trunk rule.
 and without supply pins, SPEF, Liberty timing models at SS, TT and FF,
 the SDC of each mode and the rule report of the same database. `make
 signoff` builds them first. The abstract LEF and the three Liberty files
-are committed in `views/` (generated by `flow/views.tcl`, from run 19,
-equal to run 21's), and sign-off checks that they equal the rebuilt
-ones. The change order's abstract and models (release 1.6, run 21) are
+are committed in `views/` (generated by `flow/views.tcl`: the abstract
+from run 19, equal to run 22's, the models from run 22), and sign-off
+checks that they equal the rebuilt ones. The change order's abstract and
+models (release 1.7, run 22) are
 in `views/eco1/`, built by `make eco1-views`. `doc/integration.rst` is the datasheet for placing
 the block.
 
@@ -357,8 +385,9 @@ constraints, illegal placement, open supplies), the floorplan and scan
 targets, the bump feed points against the grid, the Vt mix, the scan
 flush through every chain, the failure cases of the own checks, and
 `signoff run --early` on the placed database. `.ci/run` passed on a clean
-clone of `9ccbea6` in 910 s with an empty HOME; the commits after it
-change documents only.
+clone of the release commit `0b28be3` in 1,242 s with an empty HOME,
+beside sign-off runs; the commits after it change documents and records
+only.
 
 `make backend` continues from the placed database through the clock
 tree (with the free branch balanced against the gated ones on a global
@@ -369,10 +398,9 @@ each, and the port register skew on its routed result), filler and GDS.
 The route stage routes the clock trunk alone first (stage `8_trunk`),
 writes the via stacks at its pins, and routes the other nets in a new
 session, with the trunk nets held as FIXED wiring (step `8_trunk_hold`).
-On run 21, before the stacks, the whole run took 116 minutes to GDS on 8
-threads (trunk 10 minutes, detailed route 58, change order 24), beside
-the trunk trial's routes; trial B's trunk stage with the stacks took 32
-minutes, its detailed route 49 and its change order 23. The route and change order stages stop on
+On run 22 the whole run took 159 minutes to GDS on 8 threads (trunk
+route 11 minutes, stacks 31, detailed route 64, change order 29),
+beside trial D's stages, so these are not the flow's own times. The route and change order stages stop on
 any router marker. `make signoff` then builds the views and runs the full
 sign-off and the own checks on the result: the scan flush on the final
 netlist, the four-state reset check, the rule report, the grid pad
