@@ -59,7 +59,7 @@ e7    patched   final    +7.9     +7.6       0         pass            7,021.5  
 22    47a561e   final    +7.2     +7.6       0         pass            7,020.3    `run22_release.rst`
 e8    patched   final    +7.9     +7.6       0         pass            7,021.5    `run22_release.rst`
 22d   47a561e   final    +7.4     +8.0       0         pass            7,016.0    `trunk12_last_pieces.rst`
-e9    patched   final    +7.9     +8.0       0         not ended       n/a        `trunk12_last_pieces.rst`
+e9    patched   final    +7.9     +8.0       0         4 M2 EOL        n/a        `trunk12_last_pieces.rst`
 ===== ========= ======== ======== ========== ========= =============== ========== =========================
 
 RTL "a" is the first complete RTL at ``RANK_DEPTH`` 48 (42,314 cells and
@@ -108,7 +108,8 @@ stage, whose block is trial B's from the trunk stage on, file for file,
 and row e8 is its change order.
 Row 22d is trial D of the trunk rule (branch ``trunk17``, ``94b6d9a``),
 built from run 21's global route, whose trunk stage and final database
-read 0 trunk pieces, and e9 its change order.
+read 0 trunk pieces, and e9 its change order, which failed sign-off's
+routing check on four M2 end-of-line markers at a moved new register.
 
 2 Stage times
 =============

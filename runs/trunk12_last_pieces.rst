@@ -28,8 +28,11 @@ Outcome:
   ``rebuilt`` alone, against release 1.6's models, with 28 checks
   passed, and every own check passes, the rule report among them: all
   three manufacturability rules are met on this block.
-- Its change order routed its 26 nets with 0 markers and 0 pieces; its
-  sign-off had not ended when this record was written.
+- Its change order routed its 26 nets with 0 markers and 0 pieces, but
+  its sign-off failed the routing check: three M2 end-of-line keep-out
+  markers and one end-of-line spacing marker between a new register
+  that the clear-site search had moved 8.100 um and its neighbour. The
+  trial therefore does not enter main.
 
 2 Causes
 ========
@@ -262,8 +265,25 @@ The change order ran on trial D's final database (``make eco1``,
     wire_changes: PASS (26 nets with other wiring, all in the allowed list of 26)
 
 Func SS setup is +7.9 ps and FF hold +8.0 ps after the change order.
-Its sign-off (``make eco1-signoff``, ``-j 4``) had not ended when this
-record was written, so trial D's flow does not enter main yet.
+Its sign-off (``make eco1-signoff``, ``-j 4``) failed the routing check:
+
+::
+
+    FAIL  routing      5 of 7 items passed, 1281 s
+            fail rules/Lef58EolKeepOut/M2: 3 in .../t42trialD_eco1/routing/violations.txt: inst:u_infer/infer_refill_add$_DFF_P_ and u_level_store/_0514_ at 141.480 75.402 um, ...
+            fail rules/Lef58SpacingEndOfLine/M2: 1 in .../t42trialD_eco1/routing/violations.txt: inst:u_infer/infer_refill_add$_DFF_P_ and u_level_store/_0514_ at 141.480 75.411 um
+
+The markers lie between the cells' own M2 shapes: the clear-site search
+(``eco/clear_sites.py``) moved the new register 8.100 um, to 141.318
+75.330 MX, clear of held wires, but it tests a site against the held
+nets' shapes and models no end-of-line rule, so a site whose pin shapes
+break the M2 end-of-line rules against the neighbouring cell's passes
+it. Run 22's change order moved the same register to another site
+(139.752 73.170) and passed. The failure is the change order's, not
+the trunk's, but the trial fails the bar of entering main with
+``rebuilt`` as its one miss, so trial D stays on branch ``trunk17``.
+The rest of the change order's sign-off (views, bench, goals, own
+checks) was not read here.
 
 8 Attempts at the trunk rule
 ============================
@@ -281,6 +301,10 @@ M5 runs laid aside (trial D)                                                data
 9 Not done, and weaknesses
 ==========================
 
+- The change order's clear-site search tests a site against held nets
+  only and models no end-of-line rule between the new cell's shapes and
+  its neighbour's; that is the cause of the change order's routing
+  failure (section 7) and is not fixed here.
 - Trial D is not a clean run: it restarts from trial C's files through
   the global route (run 21's), and its figures must be confirmed by
   run 23, a clean ``make signoff`` of the flow with it.

@@ -46,9 +46,10 @@ tracks on one track and moves an M5 run that blocks every stack of a
 pin a track aside. Built from run 21's global route, its trunk stage
 and final database read 0 pieces, and its block passed every
 sign-off check and own check but `rebuilt`, the rule report among
-them. Its change order's sign-off had not ended when this release was
-recorded, so its flow (branch `trunk17`, `94b6d9a`) has not entered
-main.
+them. Its change order's sign-off failed routing on M2 end-of-line
+markers between a new register that the clear-site search moved and
+its neighbour cell, so its flow (branch `trunk17`, `94b6d9a`) has not
+entered main.
 
 The records are `runs/run22_release.rst` and
 `runs/trunk12_last_pieces.rst`.
@@ -102,8 +103,10 @@ The first two open items stand in `signoff/pending`.
   every trunk pin that has a clear one after up to three passes of cell
   moves. Trial D (`runs/trunk12_last_pieces.rst`, branch `trunk17`) reads 0
   pieces on its trunk stage and final database from run 21's global
-  route, with every block check passing but `rebuilt`; it is not yet
-  in main, and no clean run of it has been made. The attempts and their best figures are in
+  route, with every block check passing but `rebuilt`; its change
+  order failed sign-off's routing check on M2 end-of-line markers at a
+  moved new register, so it is not in main, and no clean run of it has
+  been made. The attempts and their best figures are in
   `runs/trunk12_trial.rst`, `runs/trunk12_signoff.rst` and
   `runs/trunk12_last_pieces.rst`. Until this rule is met on a clean run
   the job is not done by the requirements' measure, whatever sign-off
