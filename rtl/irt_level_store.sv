@@ -56,12 +56,14 @@ module irt_level_store (
 
   // The scrub reads a row of every bank in the accept-slot cycle, where the
   // event read port is idle, and writes the saturated slice in the next
-  // cycle, where the event write port is idle.
+  // cycle, where the event write port is idle. Its write carries the slice
+  // alone, so an event's write of the other fields at the scrub's read edge
+  // and an event's read at the scrub's write edge leave it standing; only
+  // an event write of the slice at the read edge drops it.
   logic        scrub_read;
   logic        scrub_reading;
   logic [6:0]  scrub_row;
   logic [3:0]  written_at_read;
-  logic [3:0]  read_at_write;
   logic [3:0]  scrub_write;
   logic [63:0] bank_read [4];
 
@@ -79,16 +81,11 @@ module irt_level_store (
     end
   end
 
-  // Drop rules
+  // Drop rule: a slice written at the scrub's read edge is newer than the
+  // one the scrub read
   always_ff @(posedge clk) begin
     for (int bank = 0; bank < 4; bank++) begin
-      written_at_read[bank] <= event_write[bank] && write_row == scrub_row;
-    end
-  end
-
-  always_comb begin
-    for (int bank = 0; bank < 4; bank++) begin
-      read_at_write[bank] = event_read[bank] && read_row == scrub_row;
+      written_at_read[bank] <= event_write[bank] && write_slice && write_row == scrub_row;
     end
   end
 
@@ -101,13 +98,13 @@ module irt_level_store (
       slice[bank]       = bank_read[bank][47:32];
       age[bank]         = local_coarse - bank_read[bank][63:48];
       scrub_write[bank] = scrub_reading && age[bank][15] && slice[bank] != 16'hFFFF
-                          && !written_at_read[bank] && !read_at_write[bank];
+                          && !written_at_read[bank];
     end
   end
 
   // Drop rule check
   assert property (@(posedge clk) disable iff (core_reset)
-    (scrub_write & $past(event_write & {4{write_row == scrub_row}})) == 4'b0000);
+    (scrub_write & $past(event_write & {4{write_slice && write_row == scrub_row}})) == 4'b0000);
 
   // ----------------------------------------------------------------------
   // Bank controls

@@ -262,6 +262,14 @@ module irt_update (
   assign slice_next     = peak[31:16] != 16'd0 || peak[15:0] == 16'hFFFF ? 16'hFFFF : peak[15:0];
   assign carried_next   = refills[6:5] != 2'd0 ? 5'd31 : refills[4:0];
 
+  // Ageing: a record read at an age of half the time field's range or more
+  // is written back with its slice saturated, as the scrub would write it,
+  // so that events on the record at the scrub's edges can't keep an old
+  // exhaustion alive until the time field wraps
+  logic aged;
+
+  assign aged = age[15];
+
   // Outcome
   logic        refill_execute;
   logic        finish;
@@ -331,6 +339,8 @@ module irt_update (
       carried_new = carried_next;
       slice_new   = slice_next;
       stamp_new   = read_coarse;
+    end else if (aged) begin
+      slice_new   = 16'hFFFF;
     end
   end
 
@@ -364,7 +374,7 @@ module irt_update (
     result_side       <= read_side;
     result_slot       <= read_slot;
     result_level      <= read_level;
-    level_write_slice <= finish;
+    level_write_slice <= finish || aged;
     if (order_cleared) begin
       order_write_data <= '0;
     end else begin
