@@ -308,17 +308,21 @@ Both resets are active low, asynchronous to assert and synchronized to
 summarized below from the interface manual, section 8, with cycles
 counted in rising edges of ``clk``.
 
-============ =============================== ===============================================
-Reset        Takes effect                    After release
-============ =============================== ===============================================
-rst_n        3rd edge after it falls. Stops  Ends at the 3rd edge after it rises. The block
-             ``clk_ctrl``, holds             then clears every record in 256 cycles, with
-             ``ctrl_phase``, ``event_ready`` ``event_ready`` low. ``ctrl_phase`` toggles
-             and ``alert_valid`` low         from the end of the reset
-ctrl_rst_n   At the first ``clk_ctrl`` edge  Held inside until two ``clk_ctrl`` edges have
-             it reaches. Holds the AXI       passed after the synchronized release. The
-             ready and valid outputs low     first access is taken at the next edge
-============ =============================== ===============================================
+============ ==================================== ===============================================
+Reset        Takes effect                         After release
+============ ==================================== ===============================================
+rst_n        3rd edge after it falls. Stops       Ends at the 3rd edge after it rises. The block
+             ``clk_ctrl``, holds ``ctrl_phase``,  then clears every record in 256 cycles, with
+             ``event_ready`` and ``alert_valid``  ``event_ready`` low. ``ctrl_phase`` toggles
+             low                                  from the end of the reset
+ctrl_rst_n   At the first ``clk_ctrl`` edge after Held inside until two ``clk_ctrl`` edges have
+             the 3rd ``clk`` edge after it falls  passed after the synchronized release. The
+             (the 4th or 5th). Holds the AXI      first access is taken at the next edge
+             ready and valid outputs low, and
+             drops a transfer whose address or
+             data handshake completes at that
+             edge
+============ ==================================== ===============================================
 
 The resets may be released in either order. At power-up with both
 asserted, the control clock stands until the core reset ends, and the

@@ -299,23 +299,40 @@ events in flight, so no alert is ever dropped.
 6 Ageing of exhaustions
 =======================
 
-The design keeps a local time, loaded with the timestamp of each accepted
-event and advanced by one every cycle in between. An ageing scrub reads the
-level records in turn, one row of all four level files every two cycles,
-and saturates the slice of a record whose age by the local time is 32,768
-coarse units or more. A full pass takes 256 cycles. Each scrub write is
-dropped when an event writes that row at the scrub's read edge or reads it
-at the scrub's write edge, so an event's update is never lost. WINDOW is
-below 32,768, so an exhaustion cannot match again once the time field
-wraps, whether or not events keep arriving. A bench that moves the
-timestamp past half the field's range waits 256 cycles before relying on
-the saturation.
+The local time is loaded at the edge that accepts an event, with that
+event's timestamp, and advances by one at each edge that accepts none. An
+ageing scrub reads the level records in turn, one row of all four level
+files every two cycles, and saturates the slice of a record whose age by
+the local time is 32,768 coarse units or more. A full pass takes 256
+cycles. The scrub writes the slice field alone, and an event's level
+write changes the slice only when the event finishes an order or
+saturates the slice as described below. The scrub's write to a record is
+dropped only when such an event writes that same record at the scrub's
+read edge. The drop applies to that record alone, and the other three
+records of the row are still written. An event that writes only the tail,
+live and carried fields at the read edge, reads the record at the write
+edge or fails its checks leaves the scrub write in place. An event that
+read the record before the scrub saturated it and writes it afterwards
+therefore keeps the saturation unless it finishes an order.
+
+An event that passes its checks and writes its level record writes the
+slice as 0xFFFF when it read that record at an age of 32,768 or more by
+its own coarse time, unless it finishes an order. The events that write
+their level record are every add and cancel, an execute that exhausts the
+order, and a replace whose quantity is above the old remaining. A
+finishing execute writes the new slice and stamp of section 4.2 instead.
+WINDOW is below 32,768, so an exhaustion cannot match again once the time
+field wraps, whatever the traffic on its record, provided the timestamps
+follow the clock. A bench that moves the timestamp past half the field's
+range waits 256 cycles before relying on the scrub's saturation.
 
 The scrub starts at row 0 when the initialization sweep ends, and a core
 reset returns it there. Row r holds levels 2r and 2r + 1 of both sides,
 and the scrub reads it at edge S + 2r + 256k, where S is the first edge
 after the sweep at which an event can be accepted and k counts the
-passes. The age test uses the local time as it stands after that edge.
+passes. The age test uses the local time as it stands after that edge,
+and a saturated slice is written at the next edge. An event accepted at
+edge E reads its level record at edge E+1 and writes it at edge E+4.
 
 7 Control port
 ==============
@@ -361,13 +378,15 @@ Offset  Name              Type Reset        Function
 0x000   ID                RO   0x4952_5401  Block identifier
 0x004   CONTROL           RW   0x0000_0003  Bit 0 threshold alerts, bit 1
                                             error alerts
-0x008   HIDDEN_THRESHOLD  RW   0x0000_03E8  Hidden quantity alert threshold
+0x008   HIDDEN_THRESHOLD  RW   0x0000_03E8  Hidden quantity alert threshold,
+                                            bits 31:0
 0x00C   COUNT_THRESHOLD   RW   0x0000_0004  Refill count alert threshold,
                                             bits 6:0
 0x010   WINDOW            RW   0x0000_0040  Refill window in coarse units,
                                             bits 14:0
 0x014   DEPTH             RO   RANK_DEPTH   Ranking depth
-0x018   SNAPSHOT          RW   0            Write: copy the ranking. Read:
+0x018   SNAPSHOT          RW   0            Write, whatever the data and
+                                            strobes: copy the ranking. Read:
                                             copies taken since the core
                                             reset, bits 15:0
 0x020   EVENTS_LO         RO   0            Events, bits 31:0
@@ -397,9 +416,10 @@ The RANK registers read the copy, so a full readout is one consistent
 ranking. An entry that is not valid reads 0 in both words, and entries at
 and beyond DEPTH read 0.
 
-The configuration registers act on events in the cycle after they are
-written. An event whose alert is being formed when a threshold changes may
-use either value.
+A WINDOW written at edge W, or returned to its reset value by a control
+reset taking effect at W, is used by adds accepted at ``clk`` edge W - 2 or
+later, and earlier adds use the old value. An event whose alert is being
+formed when CONTROL or a threshold changes may use either value.
 
 8 Resets
 ========
@@ -412,20 +432,22 @@ time, alone or together. Each must be held for at least 16 cycles of
 --------------
 
 ``rst_n`` passes a two-stage synchronizer. The core reset takes effect
-from the third rising edge after ``rst_n`` falls and holds until the third
+from the third rising edge after ``rst_n`` falls and ends at the third
 rising edge after it rises. Meanwhile it clears the event pipeline, the
 ranking and its copy, the alert queue, the counters, the local time and
-the clock divider. The control clock stops, ``ctrl_phase`` is low,
-``event_ready`` and ``alert_valid`` are low, and an event accepted in the
-two cycles before the reset took effect is lost without an alert.
+the clock divider. The control clock stops, and ``ctrl_phase``,
+``event_ready`` and ``alert_valid`` are low. ``event_ready`` can still be
+high in the cycle that ends with the third edge. An event accepted at that
+edge is lost without an alert, as is every alert not taken at or before
+it.
 
 When the core reset ends, the design writes zero records to every order
 row and level row, which takes 256 cycles. ``event_ready`` stays low
-until that sweep ends. The first event can be offered in the cycle after
-the sweep and is accepted in the first cycle with ``event_ready`` high.
-``ctrl_phase`` resumes toggling when the core reset ends, and a control
-access can start at the first ``clk_ctrl`` edge after it, while the sweep
-runs. The control registers keep their values through a core reset.
+until that sweep ends. The first event can be accepted at the 257th edge
+after the core reset ends (edge S of section 6). ``ctrl_phase`` is high in
+the first cycle after the core reset ends, so ``clk_ctrl`` first rises at
+the next edge, and a control access can start at that edge, while the
+sweep runs. The control registers keep their values through a core reset.
 
 8.2 Control reset
 -----------------
@@ -441,11 +463,15 @@ is dropped without a response. Event processing goes on, with the reset
 values of the configuration. A control access can be accepted at the first
 ``clk_ctrl`` edge after the internal control reset ends.
 
-The AXI outputs are registers on ``clk_ctrl``, so they take their reset
-values at the first ``clk_ctrl`` edge that the control reset reaches. At
-power-up with both resets asserted, the control clock is stopped, and the
-AXI outputs are unknown until that edge, which comes after the core reset
-ends. The master starts no transfer before the control reset has ended.
+The AXI ready and valid outputs, the configuration registers and the
+counter holding registers are registers on ``clk_ctrl``. They take their
+reset values at the first ``clk_ctrl`` edge after the third ``clk`` edge
+after ``ctrl_rst_n`` falls (the fourth or fifth while the control clock
+runs), and a transfer whose address or data handshake completes at that
+edge is dropped as well. At power-up with both resets asserted, the
+control clock is stopped, and the AXI outputs are unknown until that
+edge, which comes after the core reset ends. The master starts no
+transfer before the control reset has ended.
 
 8.3 Test mode
 -------------
