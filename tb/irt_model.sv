@@ -146,6 +146,8 @@ package irt_model_pkg;
       order_t      r;
       level_t      l;
       logic        live;
+      logic        written;
+      logic [15:0] age;
       logic [31:0] hidden;
       logic [32:0] sum;
 
@@ -163,9 +165,11 @@ package irt_model_pkg;
         return out;
       end
 
-      r    = orders[ev.slot];
-      l    = levels[ev.side][ev.level];
-      live = 1'b1;
+      r       = orders[ev.slot];
+      l       = levels[ev.side][ev.level];
+      live    = 1'b1;
+      written = 1'b1;
+      age     = coarse(ev.time_ns) - l.stamp;
 
       case (ev.kind)
         ADD: begin
@@ -189,6 +193,7 @@ package irt_model_pkg;
           sum         = {1'b0, r.executed} + {1'b0, ev.quantity};
           r.executed  = sum[32] ? 32'hFFFF_FFFF : sum[31:0];
           r.remaining = r.remaining - ev.quantity;
+          written     = r.remaining == 0;
           if (r.remaining == 0) begin
             if (ev.reset) begin
               out.refill  = 1'b1;
@@ -215,7 +220,8 @@ package irt_model_pkg;
         end
 
         default: begin
-          if (ev.quantity > r.remaining) begin
+          written = ev.quantity > r.remaining;
+          if (written) begin
             r.position = l.tail;
             l.tail     = l.tail + 16'd1;
           end
@@ -223,6 +229,9 @@ package irt_model_pkg;
           if (ev.quantity > r.peak) r.peak = ev.quantity;
         end
       endcase
+
+      // An aged record goes back saturated unless the event finishes an order
+      if (written && !out.finished && age >= 16'd32768) l.slice = 16'hFFFF;
 
       orders[ev.slot]            = r;
       levels[ev.side][ev.level]  = l;

@@ -1781,6 +1781,9 @@ module irt_tb;
     // scrub restarts at row 0 after a core reset
     scrub_restart(64);
     scrub_restart(32);
+
+    // events at the scrub's edges
+    scrub_edges();
   endtask
 
   // Exhaustions aged by one jump of the timestamp, then same-size adds gap
@@ -1945,6 +1948,192 @@ module irt_tb;
       issue(CANCEL, 1'b0, 860, 0, 0);
       if (round % 8 == 7) wait_sent();
     end
+  endtask
+
+  // ----------------------------------------------------------------------
+  // scrub_edges: events on one level record at the edges of its scrub
+  // ----------------------------------------------------------------------
+
+  localparam int          EDGE_LEVEL = 74;
+  localparam int          EDGE_ROW   = 37;
+  localparam logic [31:0] EDGE_BASE  = 32'd100 * 1024;
+
+  localparam int PAIR           = 0;
+  localparam int ADD_ONLY       = 1;
+  localparam int CANCEL_ONLY    = 2;
+  localparam int FAILED_EXECUTE = 3;
+  localparam int FULL_RATE      = 4;
+  localparam int EARLY          = 5;
+  localparam int EVENT_AGED     = 6;
+  localparam int TAIL_AT_READ   = 7;
+
+  // Event on side 0 with its planned acceptance edge
+  typedef struct {
+    longint      accept;
+    logic [1:0]  kind;
+    int          slot;
+    int          level;
+    logic [31:0] quantity;
+    logic [31:0] time_ns;
+  } planned_t;
+
+  // Each task below has one call site. Tasks are inlined into the test
+  // process, whose C++ compile time grows steeply with its size.
+  task automatic scrub_edges();
+    string labels [8] = '{"add and cancel at the scrub edges", "add alone at the read edge",
+                          "cancel alone at the read edge", "failed execute at the read edge",
+                          "full-rate add and cancel", "add and cancel 40 cycles early",
+                          "aged add saturates", "tail write at the read edge"};
+    foreach (labels[p]) edge_case(labels[p], p);
+  endtask
+
+  // Edge at which the scrub reads the row in the given pass
+  function automatic longint row_read(int pass);
+    return sweep_end + 2 * EDGE_ROW + 256 * pass;
+  endfunction
+
+  task automatic issue_at(string label, planned_t planned);
+    wait_sent();
+    if (cycle >= planned.accept) fail($sformatf("%s: edge %0d already passed at %0d", label, planned.accept, cycle));
+    else step(int'(planned.accept - 1 - cycle));
+    feed_time = planned.time_ns;
+    issue(planned.kind, 1'b0, planned.slot, planned.level, planned.quantity);
+    wait_sent();
+    if (last_accept != planned.accept)
+      fail($sformatf("%s: event accepted at edge %0d, planned for %0d", label, last_accept, planned.accept));
+  endtask
+
+  // Scrub of the row at its write edge, by the local time after its read
+  task automatic edge_scrub(longint read, logic [31:0] time_ns);
+    if (cycle <= read) step(int'(read + 1 - cycle));
+    model.scrub_row(EDGE_ROW, coarse(time_ns));
+    plan.scrub_row(EDGE_ROW, coarse(time_ns));
+  endtask
+
+  // Slice 77 exhausted at coarse time 100 on a fresh core, events on its
+  // record around the scrub's reads, then a same-size add after the wrap
+  task automatic edge_case(string label, int pattern);
+    int          steps [9] = '{10000, 20000, 33000, 40000, 45000, 50000, 55000, 60000, 65000};
+    int          offsets [2];
+    logic [1:0]  kinds [2];
+    int          count;
+    int          passes;
+    longint      read;
+    longint      wrapped;
+    logic [31:0] stamp;
+    planned_t    events [$];
+    longint      reads [$];
+    logic [31:0] read_times [$];
+    logic [31:0] refills [2];
+    logic [63:0] seen;
+
+    // fresh core and exhaustion
+    settle();
+    core_pulse(16);
+    wait_sweep();
+    configure(2'b11, 0, 0, 64);
+    plan_sync();
+    feed_time = EDGE_BASE;
+    issue(ADD, 1'b0, 0, EDGE_LEVEL, 77);
+    issue(EXECUTE, 1'b0, 0, EDGE_LEVEL, 77);
+    settle();
+    axi_read(A_REFILLS, refills[0]);
+
+    // events of each pass, as offsets from the read edge
+    passes = 9;
+    count  = 2;
+    kinds  = '{ADD, CANCEL};
+    case (pattern)
+      PAIR:           offsets = '{-4, 0};
+      ADD_ONLY:       offsets = '{-4, 20};
+      CANCEL_ONLY:    offsets = '{-30, 0};
+      EARLY:          offsets = '{-44, -40};
+      FAILED_EXECUTE: begin
+        count   = 1;
+        offsets = '{0, 0};
+        kinds   = '{EXECUTE, EXECUTE};
+      end
+      default:        passes = 0;
+    endcase
+    for (int k = 1; k <= passes; k++) begin
+      read  = row_read(k);
+      stamp = EDGE_BASE + steps[k - 1] * 1024;
+      for (int e = 0; e < count; e++)
+        events.push_back('{read + offsets[e], kinds[e], (kinds[e] == EXECUTE) ? 1023 : 900, EDGE_LEVEL,
+                           (kinds[e] == CANCEL) ? 0 : 5, stamp});
+      reads.push_back(read);
+      read_times.push_back(stamp);
+    end
+
+    // single events around the first read
+    read = row_read(1);
+    case (pattern)
+      FULL_RATE:    full_rate(label);
+      EVENT_AGED:   events.push_back('{read + 2, ADD, 901, EDGE_LEVEL, 6, EDGE_BASE + 40000 * 1024});
+      TAIL_AT_READ: begin
+        events.push_back('{read - 4, ADD, 902, EDGE_LEVEL, 7, EDGE_BASE + 10000 * 1024});
+        events.push_back('{read - 2, ADD, 903, 200, 3, EDGE_BASE + 40000 * 1024});
+        reads.push_back(read);
+        read_times.push_back(EDGE_BASE + 40000 * 1024);
+      end
+      default: ;
+    endcase
+
+    // same-size add once the coarse time has wrapped, clear of the row's reads
+    case (pattern)
+      FULL_RATE:    wrapped = row_read(3) + 128;
+      EVENT_AGED,
+      TAIL_AT_READ: wrapped = row_read(1) + 22;
+      default:      wrapped = row_read(9) + 128;
+    endcase
+    events.push_back('{wrapped, ADD, 1, EDGE_LEVEL, 77, EDGE_BASE + (65536 + 10) * 1024});
+
+    // events in edge order, each scrub modelled at its write edge
+    foreach (events[i]) begin
+      while (reads.size() > 0 && reads[0] < events[i].accept) edge_scrub(reads.pop_front(), read_times.pop_front());
+      issue_at(label, events[i]);
+    end
+
+    // alert of the same-size add, and REFILLS
+    seen = '0;
+    while (seen == 0 && cycle < wrapped + 40) begin
+      step(1);
+      if (seen_alert_valid) seen = seen_alert_data;
+    end
+    settle();
+    axi_read(A_REFILLS, refills[1]);
+    $display("CASE %s: alert %h, REFILLS %0d then %0d", label, seen, refills[0], refills[1]);
+    if (seen != 64'h0000_0000_0250_0206)
+      fail($sformatf("%s: same-size add after the wrap gave alert %h, expected 0000000002500206", label, seen));
+    if (refills[1] != refills[0])
+      fail($sformatf("%s: REFILLS went from %0d to %0d", label, refills[0], refills[1]));
+  endtask
+
+  // 320 events at consecutive acceptance edges over three reads of the row
+  task automatic full_rate(string label);
+    logic [31:0] stamps [320];
+    longint      first;
+    longint      read;
+    longint      count;
+    first = row_read(1) - 100;
+    if (cycle >= first) fail($sformatf("%s: edge %0d already passed at %0d", label, first, cycle));
+    else step(int'(first - 1 - cycle));
+    count = n_accepted;
+    for (int i = 0; i < 320; i++) begin
+      stamps[i] = EDGE_BASE + 33000 * 1024 + 32'(longint'(i) * 32541 * 1024 / 319);
+      feed_time = stamps[i];
+      issue((i % 2 == 0) ? ADD : CANCEL, 1'b0, 900, EDGE_LEVEL, (i % 2 == 0) ? 5 : 0);
+    end
+    for (int k = 1; k <= 3; k++) begin
+      read = row_read(k);
+      if (cycle <= read) step(int'(read + 1 - cycle));
+      model.scrub_row(EDGE_ROW, coarse(stamps[(read - first) / 2]));
+      plan.scrub_row(EDGE_ROW, coarse(stamps[(read - first) / 2]));
+    end
+    wait_sent();
+    if (n_accepted - count != 320 || last_accept != first + 638)
+      fail($sformatf("%s: %0d events accepted up to edge %0d, planned 320 from %0d to %0d",
+                     label, n_accepted - count, last_accept, first, first + 638));
   endtask
 
   // ----------------------------------------------------------------------
