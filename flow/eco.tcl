@@ -407,7 +407,18 @@ read_mode_constraints func
 set block [ord::get_db_block]
 set log [open $backend_reports/10_eco_round$round.txt a]
 
+# Trunk nets keep their held wiring and via stacks: a twin there makes the
+# router lay three trunk nets again without stacks (31 more trunk pieces in
+# run 23's first eco stage, for clknet_0_u_rank/cell_clk[5] at 57.4 ps).
+# A trunk net over sign-off's 60 ps stops the stage instead.
+set slew_limit 60.0
+set trunks [dict create]
+foreach trunk [trunk_nets] {
+    dict set trunks [$trunk getName] 1
+}
+
 set mended 0
+set held 0
 foreach net [$block getNets] {
     if {[$net getSigType] ne "CLOCK"} continue
     set driver [$net getFirstOutput]
@@ -438,6 +449,17 @@ foreach net [$block getNets] {
         }
     }
     set mixed [expr {[llength $memory_pins] && [llength $memory_pins] < [llength $sinks]}]
+    if {[dict exists $trunks [$net getName]] && ![llength $memory_pins]} {
+        if {$worst > $slew_limit} {
+            error [format "eco: trunk net %s reads %.1f ps at %s at TT, over %.0f ps" [$net getName] $worst \
+                $worst_pin $slew_limit]
+        }
+        if {$worst > $slew_target} {
+            incr held
+            puts $log [format "clock trunk %s: %.1f ps at %s, held as routed" [$net getName] $worst $worst_pin]
+        }
+        continue
+    }
     if {$worst <= $slew_target && !$mixed} continue
     incr mended
     if {$size ne "12" && !$mixed} {
@@ -499,7 +521,7 @@ foreach net [$block getNets] {
     puts $log [format "clock leaf %s: %.1f ps at %s, twin %s takes %d of its %d pins" [$net getName] \
         $worst $worst_pin [$twin getName] [llength $moved] [llength $sinks]]
 }
-puts $log "clock leaves with memory pins or over [format %.0f $slew_target] ps at TT mended $mended"
+puts $log "clock leaves with memory pins or over [format %.0f $slew_target] ps at TT mended $mended, trunk nets over it held $held"
 close $log
 save_stage 10_eco_edit
 
