@@ -151,16 +151,18 @@ proc port_register_offsets {} {
         }
         dict set means $clock [sta::time_sta_ui [dict get $corner_means slow]]
     }
+    # The functional constraints budget the scan ports, so sign-off counts
+    # each chain's first flop (at SI) and last flop as port registers
     set port_registers {}
     set data_ports {}
     foreach port [get_ports *] {
-        if {[regexp {^(clk|rst_n|ctrl_rst_n|scan_|test_mode)} [get_full_name $port]]} continue
+        if {[regexp {^(clk|rst_n|ctrl_rst_n|scan_en|test_mode)} [get_full_name $port]]} continue
         lappend data_ports $port
     }
     set inputs  [filter_objs_direction $data_ports input]
     set outputs [filter_objs_direction $data_ports output]
     foreach pin [get_fanout -from $inputs -endpoints_only -flat] {
-        if {[get_property $pin is_port] || [get_property $pin lib_pin_name] ne "D"} continue
+        if {[get_property $pin is_port] || [get_property $pin lib_pin_name] ni {D SI}} continue
         set inst [sta::sta_to_db_inst [$pin instance]]
         dict set port_registers [$inst getName] $inst
     }
@@ -590,8 +592,97 @@ dict for {leaf_name registers} $early_leaves {
         $leaf_name [llength $registers] $skew_target [lindex $worst 1] [lindex $worst 0] $round $delayed [$leaf getName]]
     incr delayed
 }
+# A port register clocked more than the target after the mean moves to
+# the nearest leaf fed from the same gate or port whose flops are clocked
+# within 35 ps of the mean, so that its capture comes earlier by the
+# difference. It stays when its setup slack at SS would fall under
+# 20 ps, or no such leaf lies within 50 um. Run 23's chain 14 began on a
+# leaf 72.7 ps after the mean, among leaves of one long branch.
+proc clock_source {net} {
+    for {set hop 0} {$hop < 16} {incr hop} {
+        if {[llength [$net getBTerms]]} {
+            return [[lindex [$net getBTerms] 0] getName]
+        }
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} {
+            return ""
+        }
+        set inst [$driver getInst]
+        if {![regexp {^(BUF|HB|INV)} [[$inst getMaster] getName]]} {
+            return [$inst getName]
+        }
+        set net [[$inst findITerm A] getNet]
+    }
+    return ""
+}
+
+set moved_late 0
+set late_count 0
+foreach entry $offsets {
+    lassign $entry name before leaf_name
+    if {$before >= -$skew_target} continue
+    incr late_count
+    set inst [$block findInst $name]
+    set clock_iterm [$inst findITerm CLK]
+    set source_name [clock_source [$block findNet $leaf_name]]
+    lassign [$inst getLocation] rx ry
+    set register_pin [get_pins [$inst getName]/CLK]
+    set mean [expr {$before + ([get_property $register_pin arrival_min_rise] +
+                               [get_property $register_pin arrival_max_rise]) / 2.0}]
+    set best {}
+    foreach net [$block getNets] {
+        if {[$net getSigType] ne "CLOCK" || [$net getName] eq $leaf_name} continue
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL" || ![regexp {^BUF} [[[$driver getInst] getMaster] getName]]} continue
+        lassign [[$driver getInst] getLocation] lx ly
+        set distance [expr {abs($lx - $rx) + abs($ly - $ry)}]
+        if {$distance > [dbu 50.0]} continue
+        if {[clock_source $net] ne $source_name} continue
+        set sink ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal] && [regexp {^(DFF|SDF)} [[[$iterm getInst] getMaster] getName]]} {
+                set sink [get_pins [[$iterm getInst] getName]/CLK]
+                break
+            }
+        }
+        if {$sink eq ""} continue
+        set offset [expr {$mean - ([get_property $sink arrival_min_rise] + [get_property $sink arrival_max_rise]) / 2.0}]
+        if {abs($offset) > 35.0} continue
+        if {![llength $best] || $distance < [lindex $best 0]} {
+            set best [list $distance [$net getName] $offset]
+        }
+    }
+    if {![llength $best]} {
+        puts $log [format "port register %s: %.1f ps after the mean, no leaf near the mean within 50 um, not moved" $name [expr {-$before}]]
+        continue
+    }
+    lassign $best distance target_name target_before
+    set shift [expr {$target_before - $before}]
+    set slack 1.0e9
+    foreach data_pin {D SI} {
+        set pin [get_pins -quiet $name/$data_pin]
+        if {$pin eq ""} continue
+        set pin_slack [get_property $pin slack_max]
+        if {[string is double -strict $pin_slack]} {
+            set slack [expr {min($slack, $pin_slack)}]
+        }
+    }
+    if {$slack - $shift < 20.0} {
+        puts $log [format "port register %s: %.1f ps after the mean, setup slack %.1f ps would fall to %.1f ps on %s, not moved" \
+            $name [expr {-$before}] $slack [expr {$slack - $shift}] $target_name]
+        continue
+    }
+    $clock_iterm disconnect
+    $clock_iterm connect [$block findNet $target_name]
+    puts $log [format "port register %s: %.1f ps after the mean on %s, moved to %s (%.1f um, %.1f ps after), setup slack %.1f ps" \
+        $name [expr {-$before}] $leaf_name $target_name [microns $distance] [expr {-$target_before}] $slack]
+    incr moved_late
+}
+
 puts $log [format "port registers %d, clocked more than %.0f ps before the mean at SS on %d leaves, delayed; earliest before: %.1f ps at %s" \
     $port_count $skew_target $delayed {*}$earliest]
+puts $log [format "port registers clocked more than %.0f ps after the mean at SS %d, moved to another leaf %d" \
+    $skew_target $late_count $moved_late]
 puts $log "port registers left out, not of one clock with a mean: [llength $port_registers_skipped] $port_registers_skipped"
 close $log
 save_stage 10_eco_edit
