@@ -820,4 +820,52 @@ RV-88 moderate ``CLOCK_TRUNK`` is made in ``flow/backend.tcl``, an input    Tria
 
 RV-76 is closed: run 22 started first, at the start of a working
 stretch, and ended within it. RV-41 and RV-51 stay open with the trunk
-rule until run 23, a clean run of trial D's flow, signs off with it.
+rule.
+
+
+15 Findings on the ageing mend and run 23
+=========================================
+
+The ageing scrub was read against the refill rule of the requirements,
+the interface manual against the RTL, and run 23 against sign-off
+(RV-89 to RV-94). The record is ``runs/run23_signoff.rst``.
+
+===== ======== ============================================================ ============================================ ==================================
+Item  Verdict  Case                                                         Change                                       Covered by
+===== ======== ============================================================ ============================================ ==================================
+RV-89 serious  An event on a level record at the scrub's read edge (a write The update stage writes the slice saturated  Ageing test, eight edge cases:
+               of any field) or at its write edge (a read, a failing        into a record that it read at an age of      seven fail on the RTL before
+               event's among them) dropped the scrub's write, and the scrub 32,768 or more, unless the event finishes an 7f42a28 and pass on it; run 23
+               went on to the next row, so such events in every pass left   order, and the scrub drops its write only    (closed)
+               an exhaustion unsaturated, and a same-size add matched it    when an event writes that record's slice at
+               65,546 coarse units later, once the time field had wrapped.  its read edge (7f42a28); interface manual,
+                                                                            section 6
+RV-90 minor    The interface manual left open the edge at which a core      Stated in sections 6, 7.3, 8.1 and 8.2 of    Each statement read against the
+               reset takes effect, the first acceptance edge, the first     the interface manual and in the integration  RTL and seen in a directed Icarus
+               ctrl_phase cycle, the clk_ctrl edge of a control reset,      datasheet's reset table (2d5644d)            simulation that is not kept; the
+               HIDDEN_THRESHOLD's width, a SNAPSHOT write with clear                                                     bench does not check the WINDOW
+               strobes, the add from which a new WINDOW applies and the                                                  edge (answered)
+               edge that loads the local time.
+RV-91 moderate Trial D's flow (router jogs laid on one M5 track, a blocking None yet: run 23 is built with the flow of   Run 23's rule report: 123 pieces
+               M5 run laid a track aside) and the stage guard of RV-87 were main, which writes the stacks of run 22      (open)
+               kept on branch trunk17 only, and that branch is not in the
+               repository.
+RV-92 serious  The eco stage's clock step took every clock net over 54 ps   Trunk nets are held as routed, and one over  Run 23's eco stage: the net held,
+               at TT for a leaf, so on run 23 it gave a trunk net (57.4 ps  sign-off's 60 ps stops the stage (ce9df16)   0 trunk nets routed again, 123
+               at a clock buffer input) a twin, and the router laid three                                                pieces before and after (closed)
+               trunk nets again without stacks: 155 pieces against 124, and
+               the stage stopped.
+RV-93 serious  The functional constraints give the scan ports a budget, so  The eco stage takes the scan ports in and    Trial 23f: 43.5 ps, sign-off's
+               sign-off counts each chain's first and last flops as port    moves a register clocked late onto a leaf of clocks, slack, routing and equiv
+               registers, but the eco stage's port register set left the    the same branch near the mean (6de6cce)      pass; no whole run yet (open, in
+               scan ports out and mended only early registers, and the own                                               signoff/pending)
+               port_skew check has no scan group. Run 23's chain 14 starts
+               on a late leaf: 72.7 ps after the mean at SS.
+RV-94 moderate On run 23's block two new registers of the change order      None yet                                     Run 23's change order (open, in
+               found no site clear of held M2 within the clear-site                                                      signoff/pending)
+               search's 10 um, so five held nets were cleared and routed
+               again: 30 nets against the goal of 26.
+===== ======== ============================================================ ============================================ ==================================
+
+RV-85 is answered by run 23, which was made for the ageing mend with the
+flow of main. RV-87 stays open without a fix in the repository.

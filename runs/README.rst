@@ -60,6 +60,7 @@ e7    patched   final    +7.9     +7.6       0         pass            7,021.5  
 e8    patched   final    +7.9     +7.6       0         pass            7,021.5    `run22_release.rst`
 22d   47a561e   final    +7.4     +8.0       0         pass            7,016.0    `trunk12_last_pieces.rst`
 e9    patched   final    +7.9     +8.0       0         4 M2 EOL        n/a        `trunk12_last_pieces.rst`
+23    7f42a28   final    +13.8    +8.1       0         pass            7,064.8    `run23_signoff.rst`
 ===== ========= ======== ======== ========== ========= =============== ========== =========================
 
 RTL "a" is the first complete RTL at ``RANK_DEPTH`` 48 (42,314 cells and
@@ -109,7 +110,10 @@ and row e8 is its change order.
 Row 22d is trial D of the trunk rule (branch ``trunk17``, ``94b6d9a``),
 built from run 21's global route, whose trunk stage and final database
 read 0 trunk pieces, and e9 its change order, which failed sign-off's
-routing check on four M2 end-of-line markers at a moved new register.
+routing check on four M2 end-of-line markers at a moved new register;
+its branch is not in the repository. Run 23 is the run of the ageing
+mend (RTL ``7f42a28``, flow ``ce9df16``), whose block failed sign-off on
+the port register skew of one scan chain head, and e10 its change order.
 
 2 Stage times
 =============

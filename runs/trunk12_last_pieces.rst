@@ -16,7 +16,9 @@ removes them at their causes in ``flow/stacks.py`` alone, on branch
 RV-87). ``flow/route.tcl``, ``flow/trunk.tcl``, ``flow/backend.tcl`` and
 ``flow/hold_wires.py`` are unchanged, so the trial starts from run 21's
 global route (``8_grt.odb`` the same file as trial C's and run 22's)
-with trial C as its reference.
+with trial C as its reference. Branches ``trunk15`` and ``trunk17`` and
+the commits named on them below are not in the repository, so trial D's
+flow can only be made again from this record.
 
 Outcome:
 

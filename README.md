@@ -8,118 +8,159 @@ infers each order's hidden quantity, ranks the 48 largest reserves and
 returns alerts to the decoder. It is a hard macro in the ASAP7 kit at
 1.0 GHz (SS, 0.63 V, 100 C), placed four times in the accelerator.
 
-![Run 22: outline, the eight macros (blue), placed cells (grey) and the M9 straps (VDD red, VSS green)](runs/run22_layout.png)
+![Run 23: outline, the eight macros (blue), placed cells (grey) and the M9 straps (VDD red, VSS green)](runs/run23_layout.png)
 
 ## Status
 
-The RTL is frozen at commit `47a561e`. Release 1.7 (release commit
-`0b28be3`, run 22) is the current release, and both of its
-configurations are signed off from one clean run:
+The RTL is at commit `7f42a28`, which mends the ageing of exhausted
+slices (interface manual, section 6): the update stage writes the slice
+saturated into a level record that it reads at an age of half the time
+field's range or more, and the scrub drops its write only for an event
+write of that record's slice at its read edge. Release 1.7 (release
+commit `0b28be3`, run 22) is the last signed-off release, and it holds
+the RTL before the mend, whose scrub can be kept from an exhaustion by
+events on its record, so that a same-size add matches it after the time
+field wraps.
 
-| Configuration           | `signoff run --record`         | `signoff run --release`        |
-|-------------------------|--------------------------------|--------------------------------|
-| `huanuco_irt.toml`      | SIGNOFF PASS, 28 passed        | SIGNOFF PASS, 30 passed        |
-| `huanuco_irt_eco1.toml` | SIGNOFF PASS, 29 passed        | SIGNOFF PASS, 31 passed        |
+Run 23 (`runs/run23_signoff.rst`) is one `make signoff` of the mended
+design, with the eco stage of `ce9df16`. Its block read SIGNOFF FAIL on
+`clocks` and `rebuilt`, with 27 checks passed:
 
-Run 22 was one clean `make signoff` of `7c12108` with an empty build
-folder and 8 threads, the first clean run of the flow that writes a via
-stack at every trunk pin in the trunk stage. Its block is trial B's of
-the twelfth trunk attempt, file for file from the trunk stage on. The
-block's sign-off in that run read SIGNOFF FAIL on `rebuilt` alone,
-which compares its rebuilt timing models with the committed ones, still
-release 1.6's; the 28 other checks passed. The alert reason change
-order moved three new registers clear of held wires (up to 8.586 um
-from the placer's sites), routed 26 nets with 0 router markers and
-read SIGNOFF FAIL on `rebuilt` alone as well, with 29 checks passed,
-the goals among them. The release commit holds run 22's timing models
-of both configurations and changes no stage input; with run 22's build
-folder and no stage rebuilt, both configurations then read as in the
-table.
+- `rebuilt` compared release 1.7's timing models with run 23's, and
+  `4abce53` commits run 23's.
+- `clocks` failed on the port register skew of one flop, the head of
+  scan chain 14 (`u_rank/new_entry[5]`), clocked 72.7 ps after the
+  clk_core mean at SS against the limit of 50 ps. The functional
+  constraints budget the scan ports, so sign-off counts chain heads and
+  tails as port registers, while the eco stage's port register set
+  left the scan ports out and mended only registers clocked early.
+  `6de6cce` mends both; trial 23f, its eco stage run on run 23's full
+  route, passed sign-off's clocks check (43.5 ps) with slack, routing
+  and equivalence, and no whole run of it is made yet.
 
-Of the three manufacturability rules, cell padding and the reserved M7
-tracks are met, and the clock trunk rule is not: the own rule report,
-which reads each trunk net's touching lower metal as one merged piece,
-finds 87 pieces below M5 on run 22's final database, against 1,516 on
-release 1.6's. By the requirements' measure the job is therefore not
-done. Trial D of the trunk rule lays the router's jogs between neighbouring M5
-tracks on one track and moves an M5 run that blocks every stack of a
-pin a track aside. Built from run 21's global route, its trunk stage
-and final database read 0 pieces, and its block passed every
-sign-off check and own check but `rebuilt`, the rule report among
-them. Its change order's sign-off failed routing on M2 end-of-line
-markers between a new register that the clear-site search moved and
-its neighbour cell, so its flow (branch `trunk17`, `94b6d9a`) has not
-entered main.
+The alert reason change order on run 23's block routed 30 nets again
+against its goal of 26. No release is made from run 23. Of the three manufacturability rules,
+cell padding and the reserved M7 tracks are met, and the clock trunk
+rule is not: the own rule report finds 123 trunk pieces below M5 on run
+23's final database (87 on run 22's).
 
-The records are `runs/run22_release.rst` and
-`runs/trunk12_last_pieces.rst`.
-Figures below come from run 22 and flow `7c12108` unless the row says
-otherwise; the block's figures are those of trial B of the twelfth
-trunk attempt to the digit, since the two build the same block.
+Figures below come from run 23 and flow `ce9df16` unless the row says
+otherwise. The flow at `6de6cce` differs from run 23's in the eco
+stage's ports step alone.
 
 | Target                        | Limit                  | Measured                          | Run, commit         |
 |-------------------------------|------------------------|-----------------------------------|---------------------|
-| Sustained event rate          | 500 per 1,000 cycles   | 500                               | 22, `7c12108`       |
-| Latency, accepted to alert    | at most 11 cycles      | 8                                 | 22, `7c12108`       |
-| Setup, every mode and corner  | slack >= 0             | +7.2 ps (func, SS); shift SS +13.0 ps | 22, `7c12108`   |
-| Hold, every mode and corner   | slack >= 0             | +7.6 ps (func, FF); shift FF +7.6 ps | 22, `7c12108`    |
-| Clock-pin slew at TT          | at most 60 ps          | 20.5 ps                           | 22, `7c12108`       |
-| Port register skew            | within 50 ps of mean   | 27.27 ps at SS, 0 of 702 over     | 22, `7c12108`       |
-| Slew at cell pins             | Liberty's 320 ps       | pass, worst 285 ps                | 22, `7c12108`       |
-| Static IR drop                | at most 2.5% a rail    | 1.68% VDD, 1.10% VSS (estimate)   | 22, `7c12108`       |
-| Power on the workload at TT   | none                   | 63.2 mW (estimate)                | 22, `7c12108`       |
-| Routing, LVS                  | clean                  | pass                              | 22, `7c12108`       |
-| DRC                           | clean                  | pass; 5 further draws pass (136 windows) | 22, `7c12108`       |
-| Final netlist against RTL     | equal                  | pass                              | 22, `7c12108`       |
-| Outline                       | 24,748.0 to 24,749.4 um2, 2:1 | 24,749 um2, 2.000          | 22, `7c12108`       |
-| Coverage, lines and branches  | 90%                    | 100%: 455 of 455, 196 of 196      | 22, `7c12108`       |
-| Mutants caught                | 85% and 70%            | 100%: 30 of 30, 20 of 20 (control) | 22, `7c12108`       |
-| Change order: nets rerouted   | at most 26             | 26                                | 22, `7c12108`       |
-| Change order: cells added     | at most 16             | 8                                 | 22, `7c12108`       |
-| Change order: start cells moved | 0                    | 0                                 | 22, `7c12108`       |
-| Rule: cell padding            | every listed cell      | pass                              | 22, `7c12108`       |
-| Rule: reserved M7 tracks      | one in four free       | pass                              | 22, `7c12108`       |
-| Rule: clock trunk on M5 to M7 | only pin vias below M5 | 87 pieces (open); trial D 0       | 22, `7c12108`; trial D, `94b6d9a` |
+| Sustained event rate          | 500 per 1,000 cycles   | 500                               | 23, `ce9df16`       |
+| Latency, accepted to alert    | at most 11 cycles      | 8                                 | 23, `ce9df16`       |
+| Setup, every mode and corner  | slack >= 0             | +13.8 ps (func, SS); shift SS +19.6 ps | 23, `ce9df16`  |
+| Hold, every mode and corner   | slack >= 0             | +8.1 ps (func, FF); shift FF +8.1 ps | 23, `ce9df16`    |
+| Clock-pin slew at TT          | at most 60 ps          | 28.5 ps                           | 23, `ce9df16`       |
+| Port register skew            | within 50 ps of mean   | 72.69 ps at SS, 1 of 703 over (open) | 23, `ce9df16`    |
+| Slew at cell pins             | Liberty's 320 ps       | pass, worst 288 ps                | 23, `ce9df16`       |
+| Static IR drop                | at most 2.5% a rail    | 1.59% VDD, 1.13% VSS (estimate)   | 23, `ce9df16`       |
+| Power on the workload at TT   | none                   | 63.4 mW (estimate)                | 23, `ce9df16`       |
+| Routing, LVS                  | clean                  | pass                              | 23, `ce9df16`       |
+| DRC                           | clean                  | pass (sign-off's draw)            | 23, `ce9df16`       |
+| Final netlist against RTL     | equal                  | pass                              | 23, `ce9df16`       |
+| Outline                       | 24,748.0 to 24,749.4 um2, 2:1 | 24,749 um2, 2.000          | 23, `ce9df16`       |
+| Coverage, lines and branches  | 90%                    | 100%: 454 of 454, 197 of 197      | `def0644`           |
+| Mutants caught                | 85% and 70%            | 100%: 30 of 30, 20 of 20 (control) | `def0644`          |
+| Change order: nets rerouted   | at most 26             | 30 (open)                         | 23, `ce9df16`       |
+| Change order: cells added     | at most 16             | 8                                 | 23, `ce9df16`       |
+| Change order: start cells moved | 0                    | 0                                 | 23, `ce9df16`       |
+| Rule: cell padding            | every listed cell      | pass                              | 23, `ce9df16`       |
+| Rule: reserved M7 tracks      | one in four free       | pass                              | 23, `ce9df16`       |
+| Rule: clock trunk on M5 to M7 | only pin vias below M5 | 123 pieces (open)                 | 23, `ce9df16`       |
 
 Figures that involve the memories rest on their typical-only timing
 views and their budgeted power, and are estimates. The specification's
 `cells = 100000` is a ceiling at twice the planned 50,000 instances;
 `make ci` holds the synthesized netlist to a tighter bar of 75,000.
-Sign-off reads 54,748 placed cells on run 22 at 59.5% of the core,
-7,020.3 um2 of cell area and 428,488 um of wire.
+Sign-off reads 55,405 placed cells on run 23 at 59.7% of the core,
+7,064.8 um2 of cell area and 433,065 um of wire.
 
 ## Open items
 
-The first two open items stand in `signoff/pending`.
+The first three open items stand in `signoff/pending`.
 
+- Port register skew: on run 23 the head of scan chain 14 is clocked
+  72.7 ps after the clk_core mean at SS (61.4 ps at TT, 55.2 ps at FF),
+  against the limit of 50 ps. From `6de6cce` the eco stage takes the
+  scan ports into its port register set, as sign-off does, and moves a
+  register clocked late onto a leaf near the mean; trial 23f, its eco
+  stage on run 23's full route, passed sign-off's clocks, slack, routing
+  and equivalence checks (43.5 ps), but no whole run of it is made.
+  The own `port_skew` check, which reports insertion and spread for the
+  event, alert and AXI registers, has no group for the scan registers.
 - The clock trunk rule of the own rule report, which admits below M5
   only a pin's via stack: the vias, and lower metal on a via no longer
   than the layer's minimum-area pad (0.041 um on M1, 0.047 um on M2 and
   M3, 0.105 um on M4). The report merges each trunk net's touching
   wires, patches and via landings on a layer into one piece before it
-  compares them with the pad. Run 22's final database, the flow that
-  signs off, holds 87 pieces on that reading, against 1,516 on run 21's:
-  the trunk stage writes a via stack on one of the access points of
-  every trunk pin that has a clear one after up to three passes of cell
-  moves. Trial D (`runs/trunk12_last_pieces.rst`, branch `trunk17`) reads 0
-  pieces on its trunk stage and final database from run 21's global
-  route, with every block check passing but `rebuilt`; its change
-  order failed sign-off's routing check on M2 end-of-line markers at a
-  moved new register, so it is not in main, and no clean run of it has
-  been made. The attempts and their best figures are in
+  compares them with the pad. Run 23's final database holds 123 pieces
+  on that reading (run 22's 87, run 21's 1,516): the trunk stage writes
+  a via stack on one of the access points of every trunk pin that has a
+  clear one after up to three passes of cell moves. Trial D
+  (`runs/trunk12_last_pieces.rst`) read 0 pieces from run 21's global
+  route by laying the router's jogs between neighbouring M5 tracks on
+  one track and moving an M5 run that blocks every stack of a pin a
+  track aside, but its change order failed sign-off's routing check on
+  M2 end-of-line markers at a moved new register, and its flow is not in
+  the repository. The attempts and their best figures are in
   `runs/trunk12_trial.rst`, `runs/trunk12_signoff.rst` and
   `runs/trunk12_last_pieces.rst`. Until this rule is met on a clean run
   the job is not done by the requirements' measure, whatever sign-off
   reads.
 - DRC window coverage: sign-off's deck checks 56 of the die's 276
-  windows a draw. Sign-off's draw and five further draws (`--seed` 721
-  to 725) on run 22's GDS pass and checked 136 distinct windows
-  (49.3%); with the six draws on trial B's GDS, the same layout, they
-  checked 153 (55.4%). The draws favour windows with standard cells,
-  and those over the memories and along the east and west edges come up
-  rarely or never, so the 90% aimed at is not reached.
+  windows a draw. Sign-off's draw on run 23's GDS passes. The five
+  further draws (`--seed` 721 to 725) were run on run 22's GDS, not on
+  run 23's: with sign-off's draw they checked 136 distinct windows
+  (49.3%), and with the six draws on trial B's GDS, the same layout, 153
+  (55.4%). The draws favour windows with standard cells, and those over
+  the memories and along the east and west edges come up rarely or
+  never, so the 90% aimed at is not reached.
 - The block was analyzed alone. The four copies at the top and their
   shared bump map were not.
+
+## Run 23: the ageing mend
+
+Run 23 was `make signoff BUILD=$PWD/build/run23 THREADS=8
+SIGNOFF_FLAGS="-j 6"` on a clean clone of `7f42a28` with an empty build
+folder. Its eco stage stopped on the trunk check: the clock step had
+given a trunk net over 54 ps at TT a twin, and the router laid three
+trunk nets again without via stacks (155 pieces against 124). From
+`ce9df16` the clock step holds trunk nets as routed and stops on one over
+sign-off's 60 ps; `make signoff` was run again in the same folder on
+`ce9df16` and rebuilt only the eco stage and the stages after it, whose
+inputs alone had changed. The block's GDS was written 225 minutes after
+the first start.
+
+- Block: func SS setup +13.8 ps, FF hold +8.1 ps, 123 trunk pieces, 0
+  router markers. Sign-off: SIGNOFF FAIL on `clocks` (the scan chain
+  head above) and `rebuilt` (release 1.7's models), 27 passed; own
+  checks pass but for the rule report.
+- `4abce53` commits the block's three timing models from run 23; the
+  abstract equals the committed one. On it, `signoff run --release`
+  (own `--out`, beside the locked limits) read the same `clocks`
+  failure, with `lock`, `rebuilt` and `record` passing.
+- Change order: 8 cells added, 3 removed, no start cell moved. One new
+  register moved 6.426 um from the placer's site; two found no site
+  clear of held M2 within 10 um, so the five held nets within spacing of
+  them were cleared and routed again: 30 nets with other wiring against
+  the goal of 26, 0 router markers, 123 pieces before and after, func SS
+  setup +13.8 ps, FF hold +8.1 ps. Its sign-off failed `clocks` (the
+  same chain head), `rebuilt` (release 1.7's models) and `goals`
+  (`nets_rerouted` 30, at most 26), with 27 checks passed.
+  `ec3e9ad` commits its three timing models from run 23.
+- Trial 23f: `6de6cce` takes the scan ports into the eco stage's port
+  register set (799 registers, as sign-off counts them) and moves a port
+  register clocked late onto a leaf of the same branch near the mean.
+  Its eco stage, run in a copy of run 23's folder from the full route,
+  moved the chain head to `clknet_leaf_3_clk_regs` (46.4 um away), and
+  `signoff run --only clocks,slack,routing,equiv` on its final database
+  passed all four: port register skew 43.5 ps at SS (46.2 ps over both
+  clocks), func SS setup +13.8 ps, FF hold +3.8 ps. The whole sign-off
+  and the change order were not run on it.
 
 ## Release 1.7: run 22
 
@@ -346,9 +387,9 @@ and without supply pins, SPEF, Liberty timing models at SS, TT and FF,
 the SDC of each mode and the rule report of the same database. `make
 signoff` builds them first. The abstract LEF and the three Liberty files
 are committed in `views/` (generated by `flow/views.tcl`: the abstract
-from run 19, equal to run 22's, the models from run 22), and sign-off
+from run 19, equal to run 23's, the models from run 23), and sign-off
 checks that they equal the rebuilt ones. The change order's abstract and
-models (release 1.7, run 22) are
+models (run 23) are
 in `views/eco1/`, built by `make eco1-views`. `doc/integration.rst` is the datasheet for placing
 the block.
 
@@ -387,23 +428,25 @@ through placement with its own checks (unconstrained endpoints, unmatched
 constraints, illegal placement, open supplies), the floorplan and scan
 targets, the bump feed points against the grid, the Vt mix, the scan
 flush through every chain, the failure cases of the own checks, and
-`signoff run --early` on the placed database. `.ci/run` passed on a clean
-clone of the release commit `0b28be3` in 1,242 s with an empty HOME,
-beside sign-off runs; the commits after it change documents and records
-only.
+`signoff run --early` on the placed database. `.ci/run` passed on a
+clean clone of `4abce53` in 900 s with an empty HOME, beside other
+jobs; the commits after it change the eco stage, which CI does not run,
+the change order's models, the pending list, documents and records.
 
 `make backend` continues from the placed database through the clock
 tree (with the free branch balanced against the gated ones on a global
 route of its own), global and detailed routing, the change order on the
-routed database (stage `10_eco`: clock leaves, port register leaves,
-then slew and hold in each of sign-off's four scenarios, one session
-each, and the port register skew on its routed result), filler and GDS.
+routed database (stage `10_eco`: clock leaves, with trunk nets held as
+routed, port register leaves, then slew and hold in each of sign-off's
+four scenarios, one session each, and the port register skew on its
+routed result), filler and GDS.
 The route stage routes the clock trunk alone first (stage `8_trunk`),
 writes the via stacks at its pins, and routes the other nets in a new
 session, with the trunk nets held as FIXED wiring (step `8_trunk_hold`).
-On run 22 the whole run took 159 minutes to GDS on 8 threads (trunk
-route 11 minutes, stacks 31, detailed route 64, change order 29),
-beside trial D's stages, so these are not the flow's own times. The route and change order stages stop on
+On run 23 the stages took 25 minutes to the global route, 14 for the
+trunk route, 44 for the stacks, 67 for the detailed route and 37 for the
+eco stage on 8 threads, beside other jobs, so these are not the flow's
+own times. The route and change order stages stop on
 any router marker. `make signoff` then builds the views and runs the full
 sign-off and the own checks on the result: the scan flush on the final
 netlist, the four-state reset check, the rule report, the grid pad
