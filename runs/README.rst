@@ -61,6 +61,7 @@ e8    patched   final    +7.9     +7.6       0         pass            7,021.5  
 22d   47a561e   final    +7.4     +8.0       0         pass            7,016.0    `trunk12_last_pieces.rst`
 e9    patched   final    +7.9     +8.0       0         4 M2 EOL        n/a        `trunk12_last_pieces.rst`
 23    7f42a28   final    +13.8    +8.1       0         pass            7,064.8    `run23_signoff.rst`
+e10   patched   final    +13.8    +8.1       0         pass            7,066.0    `run23_signoff.rst`
 ===== ========= ======== ======== ========== ========= =============== ========== =========================
 
 RTL "a" is the first complete RTL at ``RANK_DEPTH`` 48 (42,314 cells and

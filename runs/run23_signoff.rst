@@ -239,7 +239,8 @@ reads +13.8 ps and FF hold +8.1 ps. Its sign-off (output
     SIGNOFF FAIL huanuco_irt_eco1 (not signed off): 27 passed; failed: clocks, rebuilt, goals; not applicable: lock, antenna, levels, faults
 
 ``rebuilt`` compared release 1.7's models, and ``ec3e9ad`` commits run
-23's three.
+23's three. Its own checks passed but the rule report (123 pieces). The
+run ended at 15:48, with both sign-off runs and own checks.
 
 6 Trial 23f: the late chain head
 ================================

@@ -39,10 +39,10 @@ design, with the eco stage of `ce9df16`. Its block read SIGNOFF FAIL on
   and equivalence, and no whole run of it is made yet.
 
 The alert reason change order on run 23's block routed 30 nets again
-against its goal of 26. No release is made from run 23. Of the three manufacturability rules,
-cell padding and the reserved M7 tracks are met, and the clock trunk
-rule is not: the own rule report finds 123 trunk pieces below M5 on run
-23's final database (87 on run 22's).
+against its goal of 26. No release is made from run 23. Of the three
+manufacturability rules, cell padding and the reserved M7 tracks are
+met, and the clock trunk rule is not: the own rule report finds 123
+trunk pieces below M5 on run 23's final database (87 on run 22's).
 
 Figures below come from run 23 and flow `ce9df16` unless the row says
 otherwise. The flow at `6de6cce` differs from run 23's in the eco
@@ -150,16 +150,18 @@ the first start.
   the goal of 26, 0 router markers, 123 pieces before and after, func SS
   setup +13.8 ps, FF hold +8.1 ps. Its sign-off failed `clocks` (the
   same chain head), `rebuilt` (release 1.7's models) and `goals`
-  (`nets_rerouted` 30, at most 26), with 27 checks passed.
-  `ec3e9ad` commits its three timing models from run 23.
+  (`nets_rerouted` 30, at most 26), with 27 checks passed; its own
+  checks pass but for the rule report. `ec3e9ad` commits its three
+  timing models from run 23. The run ended 316 minutes after the first
+  start.
 - Trial 23f: `6de6cce` takes the scan ports into the eco stage's port
   register set (799 registers, as sign-off counts them) and moves a port
   register clocked late onto a leaf of the same branch near the mean.
   Its eco stage, run in a copy of run 23's folder from the full route,
   moved the chain head to `clknet_leaf_3_clk_regs` (46.4 um away), and
   `signoff run --only clocks,slack,routing,equiv` on its final database
-  passed all four: port register skew 43.5 ps at SS (46.2 ps over both
-  clocks), func SS setup +13.8 ps, FF hold +3.8 ps. The whole sign-off
+  passed all four: port register skew 43.5 ps at SS, func SS setup
+  +13.8 ps, FF hold +3.8 ps. The whole sign-off
   and the change order were not run on it.
 
 ## Release 1.7: run 22
