@@ -431,9 +431,8 @@ constraints, illegal placement, open supplies), the floorplan and scan
 targets, the bump feed points against the grid, the Vt mix, the scan
 flush through every chain, the failure cases of the own checks, and
 `signoff run --early` on the placed database. `.ci/run` passed on a
-clean clone of `4abce53` in 900 s with an empty HOME, beside other
-jobs; the commits after it change the eco stage, which CI does not run,
-the change order's models, the pending list, documents and records.
+clean clone of `6dd806a` in 910 s with an empty HOME, beside other
+jobs; the commits after it change documents and records only.
 
 `make backend` continues from the placed database through the clock
 tree (with the free branch balanced against the gated ones on a global
