@@ -8,11 +8,14 @@
 # Each cell named in CELLS_FILE stays where the detailed placer put it
 # when no held net's M1 or M2 metal lies within spacing of its pins and
 # obstructions, as eco/covered_nets.py reads them. Otherwise it takes the
-# nearest free legal site (Manhattan distance, at most --reach um) where
-# none does. A cell with no such site stays where the placer put it. The
-# nets of the cells and those named in CLEARED_FILE are routed again and
-# do not count. The script exits with status 1 when a moved cell still
-# lies over held metal, and then writes no database.
+# nearest free legal site (Manhattan distance, at most --reach um, 30 by
+# default) where none does. In the dense middle of the block a register
+# can lie more than 10 um from its nearest clear site, and each held net
+# that a kept cell covers is routed again, against the change order's
+# goal on rerouted nets. A cell with no such site stays where the placer
+# put it. The nets of the cells and those named in CLEARED_FILE are
+# routed again and do not count. The script exits with status 1 when a
+# moved cell still lies over held metal, and then writes no database.
 
 import argparse
 import os
@@ -171,7 +174,7 @@ def main():
     parser.add_argument("target")
     parser.add_argument("cells_file")
     parser.add_argument("cleared_file")
-    parser.add_argument("--reach", type=float, default=10.0, help="largest move in um")
+    parser.add_argument("--reach", type=float, default=30.0, help="largest move in um")
     options = parser.parse_args()
 
     db = odb.dbDatabase.create()
