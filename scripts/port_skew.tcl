@@ -94,20 +94,28 @@ proc is_flop {inst} {
   regexp {^(DFF|SDF)} [get_property $inst ref_name]
 }
 
-# {interface clock} to instance names
+# {interface clock} to instance names. The scan interface is each
+# chain's first flop, at its SI pin, and its last, since the functional
+# constraints give scan_in and scan_out a budget on clk_core as they do
+# the other interfaces' ports.
 set groups {}
-foreach interface {event alert s_axi} {
+foreach {interface input_ports data_pin output_ports} {
+  event  event_*   D  event_*
+  alert  alert_*   D  alert_*
+  s_axi  s_axi_*   D  s_axi_*
+  scan   scan_in*  SI scan_out*
+} {
   set registers {}
-  set inputs [get_ports -quiet -filter "direction == input" ${interface}_*]
+  set inputs [get_ports -quiet -filter "direction == input" $input_ports]
   if {[llength $inputs]} {
     foreach pin [get_fanout -from $inputs -endpoints_only -flat] {
       if {[get_property $pin is_port]} continue
-      if {[get_property $pin lib_pin_name] eq "D" && [is_flop [$pin instance]]} {
+      if {[get_property $pin lib_pin_name] eq $data_pin && [is_flop [$pin instance]]} {
         dict set registers [get_full_name [$pin instance]] 1
       }
     }
   }
-  set outputs [get_ports -quiet -filter "direction == output" ${interface}_*]
+  set outputs [get_ports -quiet -filter "direction == output" $output_ports]
   if {[llength $outputs]} {
     foreach pin [get_fanin -to $outputs -startpoints_only -flat] {
       if {[get_property $pin is_port]} continue
@@ -129,7 +137,7 @@ foreach interface {event alert s_axi} {
   }
 }
 
-foreach expected {{event clk_core} {alert clk_core} {s_axi clk_ctrl}} {
+foreach expected {{event clk_core} {alert clk_core} {s_axi clk_ctrl} {scan clk_core}} {
   if {![dict exists $groups $expected]} {
     fail "no port register in group [join $expected { on }]"
   }
