@@ -823,12 +823,13 @@ stretch, and ended within it. RV-41 and RV-51 stay open with the trunk
 rule.
 
 
-15 Findings on the ageing mend and run 23
-=========================================
+15 Findings on the ageing mend, runs 23 and 24
+==============================================
 
 The ageing scrub was read against the refill rule of the requirements,
-the interface manual against the RTL, and run 23 against sign-off
-(RV-89 to RV-94). The record is ``runs/run23_signoff.rst``.
+the interface manual against the RTL, and runs 23 and 24 against
+sign-off (RV-89 to RV-94). The records are ``runs/run23_signoff.rst`` and
+``runs/run24_release.rst``.
 
 ===== ======== ============================================================ ============================================ ==================================
 Item  Verdict  Case                                                         Change                                       Covered by
@@ -846,26 +847,26 @@ RV-90 minor    The interface manual left open the edge at which a core      Stat
                HIDDEN_THRESHOLD's width, a SNAPSHOT write with clear                                                     bench does not check the WINDOW
                strobes, the add from which a new WINDOW applies and the                                                  edge (answered)
                edge that loads the local time.
-RV-91 moderate Trial D's flow (router jogs laid on one M5 track, a blocking None yet: run 23 is built with the flow of   Run 23's rule report: 123 pieces
-               M5 run laid a track aside) and the stage guard of RV-87 were main, which writes the stacks of run 22      (open)
-               kept on branch trunk17 only, and that branch is not in the
+RV-91 moderate Trial D's flow (router jogs laid on one M5 track, a blocking None yet: runs 23 and 24 are built with the  Run 24's rule report: 123 pieces
+               M5 run laid a track aside) and the stage guard of RV-87 were flow of main, which writes the stacks of run (open)
+               kept on branch trunk17 only, and that branch is not in the   22
                repository.
 RV-92 serious  The eco stage's clock step took every clock net over 54 ps   Trunk nets are held as routed, and one over  Run 23's eco stage: the net held,
                at TT for a leaf, so on run 23 it gave a trunk net (57.4 ps  sign-off's 60 ps stops the stage (ce9df16)   0 trunk nets routed again, 123
                at a clock buffer input) a twin, and the router laid three                                                pieces before and after (closed)
                trunk nets again without stacks: 155 pieces against 124, and
                the stage stopped.
-RV-93 serious  The functional constraints give the scan ports a budget, so  The eco stage takes the scan ports in and    Trial 23f: 43.5 ps, sign-off's
-               sign-off counts each chain's first and last flops as port    moves a register clocked late onto a leaf of clocks, slack, routing and equiv
-               registers, but the eco stage's port register set left the    the same branch near the mean (6de6cce)      pass; no whole run yet (open, in
-               scan ports out and mended only early registers, and the own                                               signoff/pending)
-               port_skew check has no scan group. Run 23's chain 14 starts
+RV-93 serious  The functional constraints give the scan ports a budget, so  The eco stage takes the scan ports in and    Run 24: 43.5 ps at SS, sign-off's
+               sign-off counts each chain's first and last flops as port    moves a register clocked late onto a leaf of clocks passes; the own check's
+               registers, but the eco stage's port register set left the    the same branch near the mean (6de6cce); the scan group reads the chain head
+               scan ports out and mended only early registers, and the own  own port_skew check reports a scan group     (closed)
+               port_skew check has no scan group. Run 23's chain 14 starts  (b9ca872)
                on a late leaf: 72.7 ps after the mean at SS.
-RV-94 moderate On run 23's block two new registers of the change order      None yet                                     Run 23's change order (open, in
-               found no site clear of held M2 within the clear-site                                                      signoff/pending)
-               search's 10 um, so five held nets were cleared and routed
-               again: 30 nets against the goal of 26.
+RV-94 moderate On run 23's block two new registers of the change order      The clear-site search reaches 30 um, nearest Run 23's block: the two registers
+               found no site clear of held M2 within the clear-site         first (ea1379b)                              move 11.2 and 12.5 um, 25 nets;
+               search's 10 um, so five held nets were cleared and routed                                                 run 24's change order: 25 nets,
+               again: 30 nets against the goal of 26.                                                                    goals pass (closed)
 ===== ======== ============================================================ ============================================ ==================================
 
-RV-85 is answered by run 23, which was made for the ageing mend with the
-flow of main. RV-87 stays open without a fix in the repository.
+RV-85 is answered by runs 23 and 24, which were made for the ageing mend
+with the flow of main. RV-87 stays open without a fix in the repository.

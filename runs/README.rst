@@ -62,6 +62,11 @@ e8    patched   final    +7.9     +7.6       0         pass            7,021.5  
 e9    patched   final    +7.9     +8.0       0         4 M2 EOL        n/a        `trunk12_last_pieces.rst`
 23    7f42a28   final    +13.8    +8.1       0         pass            7,064.8    `run23_signoff.rst`
 e10   patched   final    +13.8    +8.1       0         pass            7,066.0    `run23_signoff.rst`
+e11   patched   final    +13.8    +8.1       0         not run         n/a        `run24_release.rst`
+24p   7f42a28   final    +13.8    +3.8       0         pass            7,064.7    `run24_release.rst`
+e12   patched   final    +13.8    +3.8       0         pass            7,066.0    `run24_release.rst`
+24    7f42a28   final    +13.8    +3.8       0         pass            7,064.7    `run24_release.rst`
+e13   patched   final    +13.8    +3.8       0         pass            7,066.0    `run24_release.rst`
 ===== ========= ======== ======== ========== ========= =============== ========== =========================
 
 RTL "a" is the first complete RTL at ``RANK_DEPTH`` 48 (42,314 cells and
@@ -115,6 +120,13 @@ routing check on four M2 end-of-line markers at a moved new register;
 its branch is not in the repository. Run 23 is the run of the ageing
 mend (RTL ``7f42a28``, flow ``ce9df16``), whose block failed sign-off on
 the port register skew of one scan chain head, and e10 its change order.
+Row e11 is the change order of ``ea1379b`` (clear sites within 30 um) on
+run 23's block, judged on routing, frozen and goals only. Row 24p is
+trial 24p, the eco stage of ``6de6cce`` and the later stages on a copy
+of run 23's folder through the full route, and e12 its change order.
+Run 24 is the clean run of release 1.8 (stage inputs of ``37a86e9``),
+whose block is run 23's through the full route and trial 24p's from the
+eco stage on, file for file, and e13 is its change order.
 
 2 Stage times
 =============
