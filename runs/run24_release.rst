@@ -374,4 +374,10 @@ not compared. The 90% aimed at is not reached, and the pending row
   stage is rebuilt there; the release commit differs from ``37a86e9``
   in ``runs/signoff.csv`` and ``signoff/pending`` alone, and neither is
   a stage input.
+- The ``clk`` pin's input capacitance in the SS model is 12.6 fF on run
+  24's layout, as on run 23's, against 1.59 fF up to release 1.7: on the
+  mended RTL's tree the pin drives a ``BUFx3`` and a ``BUFx12`` delay
+  buffer (``delaybuf_32_clk_core``). No limit names it, the clock pin
+  slew passes (28.6 ps at TT), and the tree was not changed; the
+  integration datasheet states the new figure.
 - The stage times are not the flow's own (section 3).
