@@ -654,18 +654,39 @@ def reach(spans, y):
     return best
 
 
-def candidates(grid, points, targets, pref=None):
+# An M6 bridge first looks within 64 nm of the stack's M4 or the group's
+# VIA45; where none of those clears, it looks up to WIDE_REACH away, to
+# the WIDE_TRACKS nearest M5 tracks of the net, so that it can pass a
+# rail or another net's M6 over the pin
+NEAR_REACH = 64
+WIDE_REACH = 704
+WIDE_TRACKS = 8
+
+
+def candidates(grid, points, targets, pref=None, wide=False):
     """Stacks for a pin, cheapest first, each with its V1 on one of the
     pin's access points (points, placed, in dbu; pref the router's
     preferred one, taken first at equal cost). targets: M5 x to a list of
-    (low, high) spans of the net's M5, or None for a landing of its own."""
+    (low, high) spans of the net's M5, or None for a landing of its own.
+    wide: only the bridges to other tracks, up to WIDE_REACH from the
+    stack's M4."""
     found = []
     for x1, y2 in points:
         for x2 in Grid.near(grid.m3, x1, 29):
             for y4 in Grid.near(grid.m4, y2, 29):
                 for x5 in Grid.near(grid.m5, x2, 81):
                     options = []
-                    if targets is None:
+                    if wide:
+                        tracks = sorted((xt for xt in targets if 96 <= abs(xt - x5) <= 3000),
+                                        key=lambda xt: abs(xt - x5))[:WIDE_TRACKS]
+                        for xt in tracks:
+                            for y6 in Grid.near(grid.m6, y4, WIDE_REACH):
+                                if abs(y6 - y4) <= NEAR_REACH:
+                                    continue
+                                join, span = reach(targets[xt], y6)
+                                length = abs(y6 - y4) + abs(xt - x5) + join + 1000
+                                options.append((length, (min(y4, y6), max(y4, y6)), (y6, xt, span)))
+                    elif targets is None:
                         options.append((0, (y4 - 30, y4 + 30), None))
                     elif x5 in targets:
                         join, span = reach(targets[x5], y4)
@@ -674,7 +695,7 @@ def candidates(grid, points, targets, pref=None):
                         for xt, spans in targets.items():
                             if not 96 <= abs(xt - x5) <= 3000:
                                 continue
-                            for y6 in Grid.near(grid.m6, y4, 64):
+                            for y6 in Grid.near(grid.m6, y4, NEAR_REACH):
                                 join, span = reach(spans, y6)
                                 length = abs(y6 - y4) + abs(xt - x5) + join + 1000
                                 options.append((length, (min(y4, y6), max(y4, y6)), (y6, xt, span)))
@@ -689,14 +710,19 @@ def candidates(grid, points, targets, pref=None):
     return [(cost, shapes) for cost, other, shapes in found]
 
 
-def bridge_options(grid, xa, ya, targets):
+def bridge_options(grid, xa, ya, targets, wide=False):
     """M6 bridges from the M5 point (xa, ya) to another M5 track of the
-    net, cheapest first."""
+    net, cheapest first; wide: only those beyond NEAR_REACH, up to
+    WIDE_REACH, to the WIDE_TRACKS nearest tracks."""
     found = []
-    for xt, spans in targets.items():
-        if not 96 <= abs(xt - xa) <= 3000:
-            continue
-        for y6 in Grid.near(grid.m6, ya, 64):
+    tracks = [xt for xt in targets if 96 <= abs(xt - xa) <= 3000]
+    if wide:
+        tracks = sorted(tracks, key=lambda xt: abs(xt - xa))[:WIDE_TRACKS]
+    for xt in tracks:
+        spans = targets[xt]
+        for y6 in Grid.near(grid.m6, ya, WIDE_REACH if wide else NEAR_REACH):
+            if wide and abs(y6 - ya) <= NEAR_REACH:
+                continue
             join, (low_t, high_t) = reach(spans, y6)
             low, high = min(ya, y6), max(ya, y6)
             shapes = {"wires": [], "patches": [], "lengths": {},
@@ -1001,7 +1027,8 @@ def plan_stacks(block, tech, trunks, mode, points, count_clear=False):
                                 clearance.add(layer, rect, plan["net"].getName())
 
         # Stacks, greedy by pin
-        counts = {"pins": 0, "stacked": 0, "kept": 0, "no_candidate": 0, "no_point": 0, "blocked": 0}
+        counts = {"pins": 0, "stacked": 0, "kept": 0, "no_candidate": 0, "no_point": 0, "blocked": 0, "wide": 0,
+                  "wide_groups": 0}
         failures = []
         access = []
         for plan in plans.values():
@@ -1033,22 +1060,29 @@ def plan_stacks(block, tech, trunks, mode, points, count_clear=False):
                 chosen = None
                 found = None
                 clear_points = set()
-                for cost, shapes in options:
-                    if chosen is not None and (not count_clear or shapes["ap"] in clear_points):
-                        continue
-                    blocker = None
-                    for layer, rect in shapes["clear"]:
-                        blocker = clearance.blocker(layer, rect, net.getName())
-                        if blocker:
+                # The wide bridges are tried only where no near stack clears
+                for wide in (False, True):
+                    if wide:
+                        if chosen is not None or not targets:
                             break
-                    if blocker is None:
-                        clear_points.add(shapes["ap"])
-                        if chosen is None:
-                            chosen = shapes
-                    elif chosen is None:
-                        found = blocker
-                    if chosen is not None and not count_clear:
-                        break
+                        options = candidates(grid, pin_points, targets, preferred_point(iterm), wide=True)
+                    for cost, shapes in options:
+                        if chosen is not None and (not count_clear or shapes["ap"] in clear_points):
+                            continue
+                        blocker = None
+                        for layer, rect in shapes["clear"]:
+                            blocker = clearance.blocker(layer, rect, net.getName())
+                            if blocker:
+                                break
+                        if blocker is None:
+                            clear_points.add(shapes["ap"])
+                            if chosen is None:
+                                chosen = shapes
+                                counts["wide"] += wide
+                        elif chosen is None and not wide:
+                            found = blocker
+                        if chosen is not None and not count_clear:
+                            break
                 access.append((name, len(pin_points), len(clear_points), chosen["ap"] if chosen else None,
                                preferred_point(iterm)))
                 if chosen is None:
@@ -1093,18 +1127,21 @@ def plan_stacks(block, tech, trunks, mode, points, count_clear=False):
                 nodes += [stack_boxes(shapes) for shapes in list(trial.values()) + plan["bridges"]]
                 missing = len(open_terms(net, nodes))
                 bridges = []
-                for xa, ya in group["anchors"] if missing else []:
-                    for cost, shapes in bridge_options(grid, xa, ya, plan["targets"])[:40]:
-                        if any(clearance.blocked(layer, rect, net.getName()) for layer, rect in shapes["clear"]):
-                            continue
-                        left = len(open_terms(net, nodes + [stack_boxes(shapes)]))
-                        if left < missing:
-                            nodes.append(stack_boxes(shapes))
-                            bridges.append(shapes)
-                            missing = left
+                for wide in (False, True):
+                    for xa, ya in group["anchors"] if missing else []:
+                        options = bridge_options(grid, xa, ya, plan["targets"], wide)[:200 if wide else 40]
+                        for cost, shapes in options:
+                            if any(clearance.blocked(layer, rect, net.getName()) for layer, rect in shapes["clear"]):
+                                continue
+                            left = len(open_terms(net, nodes + [stack_boxes(shapes)]))
+                            if left < missing:
+                                nodes.append(stack_boxes(shapes))
+                                bridges.append(shapes)
+                                missing = left
+                                counts["wide_groups"] += wide
+                                break
+                        if not missing:
                             break
-                    if not missing:
-                        break
                 if missing:
                     group["keep"] = True
                     reverted += 1
@@ -1209,6 +1246,8 @@ def print_failures(state):
     removed, kept_groups, away, reverted = state["groups"]
     print(f"stacks: {counts['no_point']} pins without an access point, {counts['no_candidate']} without a position, "
           f"{counts['blocked']} with every position blocked, {counts['kept']} with a stack already (router group or earlier pass)")
+    print(f"stacks: stacks with a wide M6 bridge {counts['wide']}, wide M6 bridges for removed groups "
+          f"{counts['wide_groups']}")
     print(f"stacks: router groups below M5 removed {removed}, kept {kept_groups} ({away} away from pins, "
           f"{reverted} kept to hold the net together)")
     kinds = {}
