@@ -12,7 +12,15 @@ returns alerts to the decoder. It is a hard macro in the ASAP7 kit at
 
 ## Status
 
-Release 1.8 (release commit `6c025b4`, run 24) is signed off and holds
+The design is not signed off. Release 1.8 (release commit `6c025b4`,
+run 24) reads SIGNOFF PASS for the block and for the change order, but
+one of the project's own scripts, the rule report, fails: the clock
+trunk rule reads 123 trunk pieces below M5. The requirements count the
+design signed off only when sign-off passes at every level and every
+own script passes. The trunk stage changed after release 1.8
+(`461486d`: M6 bridges at the trunk pins looked for up to 704 nm away
+where none clears within 64 nm); no clean run of that flow has finished,
+so every figure below is release 1.8's. Release 1.8 holds
 the current RTL, commit `7f42a28`, with the ageing mend of the interface
 manual's section 6: the update stage writes the slice saturated into a
 level record that it reads at an age of half the time field's range or
