@@ -870,3 +870,30 @@ RV-94 moderate On run 23's block two new registers of the change order      The 
 
 RV-85 is answered by runs 23 and 24, which were made for the ageing mend
 with the flow of main. RV-87 stays open without a fix in the repository.
+
+16 Findings on the trunk rule after the ageing mend, run 25
+===========================================================
+
+Run 24's trunk stage, the README's status and the way run 24 was started
+were read against the requirements (RV-95 to RV-97). The record is
+``runs/run25_release.rst``.
+
+===== ======== ============================================================ ============================================ ==================================
+Item  Verdict  Case                                                         Change                                       Covered by
+===== ======== ============================================================ ============================================ ==================================
+RV-95 serious  On the mended RTL's tree the M6 tracks over many trunk pins  Where no stack or group bridge clears within Run 25: 12 pins blocked, 18 pieces
+               carry a rail or another trunk net's M6, and the stacks'      64 nm, one is looked for up to 704 nm away,  on the final database against 123
+               bridges were looked for within 64 nm only: 69 pins kept      to the 8 nearest M5 tracks of the net        on run 24's (open: the rule is not
+               every position blocked and the rule read 123 pieces against  (461486d)                                    met)
+               87 on release 1.7.
+RV-96 moderate The README called release 1.8 signed off while the rule      The README says plainly that the design is   README status of 9008bba and of
+               report, one of the own scripts that the requirements'        not signed off and names the listed misses   release 1.9 (closed)
+               definition names, failed.                                    with their figures
+RV-97 moderate Run 24 started at an earlier commit, and four later commits  Run 25 is one make signoff of the commit     Run 25 in its own clone at
+               entered its clone while it ran.                              that it signs off, with the views committed  2bb8822, no commit entered
+                                                                            before it started (trial 25p)                (closed)
+===== ======== ============================================================ ============================================ ==================================
+
+RV-91 stays open: trial D's two fixes are still not in the flow. Five
+of the 12 pins left blocked on run 25 are blocked by another trunk
+net's M5 run, the case of its second fix.

@@ -15,10 +15,10 @@ accelerator places four times. It runs at 1.0 GHz at the slow corner
 (SS, 0.63 V, 100 C), takes events from the feed decoder on its south edge
 and is controlled over an AXI4-Lite port on its west edge. Its behaviour
 at the ports is given in the interface manual. This datasheet describes
-release 1.8, whose views come from run 24 on the RTL of ``7f42a28``, and
-every figure here comes from run 24 unless it names another run.
-Sign-off of release 1.8 is given in the README. The clock trunk rule of
-the own rule report stays open (README, open items).
+release 1.9, whose views come from run 25 on the RTL of ``7f42a28``, and
+every figure here comes from run 25. Sign-off of release 1.9 is given in
+the README. The clock trunk rule of the own rule report stays open
+(README, open items).
 
 The views handed over for each run are listed below. The abstract and the
 three timing models are also kept in the repository's ``views/`` folder,
@@ -43,11 +43,12 @@ View                         Content
 The SDC views are the project's constraints with every search resolved.
 Their port delays refer to the clock pin of the register nearest the mean
 clock arrival at both corners, so they apply to this layout only. The rule
-report of run 24 passes the padding and reserved-track rules and fails the
-clock trunk rule, an open item: it reads the rule as the requirements
-word it, admits below M5 only the via stack of a pin, merges each trunk
-net's touching lower metal on a layer into one piece before comparing it
-with the pad, and finds 123 pieces of trunk wire below M5.
+report of run 25 passes the padding and reserved-track rules and fails the
+clock trunk rule, which stays an open item. It reads the rule as the
+requirements word it, admits below M5 only the via stack of a pin, and
+merges each trunk net's touching lower metal on a layer into one piece
+before comparing it with the pad. It finds 18 pieces of trunk wire below
+M5.
 
 The alert reason change order defines alert reason bit 3
 (``alert_data[3]``). The bit is set in the alert of an add that is a
@@ -56,10 +57,13 @@ marks a refill of either kind, so a refill by an execute reads bit 0 set
 and bit 3 clear, and an error alert keeps bits 3 to 0 clear. Without the
 change order the bit reads 0. The outline, pins, ports, latency and
 throughput are unchanged, and its abstract and timing models are kept in
-``views/eco1/``. Release 1.8 carries it on run 24's layout, with three
-new registers moved 11.232, 6.426 and 12.474 um from the placer's sites,
-clear of held wires (record of run 24, section 5): func SS setup +13.8 ps
-and FF hold +3.8 ps as on the block, 25 nets rerouted.
+``views/eco1/``. Release 1.9 carries it on run 25's layout, with 25 nets
+rerouted. Two of its new registers are moved from the placer's sites to
+sites clear of held wires, ``u_infer/infer_refill_add`` by 6.426 um and
+``u_update/result_refill_add`` by 15.444 um (record of run 25,
+section 8). Its slack is +7.2 ps for
+setup in functional mode at SS and +5.5 ps for hold in functional mode
+at FF.
 
 2 Outline and orientation
 =========================
@@ -104,7 +108,7 @@ lanes 7 and 8. The west edge carries, from north to south, the control
 port, ``ctrl_phase``, the clock at mid-height, the resets and the scan
 pins.
 
-The pin groups of run 24 (the same as runs 14 to 23) are listed below,
+The pin groups of run 25 are listed below,
 with the centre of the first and last pin of each group along its edge (x
 from the west die edge on the south edge, y from the south die edge on the
 west edge). The table is generated from the database by the abstract step
@@ -211,21 +215,21 @@ VSS     50, 100, 150, 200    50, 100        8       160
 ======= ==================== ============== ======= ============
 
 The block's share of the chip's static drop limit and the drop measured
-on run 24 are given below. Drop and power are measured at TT (0.70 V) on
+on run 25 are given below. Drop and power are measured at TT (0.70 V) on
 the workload, with each order bank at its budgeted 3 mW and each level
 file at 2 mW, so both are estimates. The drop is sign-off's analysis with
 ideal sources at the feed points above, read per pin by the own drop map
 (``scripts/ir_map``); the chip's own grid and bumps come on top.
 
 =================================== ============ ==========================================
-Figure                              Limit        Run 24
+Figure                              Limit        Run 25
 =================================== ============ ==========================================
 Static drop on VDD                  2.5%         1.59% (11.1 mV), memory clock buffer 3
-Static drop on VSS                  2.5%         1.13% (7.9 mV), a clk_regs leaf buffer
+Static drop on VSS                  2.5%         1.13% (7.9 mV), a level store wire buffer
 Power on the workload at TT         none         63.4 mW
 =================================== ============ ==========================================
 
-Sign-off's ``ir`` check passes on run 24, so the block takes about 1.6
+Sign-off's ``ir`` check passes on run 25, so the block takes about 1.6
 points of the chip's 2.5% and leaves about 0.9 points to the chip's grid.
 
 6 Clocks
@@ -235,16 +239,15 @@ points of the chip's 2.5% and leaves about 0.9 points to the chip's grid.
 ---------------
 
 ``clk`` enters on M4 at the middle of the west edge (y = 55.596 um), with
-an input capacitance of 12.6 fF at SS (SS timing model): the pin drives
-a ``BUFx3`` and a ``BUFx12`` delay buffer of the clock tree, where the
-layouts of releases up to 1.7 gave it 1.59 fF. The clock tree starts at the pin,
-and the port budgets of the implementation plan, section 8, count from
-the mean clock arrival at the port registers. The budgets hold when the
-chip clocks the decoder's registers and the AXI master's registers at the
-time of the block's port registers, that is, later than the ``clk`` pin by
-the insertion delays below.
+an input capacitance of 11.7 fF at SS (SS timing model), because the pin
+drives a ``BUFx3`` and a ``BUFx12`` delay buffer of the clock tree. The
+clock tree starts at the pin, and the port budgets of the implementation
+plan, section 8, count from the mean clock arrival at the port registers.
+The budgets hold when the chip clocks the decoder's registers and the AXI
+master's registers at the time of the block's port registers, that is,
+later than the ``clk`` pin by the insertion delays below.
 
-The insertion delay at the port registers of run 24, midway between the
+The insertion delay at the port registers of run 25, midway between the
 early and late arrival with the sign-off derates, is given below (own
 port skew report). The scan registers are each chain's first flop and
 its last.
@@ -252,24 +255,24 @@ its last.
 ====== ============ ========= ========== ======= ======= ======= =======
 Corner Registers    Clock     Count      Min ps  Mean ps Max ps  Spread
 ====== ============ ========= ========== ======= ======= ======= =======
-SS     event input  clk_core  102        316.6   322.4   330.1   13.5
-SS     alert output clk_core  573        319.3   332.3   355.6   36.3
-SS     AXI          clk_ctrl  96         350.2   381.3   384.8   34.6
-SS     scan         clk_core  32         324.4   343.3   380.7   56.3
-FF     event input  clk_core  102        201.5   205.7   211.5   10.1
-FF     alert output clk_core  573        204.0   212.3   226.3   22.3
-FF     AXI          clk_ctrl  96         212.1   231.4   233.9   21.8
-FF     scan         clk_core  32         196.6   209.6   241.2   44.6
+SS     event input  clk_core  102        315.5   320.5   328.1   12.6
+SS     alert output clk_core  573        317.3   330.5   353.8   36.5
+SS     AXI          clk_ctrl  96         350.2   381.1   384.7   34.5
+SS     scan         clk_core  32         324.4   343.1   377.7   53.3
+FF     event input  clk_core  102        201.4   205.0   210.6   9.2
+FF     alert output clk_core  573        203.2   211.7   225.6   22.4
+FF     AXI          clk_ctrl  96         212.3   231.3   233.7   21.4
+FF     scan         clk_core  32         196.9   209.6   239.3   42.4
 ====== ============ ========= ========== ======= ======= ======= =======
 
 Sign-off measures each port register against the mean arrival over all
-registers of its clock (337.2 ps for ``clk_core`` at SS) and bounds the
-difference at 50 ps. On run 24 the worst of its 703 ``clk_core`` port
-registers lies 43.48 ps after that mean (``u_rank/new_entry[5]``, the
-first flop of scan chain 14), and the worst of the 96 ``clk_ctrl`` port
-registers 30.25 ps before its own mean; the tree stage balances the free
-clock branch, on which every port register sits, against the gated ones
-(implementation plan, section 2), and the eco stage moves a port
+registers of its clock (336.7 ps for ``clk_core`` at SS) and bounds the
+difference at 50 ps. On run 25 the worst of its 703 ``clk_core`` port
+registers lies 40.95 ps after that mean (``u_rank/entry_left[2251]``,
+the first flop of scan chain 15), and the worst of the 96 ``clk_ctrl``
+port registers 30.04 ps before its own mean. The tree stage balances the
+free clock branch, on which every port register sits, against the gated
+ones (implementation plan, section 2), and the eco stage moves a port
 register clocked late onto a leaf nearer the mean.
 
 6.2 Control clock and ctrl_phase
@@ -338,7 +341,7 @@ shift      1             1           scan clock, 10 ns, 2.0 ns outside on every 
 ========== ============= =========== =================================================
 
 The kit's scan flip-flops have only an inverted output, so each stage
-inverts. The chains of run 24 are listed below.
+inverts. The chains of run 25 are listed below.
 
 =========== ======= ================================
 Chains      Length  Data at ``scan_out``
@@ -348,7 +351,7 @@ Chains      Length  Data at ``scan_out``
 =========== ======= ================================
 
 In shift mode the control clock runs at the full scan rate. The flush
-through every chain of the final netlist of run 24 passed (6,998
+through every chain of the final netlist of run 25 passed (6,998
 flip-flops, 984 shift cycles).
 
 9 Timing models
@@ -358,15 +361,15 @@ The timing models describe the functional mode of the routed block as a
 single cell ``huanuco_irt`` with arcs at its ports. Each was written by
 ``write_timing_model`` in a session of its own, with one corner loaded
 and the parasitics of the SPEF view. The corners and the insertion delay
-from ``clk`` to the registers of run 24 are given below (rising edge, as
+from ``clk`` to the registers of run 25 are given below (rising edge, as
 the models state it).
 
 ====== ====================== ============ ==================== ====================
 Corner File                   Conditions   Min clock tree path  Max clock tree path
 ====== ====================== ============ ==================== ====================
-SS     ``huanuco_irt_ss.lib`` 0.63 V 100 C 242.1 ps             434.4 ps
-TT     ``huanuco_irt_tt.lib`` 0.70 V 25 C  186.4 ps             338.5 ps
-FF     ``huanuco_irt_ff.lib`` 0.77 V 0 C   155.1 ps             285.3 ps
+SS     ``huanuco_irt_ss.lib`` 0.63 V 100 C 243.6 ps             434.9 ps
+TT     ``huanuco_irt_tt.lib`` 0.70 V 25 C  187.2 ps             338.8 ps
+FF     ``huanuco_irt_ff.lib`` 0.77 V 0 C   155.6 ps             285.5 ps
 ====== ====================== ============ ==================== ====================
 
 Every input has setup and hold arcs to the rising edge of ``clk``, and
@@ -378,20 +381,20 @@ block's own sign-off applied 5% on cells and nets and 30 ps (setup) and
 divider gate, and the models have no arc to ``clk_ctrl``. Scan shift mode
 has no model.
 
-A few arcs of run 24 are given below, outputs at 10 fF. They agree with
+A few arcs of run 25 are given below, outputs at 10 fF. They agree with
 the block's own timing under the same conditions within 0.7 ps at every
-corner (views flow's arc reports of run 24, model conditions).
+corner (views flow's arc reports of run 25, model conditions).
 
 ================================= ======== ======== ========
 Arc                               SS ps    TT ps    FF ps
 ================================= ======== ======== ========
-``event_valid`` setup             137.6    74.4     41.7
-``event_valid`` hold              180.0    142.4    127.4
-``alert_valid`` clock to output   617.9    461.7    378.0
-``s_axi_wvalid`` setup            32.4     8.5      -0.6
-``s_axi_wvalid`` hold             102.6    88.1     84.1
-``s_axi_awready`` clock to output 653.7    483.0    389.9
-``ctrl_phase`` clock to output    518.5    395.9    328.3
+``event_valid`` setup             134.7    72.4     40.3
+``event_valid`` hold              182.0    143.9    128.7
+``alert_valid`` clock to output   618.3    462.1    378.6
+``s_axi_wvalid`` setup            31.7     8.8      -0.1
+``s_axi_wvalid`` hold             102.5    87.6     83.5
+``s_axi_awready`` clock to output 653.6    482.7    389.6
+``ctrl_phase`` clock to output    517.6    394.5    326.8
 ================================= ======== ======== ========
 
 A model holds one clock-to-output table for each edge, the latest, which
@@ -404,19 +407,19 @@ the block's outputs. The other outputs were not measured.
 ================= ======== ======== ========
 Output            SS ps    TT ps    FF ps
 ================= ======== ======== ========
-``alert_valid``   26.6     18.1     13.4
-``s_axi_awready`` 24.8     17.4     12.6
-``ctrl_phase``    15.2     10.3     7.7
+``alert_valid``   26.7     18.1     13.5
+``s_axi_awready`` 24.7     17.6     12.6
+``ctrl_phase``    15.1     10.3     7.7
 ================= ======== ======== ========
 
 No path from an input or to an output passes through a memory at any
 corner, so no figure of the timing models rests on the memories'
 typical-only views. The block's internal timing does, and its sign-off
-slack on run 24 of +13.8 ps for setup (functional mode at SS, +19.6 ps in
-shift mode) and +3.8 ps for hold (functional mode at FF) is an estimate. The kit's
-extraction rules hold a single model, so the three corners share one
-SPEF and the split into maximum and minimum RC of the implementation
-plan, section 8, does not exist in the views.
+slack on run 25 of +7.2 ps for setup (functional mode at SS, +5.7 ps in
+shift mode) and +5.6 ps for hold (functional mode at FF) is an estimate.
+The kit's extraction rules hold a single model, so the three corners
+share one SPEF and the split into maximum and minimum RC of the
+implementation plan, section 8, does not exist in the views.
 
 10 Not analysed
 ===============

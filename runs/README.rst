@@ -67,6 +67,10 @@ e11   patched   final    +13.8    +8.1       0         not run         n/a      
 e12   patched   final    +13.8    +3.8       0         pass            7,066.0    `run24_release.rst`
 24    7f42a28   final    +13.8    +3.8       0         pass            7,064.7    `run24_release.rst`
 e13   patched   final    +13.8    +3.8       0         pass            7,066.0    `run24_release.rst`
+25p   7f42a28   final    +5.7     +5.6       0         pass            7,065.6    `run25_release.rst`
+e14   patched   final    +5.7     +5.5       0         pass            7,066.8    `run25_release.rst`
+25    7f42a28   final    +5.7     +5.6       0         pass            7,065.6    `run25_release.rst`
+e15   patched   final    +5.7     +5.5       0         pass            7,066.8    `run25_release.rst`
 ===== ========= ======== ======== ========== ========= =============== ========== =========================
 
 RTL "a" is the first complete RTL at ``RANK_DEPTH`` 48 (42,314 cells and
@@ -127,6 +131,12 @@ of run 23's folder through the full route, and e12 its change order.
 Run 24 is the clean run of release 1.8 (stage inputs of ``37a86e9``),
 whose block is run 23's through the full route and trial 24p's from the
 eco stage on, file for file, and e13 is its change order.
+Row 25p is trial 25p, the trunk stage of ``461486d`` (wide M6 bridges
+at the trunk pins) and the later stages on a copy of run 24's folder
+through the global route, and e14 its change order. Run 25 is the clean
+run of release 1.9 (``2bb8822``), whose block is trial 25p's, file for
+file, and e15 is its change order. The worst setup of both is in the
+shift mode (func SS +7.2 ps).
 
 2 Stage times
 =============

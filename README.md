@@ -8,75 +8,78 @@ infers each order's hidden quantity, ranks the 48 largest reserves and
 returns alerts to the decoder. It is a hard macro in the ASAP7 kit at
 1.0 GHz (SS, 0.63 V, 100 C), placed four times in the accelerator.
 
-![Run 24: outline, the eight macros (blue), placed cells (grey) and the M9 straps (VDD red, VSS green)](runs/run24_layout.png)
+![Run 25: outline, the eight macros (blue), placed cells (grey) and the M9 straps (VDD red, VSS green)](runs/run25_layout.png)
 
 ## Status
 
-The design is not signed off. Release 1.8 (release commit `6c025b4`,
-run 24) reads SIGNOFF PASS for the block and for the change order, but
-one of the project's own scripts, the rule report, fails: the clock
-trunk rule reads 123 trunk pieces below M5. The requirements count the
-design signed off only when sign-off passes at every level and every
-own script passes. The trunk stage changed after release 1.8
-(`461486d`: M6 bridges at the trunk pins looked for up to 704 nm away
-where none clears within 64 nm); no clean run of that flow has finished,
-so every figure below is release 1.8's. Release 1.8 holds
-the current RTL, commit `7f42a28`, with the ageing mend of the interface
-manual's section 6: the update stage writes the slice saturated into a
-level record that it reads at an age of half the time field's range or
-more, and the scrub drops its write only for an event write of that
-record's slice at its read edge. Releases up to 1.7 hold the RTL before
-the mend, whose scrub can be kept from an exhaustion by events on its
-record.
+The design is not signed off. Release 1.9 (release commit `2bb8822`,
+run 25) reads SIGNOFF PASS for the block and for the alert reason
+change order in one `make signoff` with `--release`, but one of the
+project's own scripts, the rule report, fails: the clock trunk rule
+reads 18 trunk pieces below M5. The requirements count the design
+signed off only when sign-off passes at every level and every own
+script passes. The listed misses, both in `signoff/pending`, are the
+clock trunk rule (18 pieces below M5) and the DRC window coverage (136
+of the die's 276 windows checked over six draws, 49.3%, against the 90%
+aimed at).
 
-- Block (`signoff/huanuco_irt.toml`): SIGNOFF PASS in run 24's `make
-  signoff` (29 checks passed) and with `--release` (30 passed, the
-  locked limits compared).
+Release 1.9 holds the current RTL, commit `7f42a28`, with the ageing
+mend of the interface manual's section 6: the update stage writes the
+slice saturated into a level record that it reads at an age of half the
+time field's range or more, and the scrub drops its write only for an
+event write of that record's slice at its read edge. Releases up to 1.7
+hold the RTL before the mend, whose scrub can be kept from an exhaustion
+by events on its record.
+
+- Block (`signoff/huanuco_irt.toml`): SIGNOFF PASS with `--release` in
+  run 25's `make signoff` (30 passed, the locked limits
+  compared).
 - Alert reason change order (`signoff/huanuco_irt_eco1.toml`): SIGNOFF
-  PASS in the same `make signoff` (30 passed) and with `--release` (31
-  passed), with 8 cells added, 0 start cells moved and 25 nets rerouted
-  against the goals of 16, 0 and 26.
-- Own checks: all pass but the rule report. Of the three
-  manufacturability rules, cell padding and the reserved M7 tracks are
-  met, and the clock trunk rule is not: 123 trunk pieces below M5 on run
-  24's final database, against 87 on release 1.7's (open item below).
+  PASS with `--release` in the same `make signoff` (31 passed),
+  with 8 cells added, 0 start cells moved and 25 nets rerouted against
+  the goals of 16, 0 and 26.
+- Own checks: all pass but the rule report, for the block and for the
+  change order. Of the three manufacturability rules, cell padding and
+  the reserved M7 tracks are met, and the clock trunk rule is not: 18
+  trunk pieces below M5 on run 25's final database, against 123 on
+  release 1.8's (open item below).
 
-Figures below come from run 24, one `make signoff` from an empty build
-folder whose stages and checks read the content of `6c025b4` (record
-`runs/run24_release.rst`): it started at `18e726b`, and the later
-commits, none of them an input of the block's stages, entered its clone
-before the parts of the run that read them.
+Figures below come from run 25, one `make signoff` of `2bb8822` in a
+clean clone with an empty build folder, into which no commit entered
+while it ran (record `runs/run25_release.rst`). The run ends with make's
+status 2, since the rule report fails for the block and for the change
+order; `runs/signoff.csv` was renewed after it from the same databases.
 
 | Target                        | Limit                  | Measured                          | Run, commit         |
 |-------------------------------|------------------------|-----------------------------------|---------------------|
-| Sustained event rate          | 500 per 1,000 cycles   | 500                               | 24, `6c025b4`       |
-| Latency, accepted to alert    | at most 11 cycles      | 8                                 | 24, `6c025b4`       |
-| Setup, every mode and corner  | slack >= 0             | +13.8 ps (func, SS); shift SS +19.6 ps | 24, `6c025b4`  |
-| Hold, every mode and corner   | slack >= 0             | +3.8 ps (func, FF); shift FF +3.8 ps | 24, `6c025b4`    |
-| Clock-pin slew at TT          | at most 60 ps          | 28.6 ps                           | 24, `6c025b4`       |
-| Port register skew            | within 50 ps of mean   | 43.48 ps at SS (clk_core), 30.25 ps (clk_ctrl, limit 100) | 24, `6c025b4` |
-| Slew at cell pins             | Liberty's 320 ps       | pass, worst 288 ps                | 24, `6c025b4`       |
-| Static IR drop                | at most 2.5% a rail    | 1.59% VDD, 1.13% VSS (estimate)   | 24, `6c025b4`       |
-| Power on the workload at TT   | none                   | 63.4 mW (estimate)                | 24, `6c025b4`       |
-| Routing, LVS                  | clean                  | pass                              | 24, `6c025b4`       |
-| DRC                           | clean                  | pass (sign-off's draw)            | 24, `6c025b4`       |
-| Final netlist against RTL     | equal                  | pass                              | 24, `6c025b4`       |
-| Outline                       | 24,748.0 to 24,749.4 um2, 2:1 | 24,749 um2, 2.000          | 24, `6c025b4`       |
-| Coverage, lines and branches  | 90%                    | 100%: 454 of 454, 197 of 197      | 24, `6c025b4`       |
-| Mutants caught                | 85% and 70%            | 100%: 30 of 30, 20 of 20 (control) | 24, `6c025b4`      |
-| Change order: nets rerouted   | at most 26             | 25                                | 24, `6c025b4`       |
-| Change order: cells added     | at most 16             | 8                                 | 24, `6c025b4`       |
-| Change order: start cells moved | 0                    | 0                                 | 24, `6c025b4`       |
-| Rule: cell padding            | every listed cell      | pass                              | 24, `6c025b4`       |
-| Rule: reserved M7 tracks      | one in four free       | pass                              | 24, `6c025b4`       |
-| Rule: clock trunk on M5 to M7 | only pin vias below M5 | 123 pieces (open)                 | 24, `6c025b4`       |
+| Sustained event rate          | 500 per 1,000 cycles   | 500                               | 25, `2bb8822`       |
+| Latency, accepted to alert    | at most 11 cycles      | 8                                 | 25, `2bb8822`       |
+| Setup, every mode and corner  | slack >= 0             | +5.7 ps (shift, SS); func SS +7.2 ps | 25, `2bb8822`    |
+| Hold, every mode and corner   | slack >= 0             | +5.6 ps (func, FF); shift FF +5.6 ps | 25, `2bb8822`    |
+| Clock-pin slew at TT          | at most 60 ps          | 27.6 ps                           | 25, `2bb8822`       |
+| Port register skew            | within 50 ps of mean   | 40.95 ps at SS (clk_core), 30.04 ps (clk_ctrl, limit 100) | 25, `2bb8822` |
+| Slew at cell pins             | Liberty's 320 ps       | pass, worst 286 ps                | 25, `2bb8822`       |
+| Static IR drop                | at most 2.5% a rail    | 1.59% VDD, 1.13% VSS (estimate)   | 25, `2bb8822`       |
+| Power on the workload at TT   | none                   | 63.4 mW (estimate)                | 25, `2bb8822`       |
+| Routing, LVS                  | clean                  | pass                              | 25, `2bb8822`       |
+| DRC                           | clean                  | pass (sign-off's draw)            | 25, `2bb8822`       |
+| Final netlist against RTL     | equal                  | pass                              | 25, `2bb8822`       |
+| Outline                       | 24,748.0 to 24,749.4 um2, 2:1 | 24,749 um2, 2.000          | 25, `2bb8822`       |
+| Coverage, lines and branches  | 90%                    | 100%: 454 of 454, 197 of 197      | 25, `2bb8822`       |
+| Mutants caught                | 85% and 70%            | 100%: 30 of 30, 20 of 20 (control) | 25, `2bb8822`      |
+| Change order: nets rerouted   | at most 26             | 25                                | 25, `2bb8822`       |
+| Change order: cells added     | at most 16             | 8                                 | 25, `2bb8822`       |
+| Change order: start cells moved | 0                    | 0                                 | 25, `2bb8822`       |
+| Rule: cell padding            | every listed cell      | pass                              | 25, `2bb8822`       |
+| Rule: reserved M7 tracks      | one in four free       | pass                              | 25, `2bb8822`       |
+| Rule: clock trunk on M5 to M7 | only pin vias below M5 | 18 pieces (open)                  | 25, `2bb8822`       |
 
 Figures that involve the memories rest on their typical-only timing
 views and their budgeted power, and are estimates. The specification's
 `cells = 100000` is a ceiling at twice the planned 50,000 instances;
 `make ci` holds the synthesized netlist to a tighter bar of 75,000.
-Sign-off reads 55,404 placed cells on run 24 at 59.7% of the core,
-7,064.7 um2 of cell area and 433,104 um of wire.
+Sign-off reads 55,414 placed cells on run 25 at 59.7% of the core,
+7,065.6 um2 of cell area and 433,293 um of wire.
 
 ## Open items
 
@@ -87,38 +90,41 @@ The first two open items stand in `signoff/pending`.
   than the layer's minimum-area pad (0.041 um on M1, 0.047 um on M2 and
   M3, 0.105 um on M4). The report merges each trunk net's touching
   wires, patches and via landings on a layer into one piece before it
-  compares them with the pad. Run 24's final database holds 123 pieces
-  on that reading, against 87 on release 1.7's: the trunk stage writes
+  compares them with the pad. Run 25's final database holds 18 pieces
+  on that reading, against 123 on release 1.8's. The trunk stage writes
   a via stack on one of the access points of every trunk pin that has a
-  clear one after up to three passes of cell moves, and on run 24 it
-  leaves 69 pins with every position blocked, 35 of them by the
-  router's own group below M5, 26 by another trunk net's M5 or M6 wire
-  and 8 by a rail. Trial D (`runs/trunk12_last_pieces.rst`) read 0
-  pieces from run 21's global route by laying the router's jogs between
-  neighbouring M5 tracks on one track and moving an M5 run that blocks
-  every stack of a pin a track aside, but its flow is not in the
-  repository. The attempts and their best figures are in
-  `runs/trunk12_trial.rst`, `runs/trunk12_signoff.rst` and
-  `runs/trunk12_last_pieces.rst`. Until this rule is met on a clean run
-  the job is not done by the requirements' measure, whatever sign-off
-  reads.
+  clear one after up to three passes of cell moves, with an M6 bridge
+  to another M5 track of the net that it looks for up to 704 nm from
+  the pin where none clears within 64 nm. On run 25 it leaves 12 pins
+  with every position blocked: 5 by another trunk net's M5 wire, 2 by
+  another trunk net's M6 wire, 1 by a rail, and 4 held with a router
+  group that also serves one of those pins. Trial D
+  (`runs/trunk12_last_pieces.rst`) read 0 pieces from run 21's global
+  route by laying the router's jogs between neighbouring M5 tracks on
+  one track and moving an M5 run that blocks every stack of a pin a
+  track aside, but those two fixes are not in the flow. The attempts
+  and their best figures are in `runs/trunk12_trial.rst`,
+  `runs/trunk12_signoff.rst`, `runs/trunk12_last_pieces.rst` and
+  `runs/run25_release.rst`. Until this rule is met on a clean run the
+  design is not signed off by the requirements' measure, whatever
+  sign-off reads.
 - DRC window coverage: sign-off's deck checks 56 of the die's 276
-  windows a draw. Sign-off's draw on run 24's GDS passes, and
-  so do five further draws (`--seed` 721 to 725) on the same layout;
-  together they checked 136 distinct windows (49.3%). The draws favour
-  windows with standard cells, and those over the memories and along the
-  east and west edges come up rarely or never, so the 90% aimed at is
-  not reached.
+  windows a draw. Sign-off's draw on run 25's GDS passes, and so do
+  five further draws (`--seed` 721 to 725) on the same layout; together
+  they checked 136 distinct windows (49.3%). The draws favour windows
+  with standard cells, and those
+  over the memories and along the east and west edges come up rarely or
+  never, so the 90% aimed at is not reached.
 - The block was analyzed alone. The four copies at the top and their
   shared bump map were not.
-- Func FF hold on run 24 is +3.8 ps on one path (run 23: +8.1 ps), a
-  thin margin for the hold that a flat top reads inside the block; its
-  cause was not traced.
+- Func FF hold on run 25 is +5.6 ps, a thin margin for the hold that a
+  flat top reads inside the block.
 
 ## Releases
 
 Each release commit holds the hand-off views of its run and changes no
-stage input against the run's commit. The run records give the runs,
+stage input against the run's commit; from release 1.9 on, the release
+commit is the commit that the run signs off. The run records give the runs,
 their stage times and every sign-off line.
 
 | Release | Commit    | Run | RTL       | Block, `--release`             | Change order, `--release`     | Record                     |
@@ -132,6 +138,7 @@ their stage times and every sign-off line.
 | 1.6     | `a998d21` | 21  | `47a561e` | SIGNOFF PASS, 30 passed        | SIGNOFF PASS, 31 passed       | `runs/run21_release.rst`   |
 | 1.7     | `0b28be3` | 22  | `47a561e` | SIGNOFF PASS, 30 passed        | SIGNOFF PASS, 31 passed       | `runs/run22_release.rst`   |
 | 1.8     | `6c025b4` | 24  | `7f42a28` | SIGNOFF PASS, 30 passed        | SIGNOFF PASS, 31 passed       | `runs/run24_release.rst`   |
+| 1.9     | `2bb8822` | 25  | `7f42a28` | SIGNOFF PASS, 30 passed        | SIGNOFF PASS, 31 passed       | `runs/run25_release.rst`   |
 
 Runs 20 and 23 made no release (`runs/run20_release.rst`,
 `runs/run23_signoff.rst`). The run table is `runs/README.rst`.
@@ -153,7 +160,7 @@ stream-out. `make signoff` runs it after the block, with its own
 configuration `signoff/huanuco_irt_eco1.toml` and its own checks. Its
 goals are at most 16 cells added, no start cell moved and at most 26
 nets rerouted. No other change order or metal patch is kept in the
-tree, and release 1.8's layout needs this one.
+tree, and release 1.9's layout needs this one.
 
 ## Hand-off views
 
@@ -163,9 +170,9 @@ and without supply pins, SPEF, Liberty timing models at SS, TT and FF,
 the SDC of each mode and the rule report of the same database. `make
 signoff` builds them first. The abstract LEF and the three Liberty files
 are committed in `views/` (generated by `flow/views.tcl`: the abstract
-from run 19, equal to run 24's, the models from run 24), and sign-off
+from run 19, equal to run 25's, the models from run 25), and sign-off
 checks that they equal the rebuilt ones. The change order's abstract and
-models (run 24) are in `views/eco1/`, built by `make eco1-views`.
+models (run 25) are in `views/eco1/`, built by `make eco1-views`.
 `doc/integration.rst` is the datasheet for placing the block.
 
 ## Layout of the repository
@@ -204,8 +211,9 @@ constraints, illegal placement, open supplies), the floorplan and scan
 targets, the bump feed points against the grid, the Vt mix, the scan
 flush through every chain, the failure cases of the own checks, and
 `signoff run --early` on the placed database. `.ci/run` passed on a
-clean clone of `6c025b4` in 798 s with an empty HOME, beside other
-jobs; the commits after it change documents and records only.
+clean clone of `2bb8822` in 777 s with an empty HOME, beside run 25
+and two DRC draws; the commits after it change documents and records
+only.
 
 `make backend` continues from the placed database through the clock
 tree (with the free branch balanced against the gated ones on a global
@@ -217,8 +225,8 @@ routed result), filler and GDS.
 The route stage routes the clock trunk alone first (stage `8_trunk`),
 writes the via stacks at its pins, and routes the other nets in a new
 session, with the trunk nets held as FIXED wiring (step `8_trunk_hold`).
-On run 24 the stages took 17 minutes to the global route, 9 for the
-trunk route, 28 for the stacks, 42 for the detailed route and 22 for the
+On run 25 the stages took 15 minutes to the global route, 8 for the
+trunk route, 23 for the stacks, 52 for the detailed route and 21 for the
 eco stage on 8 threads, beside other jobs, so these are not the flow's
 own times. The route and change order stages stop on
 any router marker. `make signoff` then builds the views and runs the full
